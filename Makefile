@@ -21,8 +21,8 @@ PLACED_NETLIST := $(BUILD_DIR)/place/chest.placed.v
 MACRO_LEFS := $(foreach macro,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist \
   RM_IHPSG13_1P_256x48_c2_bm_bist,$(SRAM_DIR)/lef/$(macro).lef)
 
-.PHONY: synth floorplan pdn place picture check-floorplan equivalence early ci-flow clean-flow \
-  cases model-test function ci pin-order
+.PHONY: synth floorplan pdn place picture check-floorplan check-floorplan-fault equivalence early ci-flow clean-flow \
+  cases model-test function ci pin-order spare-list
 
 # Synthesis
 synth: $(NETLIST)
@@ -43,7 +43,7 @@ $(GRID): flow/pdn.tcl $(FLOORPLAN)
 	@grep '^pdn:' $(BUILD_DIR)/pdn/pdn.log
 
 place: $(PLACED)
-$(PLACED) $(PLACED_NETLIST) &: flow/place.tcl flow/scan_stitch.tcl $(GRID)
+$(PLACED) $(PLACED_NETLIST) &: flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(GRID)
 	$(call layout_stage,place,flow/place.tcl,placement power_grid clocked)
 	@grep '^place:' $(BUILD_DIR)/place/place.log
 
@@ -51,6 +51,17 @@ $(PLACED) $(PLACED_NETLIST) &: flow/place.tcl flow/scan_stitch.tcl $(GRID)
 check-floorplan: $(PLACED)
 	python3 scripts/check_floorplan.py --def $(PLACED) --netlist $(NETLIST) --config signoff/chest.toml \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEFS)
+
+# Floorplan check on a copy of the placement with one spare input left open, which must fail
+OPEN_SPARE_DEF := $(BUILD_DIR)/place/open_spare.def
+check-floorplan-fault: $(PLACED)
+	sed 's/ ( spare_bin_0_nor0 A )//' $(PLACED) > $(OPEN_SPARE_DEF)
+	@if python3 scripts/check_floorplan.py --def $(OPEN_SPARE_DEF) --netlist $(NETLIST) --config signoff/chest.toml \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEFS) > $(OPEN_SPARE_DEF:.def=.txt); then \
+	  echo "check-floorplan-fault: the check passed a spare group with an open input"; false; fi
+	@grep -q 'FAIL spare_bin_0_nor0 A is not tied' $(OPEN_SPARE_DEF:.def=.txt) || \
+	  { cat $(OPEN_SPARE_DEF:.def=.txt); echo "check-floorplan-fault: the open input was not named"; false; }
+	@grep 'FAIL' $(OPEN_SPARE_DEF:.def=.txt)
 
 # Equivalence of the synthesized and placed netlists with the RTL
 equivalence: $(NETLIST) $(PLACED_NETLIST)
@@ -62,7 +73,7 @@ early: $(PLACED)
 	signoff run signoff/chest.toml --early $(PLACED)
 
 # Synthesis through placement, as CI runs it
-ci-flow: place check-floorplan equivalence early
+ci-flow: place check-floorplan check-floorplan-fault equivalence early
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/place $(BUILD_DIR)/equivalence
@@ -156,6 +167,11 @@ include flow/backend.mk
 pin-order: doc/pin_order.csv
 doc/pin_order.csv: scripts/pin_order.py $(LAST_DEF)
 	python3 scripts/pin_order.py --def $(LAST_DEF) --out $@
+
+# Spare groups of the routed layout, for the hand-off
+spare-list: doc/spares.csv
+doc/spares.csv: scripts/spare_list.py $(LAST_DEF)
+	python3 scripts/spare_list.py --def $(LAST_DEF) --out $@
 
 # Picture of the routed layout
 picture: doc/layout.png

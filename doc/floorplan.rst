@@ -118,6 +118,69 @@ Each reset synchronizer's first stage is kept just ahead of its second stage, so
 it or runs from it to another flip-flop.
 Each ``scan_out`` is the AND of ``test_mode`` and the chain's last flip-flop.
 
+Spare cells
+-----------
+
+Thirty-six groups of spare cells let a fault found after the base masks are made be mended by a
+change of the metal layers alone.
+Each group holds twelve cells of kinds that the design already uses, so that the fix is timed and
+checked with the same Liberty and rules as the rest:
+
+=====================  =====  ==================================================================
+Cell                   Count  Typical use in a fix
+=====================  =====  ==================================================================
+``sg13g2_nand2_1``     2      any small logic function, with the NOR gates and inverters
+``sg13g2_nor2_1``      2
+``sg13g2_inv_1``       2      a polarity change
+``sg13g2_mux2_1``      1      a new select or enable on a register's input
+``sg13g2_xor2_1``      1      a compare or a parity term
+``sg13g2_a21oi_1``     1      a priority term in front of a register
+``sg13g2_buf_4``       1      a long new wire or a larger fanout
+``sg13g2_sdfrbpq_1``   2      an added pipeline or state bit, with the design's asynchronous reset
+=====================  =====  ==================================================================
+
+Every input of a group is tied through tie cells that stand in the group, so that a fix cuts an
+input from its tie and finds a constant of either polarity beside it.
+The NAND inputs go to the group's ``sg13g2_tiehi``, and every other input to one of its three
+``sg13g2_tielo`` cells, at most eight inputs each, the cells' fanout limit.
+The flip-flops therefore sit in reset with their data, scan data and scan enable low, and hold 0.
+Their clock pins hang on the clock tree of their domain, so that a fix needs no new tree branch,
+and they stay out of the scan chains.
+Outputs are left open.
+The gates and ties are marked so that no repair removes or resizes them, but the flip-flops are
+not, because the clock tree builder does not accept a marked flip-flop.
+
+The groups stand beside the logic in which late fixes land.
+After the first global placement, the placement stage clusters each unit's registers into as
+many parts as that unit gets groups, and builds each group at the register nearest a part's
+centre, from where detailed placement legalizes it within about 15 um.
+
+================================  ======  ===========  ============================================
+Unit                              Groups  Clock        Reason
+================================  ======  ===========  ============================================
+Per-bin unit (``u_bin``)          10      ``clk``      the largest unit, spread along the whole
+                                                       per-bin band and into the spine, with the
+                                                       rounding, saturation and reciprocal that
+                                                       the model fixes bit for bit
+Butterfly lane (``u_lane[0]``)    7       ``clk``      twiddle multiply, shift schedule and
+                                                       saturation, over the west arm's upper band
+Sequencer                         4       ``clk``      pass schedule, field sync acceptance and
+                                                       counters, from the south edge to the spine
+Register file and AXI slave       4       ``s_axi_``   register map, responses and interrupt
+                                          ``aclk``
+Tap output                        4       ``clk``      the stream handshake and its FIFO, at the
+                                                       inner corner
+Capture unit                      4       ``clk``      masks, padding and restart, over the west
+                                                       arm
+Address generator                 3       ``clk``      bank mapping and stage counters, compact
+                                                       beside the spine
+================================  ======  ===========  ============================================
+
+The groups hold 432 cells, 1.5% of the 28,976 synthesized cells, and 144 tie cells.
+Each group is 66.7 um of row, 252 um2, so the 36 groups take 9,080 um2, 2.0% of the synthesized
+cell area and 0.4% of the L, which the outline frozen at the RTL freeze absorbs.
+``doc/integration.rst`` lists them for the chip's ECO planning.
+
 Timing margins
 --------------
 
@@ -164,4 +227,11 @@ Checks
 ``scripts/check_floorplan.py`` holds the placed layout to these rules: utilization over the L of
 53% within 1%, nothing in the notch, macros in R0 or MX at least 80 um apart in a row, pins on
 their edges, signals on Metal1 to Metal5 and supplies up to TopMetal1, nothing on TopMetal2, eight
-chains that end on gated ``scan_out`` pins, and feed points on their rails' TopMetal1 wires.
+chains that end on gated ``scan_out`` pins, feed points on their rails' TopMetal1 wires, and the
+spare groups: 30 to 40 of them, at least two on ``s_axi_aclk``, each with its twelve cells, every
+input on a tie cell of its own group, outputs open, flip-flops in reset on their domain's tree and
+in no chain, cells within 40 um of the group's centre, and that centre within 30 um of a register
+of its unit.
+``make check-floorplan-fault`` leaves one spare input open in a copy of the placement and
+requires the check to fail on it, and ``make check-spares`` repeats the spare rules on the final
+layout, where every spare flip-flop must still be present.

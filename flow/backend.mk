@@ -30,7 +30,7 @@ SRAM_VERILOG := $(foreach macro,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_51
   RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_core_behavioral_bm_bist,$(SRAM_DIR)/verilog/$(macro).v)
 export VIEW_SDC FINAL_DIR ABSTRACT_RAW
 
-.PHONY: cts route final gds spef views skew clock-slew topmetal ir-map scan-shift xcheck signoff \
+.PHONY: cts route final gds spef views skew clock-slew topmetal check-spares ir-map scan-shift xcheck signoff \
   handoff check-abstract sdc-compare
 
 # Clock tree and the repairs on it
@@ -135,7 +135,8 @@ sdc-compare: $(TIMING_REPORTS) $(SDC_CHECKS)
 	  status=$$?; cat $(FINAL_DIR)/timing/sdc_comparison.txt; exit $$status
 
 # Hand-off folder, after a whole sign-off run
-handoff: final $(FINAL_DIR)/chest.odb $(FINAL_DIR)/chest.def $(TIMING_REPORTS) check-abstract sdc-compare ir-map
+handoff: final $(FINAL_DIR)/chest.odb $(FINAL_DIR)/chest.def $(TIMING_REPORTS) check-abstract sdc-compare ir-map \
+  doc/spares.csv
 	@ls -l $(FINAL_DIR) $(FINAL_DIR)/timing
 
 # Skew and insertion delay over every sink, each mode at three corners on their own parasitics
@@ -146,6 +147,11 @@ skew clock-slew: $(LAST_DEF) $(SPEFS)
 	export CHECK=$@ LAYOUT_DEF=$(LAST_DEF) SPEF=$(FINAL_DIR)/chest.CORNER.spef MODE=shift MODE_SDC=$(SDC_SHIFT); \
 	  $(call layout_stage,$@-shift,scripts/check_skew.tcl,)
 	@grep -E '^skew:' $(BUILD_DIR)/$@-shift/$@-shift.log
+
+# Every spare group still whole, tied and clocked in the final layout
+check-spares: $(LAST_DEF)
+	python3 scripts/check_floorplan.py --def $(LAST_DEF) --netlist $(NETLIST) --config signoff/chest.toml \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEFS) --spares-only
 
 # Nothing on TopMetal2 and nothing in the equalizer's notch
 topmetal: $(GDS)
@@ -183,6 +189,6 @@ xcheck: $(SIM_DIR)/netlist.f tests/xcheck_tb.sv
 signoff: final
 	rm -f $(BUILD_DIR)/signoff.failed
 	signoff run signoff/chest.toml --out $(SIGNOFF_OUT) || echo "sign-off run" >> $(BUILD_DIR)/signoff.failed
-	$(MAKE) -k skew clock-slew topmetal handoff scan-shift xcheck rules || echo "own checks" >> $(BUILD_DIR)/signoff.failed
+	$(MAKE) -k skew clock-slew topmetal check-spares handoff scan-shift xcheck rules || echo "own checks" >> $(BUILD_DIR)/signoff.failed
 	@if [ -e $(BUILD_DIR)/signoff.failed ]; then echo "signoff: failed:" $$(cat $(BUILD_DIR)/signoff.failed); false; fi
 	@echo "signoff: sign-off run and own checks passed"

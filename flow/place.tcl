@@ -8,6 +8,9 @@ global_placement -timing_driven -density 0.60
 
 # Scan chains
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Spare cells beside the logic they serve, after the chains so that none joins one
+source [file join [file dirname [info script]] spares.tcl]
 global_connect
 
 # Check the constraints once every scan input is driven

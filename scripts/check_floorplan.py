@@ -13,6 +13,32 @@ MACRO_ORIENTATIONS = {"N": "R0", "FS": "MX"}
 CHANNEL_UM = 80.0
 CHAIN_COUNT = 8
 ASYNCHRONOUS_INPUTS = {"rst_n", "s_axi_aresetn"}
+SPARE_UNITS = {
+    "bin": ("clk", ("u_bin",)),
+    "lane": ("clk", ("u_lane",)),
+    "sequencer": ("clk", ("u_sequencer",)),
+    "axi": ("s_axi_aclk", ("u_regs", "u_axi_slave")),
+    "tap": ("clk", ("u_tap_out",)),
+    "capture": ("clk", ("u_capture",)),
+    "agu": ("clk", ("u_agu",)),
+}
+SPARE_CELLS = {
+    "nand": ("sg13g2_nand2_1", 2),
+    "nor": ("sg13g2_nor2_1", 2),
+    "inv": ("sg13g2_inv_1", 2),
+    "mux": ("sg13g2_mux2_1", 1),
+    "xor": ("sg13g2_xor2_1", 1),
+    "aoi": ("sg13g2_a21oi_1", 1),
+    "buf": ("sg13g2_buf_4", 1),
+    "flop": ("sg13g2_sdfrbpq_1", 2),
+}
+SPARE_TIES = {"sg13g2_tiehi", "sg13g2_tielo"}
+SPARE_FLOP_LOW = ("D", "SCD", "SCE", "RESET_B")
+SPARE_GROUPS = (30, 40)
+SPARE_AXI_GROUPS = 2
+SPARE_TIE_FANOUT = 8
+SPARE_SPREAD_UM = 40.0
+SPARE_BESIDE_UM = 30.0
 SIDES = [
     ("west", re.compile(r"sym_")),
     ("notch", re.compile(r"tap_")),
@@ -143,6 +169,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--utilization", type=float, default=53.0)
     parser.add_argument("--tolerance", type=float, default=1.0)
+    parser.add_argument("--spares-only", action="store_true",
+                        help="check only the spare cell groups, as on the final layout")
     args = parser.parse_args()
 
     faults = []
@@ -151,6 +179,52 @@ def main():
     library = Library(args.lef)
     x0, y0, x1, y1 = layout.die
     width, height = x1 - x0, y1 - y0
+
+    # Connections, drivers and clock roots
+    pins_of = {}
+    for net, connections in layout.nets.items():
+        for inst, pin in connections:
+            pins_of[(inst, pin)] = net
+    def driver(net):
+        for inst, pin in layout.nets.get(net, []):
+            if inst == "PIN":
+                if layout.pin_direction.get(pin) == "INPUT":
+                    return "PIN", pin
+            elif library.direction.get(layout.components[inst][0], {}).get(pin) == "OUTPUT":
+                return inst, pin
+        return None, None
+    def root(net, through):
+        for _ in range(32):
+            inst, pin = driver(net)
+            if inst in (None, "PIN"):
+                return pin
+            master = layout.components[inst][0]
+            step = next((p for p in through if (inst, p) in pins_of), None)
+            if step is None or not (master.startswith("sg13g2_buf") or master.startswith("sg13g2_inv")
+                                    or master.startswith("sg13g2_slgcp") or master.startswith("sg13g2_dlygate")):
+                return None
+            net = pins_of[(inst, step)]
+        return None
+    def reach(net):
+        """Loads of a net through buffers and inverter pairs, as (instance, pin, inverted)."""
+        ends, waiting, visited = [], [(net, False)], set()
+        while waiting:
+            net, inverted = waiting.pop()
+            if (net, inverted) in visited:
+                continue
+            visited.add((net, inverted))
+            for inst, pin in layout.nets.get(net, []):
+                master = layout.components.get(inst, ("",))[0]
+                if inst != "PIN" and master.startswith(("sg13g2_buf", "sg13g2_dlygate")) and pin == "A":
+                    waiting.append((pins_of.get((inst, "X")), inverted))
+                elif inst != "PIN" and master.startswith("sg13g2_inv") and pin == "A":
+                    waiting.append((pins_of.get((inst, "Y")), not inverted))
+                elif inst == "PIN" or library.direction.get(master, {}).get(pin) == "INPUT":
+                    ends.append((inst, pin, inverted))
+        return ends
+    if args.spares_only:
+        check_spares(layout, library, pins_of, driver, root, faults)
+        report(faults)
 
     # Notch of 40% of the width and half the height, blocked for cells and every layer
     notch = None
@@ -266,48 +340,8 @@ def main():
                 break
 
     # Scan chains
-    pins_of = {}
-    for net, connections in layout.nets.items():
-        for inst, pin in connections:
-            pins_of[(inst, pin)] = net
-    def driver(net):
-        for inst, pin in layout.nets.get(net, []):
-            if inst == "PIN":
-                if layout.pin_direction.get(pin) == "INPUT":
-                    return "PIN", pin
-            elif library.direction.get(layout.components[inst][0], {}).get(pin) == "OUTPUT":
-                return inst, pin
-        return None, None
-    def root(net, through):
-        for _ in range(32):
-            inst, pin = driver(net)
-            if inst in (None, "PIN"):
-                return pin
-            master = layout.components[inst][0]
-            step = next((p for p in through if (inst, p) in pins_of), None)
-            if step is None or not (master.startswith("sg13g2_buf") or master.startswith("sg13g2_inv")
-                                    or master.startswith("sg13g2_slgcp") or master.startswith("sg13g2_dlygate")):
-                return None
-            net = pins_of[(inst, step)]
-        return None
-    def reach(net):
-        """Loads of a net through buffers and inverter pairs, as (instance, pin, inverted)."""
-        ends, waiting, visited = [], [(net, False)], set()
-        while waiting:
-            net, inverted = waiting.pop()
-            if (net, inverted) in visited:
-                continue
-            visited.add((net, inverted))
-            for inst, pin in layout.nets.get(net, []):
-                master = layout.components.get(inst, ("",))[0]
-                if inst != "PIN" and master.startswith(("sg13g2_buf", "sg13g2_dlygate")) and pin == "A":
-                    waiting.append((pins_of.get((inst, "X")), inverted))
-                elif inst != "PIN" and master.startswith("sg13g2_inv") and pin == "A":
-                    waiting.append((pins_of.get((inst, "Y")), not inverted))
-                elif inst == "PIN" or library.direction.get(master, {}).get(pin) == "INPUT":
-                    ends.append((inst, pin, inverted))
-        return ends
-    scan_flops = {inst for inst, (master, *_) in layout.components.items() if master.startswith("sg13g2_sdf")}
+    scan_flops = {inst for inst, (master, *_) in layout.components.items()
+                  if master.startswith("sg13g2_sdf") and not inst.startswith("spare_")}
     seen = set()
     chains = 0
     for index in range(CHAIN_COUNT):
@@ -365,10 +399,114 @@ def main():
             if not on_wire:
                 faults.append(f"feed point {layer} ({x}, {y}) is on no wire of {net}")
 
+    check_spares(layout, library, pins_of, driver, root, faults)
+    report(faults)
+
+
+def report(faults):
     for fault in faults:
         print(f"check_floorplan: FAIL {fault}")
     print(f"check_floorplan: {'FAIL' if faults else 'PASS'} ({len(faults)} faults)")
     sys.exit(1 if faults else 0)
+
+
+def check_spares(layout, library, pins_of, driver, root, faults):
+    """Spare cell groups: count, contents, ties, clocks, open outputs and places."""
+    groups = {}
+    for inst, (master, status, x, y, orient) in layout.components.items():
+        if not inst.startswith("spare_"):
+            continue
+        found = re.fullmatch(r"(spare_([a-z]+)_\d+)_(tiehi|tielo|[a-z]+)(\d+)", inst)
+        if not found or (found.group(2) not in SPARE_UNITS) or (
+                found.group(3) not in SPARE_CELLS and found.group(3) not in ("tiehi", "tielo")):
+            faults.append(f"{inst} is named as no spare group's cell")
+            continue
+        groups.setdefault(found.group(1), []).append((inst, found.group(3), master, x, y))
+
+    # Count the groups and the clock domain of each unit
+    low, high = SPARE_GROUPS
+    if not low <= len(groups) <= high:
+        faults.append(f"{len(groups)} spare groups, not {low} to {high}")
+    units = {name.split("_")[1] for name in groups}
+    for unit in SPARE_UNITS:
+        if unit not in units:
+            faults.append(f"no spare group beside the {unit} unit")
+    axi_groups = sum(1 for name in groups if SPARE_UNITS[name.split("_")[1]][0] == "s_axi_aclk")
+    if axi_groups < SPARE_AXI_GROUPS:
+        faults.append(f"{axi_groups} spare groups in the s_axi_aclk domain, not {SPARE_AXI_GROUPS} or more")
+
+    # Registers of each unit, where the groups must stand
+    registers = {}
+    for inst, (master, status, x, y, orient) in layout.components.items():
+        if "CLK" not in library.direction.get(master, {}) or inst.startswith("spare_"):
+            continue
+        for unit, (domain, prefixes) in SPARE_UNITS.items():
+            if any(re.match(re.escape(prefix) + r"(\\?\[\d+\\?\])?[./]", inst) for prefix in prefixes):
+                registers.setdefault(unit, []).append((x, y))
+
+    cells = 0
+    flops = 0
+    for name, members in sorted(groups.items()):
+        unit = name.split("_")[1]
+        domain = SPARE_UNITS[unit][0]
+        cells += sum(1 for member in members if member[1] in SPARE_CELLS)
+
+        # Contents
+        for kind, (master, count) in SPARE_CELLS.items():
+            have = [member for member in members if member[1] == kind]
+            if len(have) != count or any(member[2] != master for member in have):
+                faults.append(f"{name} holds {len(have)} {kind} cells "
+                              f"({sorted({member[2] for member in have})}), not {count} {master}")
+        ties = {member[0] for member in members if member[2] in SPARE_TIES}
+        if not ties:
+            faults.append(f"{name} holds no tie cell")
+
+        # Inputs on the group's own ties, outputs open, flip-flops in reset on their clock
+        for inst, kind, master, x, y in members:
+            pins = library.direction.get(master, {})
+            if master in SPARE_TIES:
+                net = next((pins_of.get((inst, pin)) for pin, way in pins.items() if way == "OUTPUT"), None)
+                loads = [load for load in layout.nets.get(net, []) if load[0] != inst]
+                if len(loads) > SPARE_TIE_FANOUT:
+                    faults.append(f"{inst} drives {len(loads)} pins, over {SPARE_TIE_FANOUT}")
+                if any(load[0] not in {member[0] for member in members} for load in loads):
+                    faults.append(f"{inst} drives a pin outside {name}")
+                continue
+            for pin, way in sorted(pins.items()):
+                net = pins_of.get((inst, pin))
+                if way == "OUTPUT":
+                    if net is not None and [load for load in layout.nets.get(net, []) if load[0] != inst]:
+                        faults.append(f"{inst} {pin} is not open")
+                    continue
+                if way != "INPUT":
+                    continue
+                if pin == "CLK":
+                    if root(net, ["CLK", "A"]) != domain:
+                        faults.append(f"{inst} CLK is not on the {domain} clock tree")
+                    continue
+                tie, tie_pin = driver(net) if net is not None else (None, None)
+                if net is None or tie not in ties:
+                    faults.append(f"{inst} {pin} is not tied by a tie cell of {name}")
+                elif kind == "flop" and pin in SPARE_FLOP_LOW and layout.components[tie][0] != "sg13g2_tielo":
+                    faults.append(f"{inst} {pin} is not tied low")
+            if kind == "flop":
+                flops += 1
+
+        # Places: together, and beside a register of the unit
+        xs = [member[3] for member in members]
+        ys = [member[4] for member in members]
+        centre = (sum(xs) / len(xs), sum(ys) / len(ys))
+        spread = max(((x - centre[0]) ** 2 + (y - centre[1]) ** 2) ** 0.5 for x, y in zip(xs, ys))
+        if spread > SPARE_SPREAD_UM:
+            faults.append(f"{name} spreads {spread:.1f} um from its centre, over {SPARE_SPREAD_UM}")
+        nearest = min((((x - centre[0]) ** 2 + (y - centre[1]) ** 2) ** 0.5
+                       for x, y in registers.get(unit, [])), default=float("inf"))
+        if nearest > SPARE_BESIDE_UM:
+            faults.append(f"{name} stands {nearest:.1f} um from the nearest register of the {unit} unit")
+        print(f"check_floorplan: {name} at ({centre[0]:.1f}, {centre[1]:.1f}) on {domain}, "
+              f"{len(members)} cells, {nearest:.1f} um from the unit, spread {spread:.1f} um")
+    print(f"check_floorplan: {len(groups)} spare groups, {cells} spare cells with {flops} flip-flops, "
+          f"{axi_groups} groups on s_axi_aclk")
 
 
 if __name__ == "__main__":
