@@ -89,8 +89,13 @@ scan and ``test_mode``
 Pins stand 2 um apart, and the south pins 1.92 um, a multiple of the Metal2 track pitch, so that
 each sits on a track.
 ``make pin-order`` lists every pin by edge and order in ``doc/pin_order.csv``.
-The tap pins on the notch's south edge sit 1 um below it, and those on its west edge 1 um west of
-it, to keep clear of the notch's obstruction.
+Every signal pin ends exactly on the edge that it faces, the tap pins on the notch's edges, so
+that no chip wire has to enter the L to reach one.
+The tap pins are drawn into the database directly, because the pin placer keeps pins off an
+obstruction, and the notch's obstructions on Metal2 and Metal3 have a spacing of 0, because the
+router otherwise counts a pin that abuts them as a short.
+With that spacing the block's own wires may run up to the notch's edge, which is still inside the
+L, and the chip keeps its usual spacing from the abstract's obstructions there.
 
 Power grid
 ----------

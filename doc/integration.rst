@@ -166,8 +166,8 @@ TopMetal2, so you can route the chip's TopMetal2 over the whole block.
 Each signal pin keeps its layer and place from the pin order, and its obstruction has a hole the
 width of the pin plus one routing pitch (0.48 um) on each side, open to the edge that the pin
 faces.
-Note that the tap pins stand 0.5 um inside the notch's edges, so the chip's wire must cross that
-gap inside the hole.
+Every signal pin ends exactly on its edge, the tap pins on the notch's edges, so the chip's wire
+lands on a pin without entering the L.
 
 The supply pins are 8 x 8 um squares on the TopMetal1 straps at the feed points, where the chip's
 TopVia2 lands.
@@ -186,8 +186,10 @@ TopVia2 lands.
      - (17.4, 458.14), (17.4, 1,068.98)
 
 ``make check-abstract`` fails on a shape in the notch or on TopVia2 or TopMetal2, an outline that
-is not the L, an obstruction that leaves part of the L open or covers a pin, a signal pin off its
-edge or layer in the pin order, and a supply pin away from the feed points.
+is not the L, an obstruction that leaves part of the L open or covers a pin or lies between a pin
+and its edge, a signal pin more than 0.005 um from its edge in the abstract or in the layout, a pin
+off its layer in the pin order, and a supply pin away from the feed points.
+It fails on release 1.0's abstract, whose 44 tap pins end 0.5 um short of the notch.
 
 Software
 --------

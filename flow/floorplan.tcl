@@ -210,20 +210,58 @@ foreach port $symbol_pins {
   set y [expr {$y + $pitch}]
 }
 
+# Draw one fixed pin shape, in microns
+# place_pin refuses a shape that touches a routing obstruction, and the tap
+# pins must end on the notch's obstruction, so their shapes go into the
+# database directly.
+proc place_pin_shape {name layer x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set bterm [$block findBTerm $name]
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  set box [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+  odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] {*}$box
+  $bpin setPlacementStatus FIRM
+}
+
 # Tap pins on both inner edges of the notch, starting at the corner
 set tap_pins [get_ports {tap_valid tap_ready tap_index[*] tap_data[*]}]
 set half [expr {[llength $tap_pins] / 2}]
+set pin_width 0.3
+set pin_depth 1.0
 set offset 10.0
 foreach port [lrange $tap_pins 0 [expr {$half - 1}]] {
-  place_pin -pin_name [get_full_name $port] -layer Metal2 \
-    -location [list [expr {$notch_x + $offset}] [expr {$notch_y - 1.0}]] -pin_size {0.3 1.0}
+  set x [expr {$notch_x + $offset}]
+  place_pin_shape [get_full_name $port] Metal2 \
+    [expr {$x - $pin_width / 2}] [expr {$notch_y - $pin_depth}] [expr {$x + $pin_width / 2}] $notch_y
   set offset [expr {$offset + $pitch}]
 }
 set offset 10.0
 foreach port [lrange $tap_pins $half end] {
-  place_pin -pin_name [get_full_name $port] -layer Metal3 \
-    -location [list [expr {$notch_x - 1.0}] [expr {$notch_y + $offset}]] -pin_size {1.0 0.3}
+  set y [expr {$notch_y + $offset}]
+  place_pin_shape [get_full_name $port] Metal3 \
+    [expr {$notch_x - $pin_depth}] [expr {$y - $pin_width / 2}] $notch_x [expr {$y + $pin_width / 2}]
   set offset [expr {$offset + $pitch}]
+}
+
+# Let the tap pins abut the notch
+# The router counts a pin that touches an obstruction as a short unless the
+# obstruction's own spacing is 0, so the notch's obstructions on the two tap
+# layers get that spacing.
+set abutted {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  set layer [[$box getTechLayer] getName]
+  if {$layer in {Metal2 Metal3} && [$box xMin] == round($notch_x * $dbu) && [$box yMin] == round($notch_y * $dbu)} {
+    $obstruction setMinSpacing 0
+    lappend abutted $layer
+  }
+}
+if {[lsort $abutted] ne {Metal2 Metal3}} {
+  error "floorplan: notch obstructions on [llength $abutted] tap layers, not Metal2 and Metal3"
 }
 
 # South pins in the gap of the reference row

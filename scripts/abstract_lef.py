@@ -137,21 +137,35 @@ def region_minus_holes(die, notch, holes):
     return rects
 
 
-def pin_hole(box, die, notch, clearance):
-    """A pin's box, widened along its edge and drawn out to the edge it faces."""
+def facing_edge(box, die, notch):
+    """Axis and position of the L's edge nearest a pin, among the edges that run past it."""
     x_low, y_low, x_high, y_high = box
     edges = [
-        ("x", die[0], box[0] - die[0]),
-        ("y", die[1], box[1] - die[1]),
-        ("x", die[2], die[2] - box[2]),
-        ("y", notch[1], notch[1] - box[3] if box[0] >= notch[0] else None),
-        ("y", die[3], die[3] - box[3]),
-        ("x", notch[0], notch[0] - box[2] if box[1] >= notch[1] else None),
+        ("x", die[0], x_low - die[0], die[1] <= y_low and y_high <= die[3]),
+        ("y", die[1], y_low - die[1], die[0] <= x_low and x_high <= die[2]),
+        ("x", die[2], die[2] - x_high, die[1] <= y_low and y_high <= notch[1]),
+        ("y", notch[1], notch[1] - y_high, notch[0] <= x_low and x_high <= die[2]),
+        ("x", notch[0], notch[0] - x_high, notch[1] <= y_low and y_high <= die[3]),
+        ("y", die[3], die[3] - y_high, die[0] <= x_low and x_high <= notch[0]),
     ]
-    axis, position, _ = min((edge for edge in edges if edge[2] is not None and edge[2] >= 0), key=lambda edge: edge[2])
+    beside = [edge for edge in edges if edge[3]]
+    if not beside:
+        return None
+    axis, position, _, _ = min(beside, key=lambda edge: abs(edge[2]))
+    return axis, position
+
+
+def reach_to_edge(box, edge, clearance=0):
+    """A pin's box drawn out to its edge, and widened along the edge by a clearance."""
+    x_low, y_low, x_high, y_high = box
+    axis, position = edge
     if axis == "x":
         return (min(x_low, position), y_low - clearance, max(x_high, position), y_high + clearance)
     return (x_low - clearance, min(y_low, position), x_high + clearance, max(y_high, position))
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
 
 
 def main():
@@ -192,8 +206,9 @@ def main():
         sys.exit(f"abstract_lef: SIZE {size[1]} BY {size[3]} is not the die")
     print(f"abstract_lef: {len(pins)} pins, obstructions on {' '.join(obstruction_layers)}", flush=True)
 
-    # Cut a hole for every signal pin on its own layer
+    # Cut a hole for every signal pin on its own layer, open to the edge that the pin faces
     holes = {layer: [] for layer in kept_layers}
+    reaches = []
     signal_blocks = []
     supply_blocks = {}
     for name, block in pins:
@@ -205,7 +220,11 @@ def main():
         for layer, box in pin_shapes(block):
             if layer not in holes:
                 sys.exit(f"abstract_lef: pin {name} is on {layer}, which has no obstruction")
-            holes[layer].append(pin_hole(box, die, notch, pitches[layer]))
+            edge = facing_edge(box, die, notch)
+            if edge is None:
+                sys.exit(f"abstract_lef: pin {name} faces no edge of the L")
+            holes[layer].append(reach_to_edge(box, edge, pitches[layer]))
+            reaches.append((name, layer, reach_to_edge(box, edge)))
 
     # Put each supply pin on its strap at the feed points
     supply_lines = []
@@ -234,6 +253,9 @@ def main():
                          "      POLYGON " + " ".join(to_um(value) for value in outline) + " ;"]
     for layer in kept_layers:
         rects = region_minus_holes(die, notch, holes[layer])
+        for name, pin_layer, reach in reaches:
+            if pin_layer == layer and any(overlaps(rect, reach) for rect in rects):
+                sys.exit(f"abstract_lef: the {layer} obstruction lies between pin {name} and its edge")
         obstruction_lines.append(f"    LAYER {layer} ;")
         obstruction_lines += [f"      RECT  {' '.join(to_um(value) for value in rect)} ;" for rect in rects]
         print(f"abstract_lef: {layer} obstruction in {len(rects)} rectangles around {len(holes[layer])} pins",

@@ -8,38 +8,81 @@ import sys
 import tomllib
 
 DBU = 1000
-EDGE_REACH = 1500
+EDGE_TOLERANCE = 5
 
 
 def to_dbu(text):
     return round(float(text) * DBU)
 
 
-def read_die_and_notch(def_path):
-    """Die box and the blockage that every routing layer carries at the northeast corner, in DBU."""
-    die, scale, layer_boxes = None, 1.0, {}
+def read_layout(def_path):
+    """Die box, the blockage that every routing layer carries at the northeast corner, and the
+    signal pins' shapes as (layer, box), in DBU."""
+    die, scale, layer_boxes, pins = None, 1.0, {}, {}
+    pin_text, seen = [], set()
     with open(def_path) as stream:
-        in_blockages = False
+        section = None
         for line in stream:
             if line.startswith("UNITS DISTANCE MICRONS"):
                 scale = DBU / float(line.split()[3])
             elif line.startswith("DIEAREA"):
                 die = tuple(round(float(value) * scale) for value in re.findall(r"-?\d+", line)[:4])
-            elif line.startswith("BLOCKAGES"):
-                in_blockages = True
-            elif line.startswith("END BLOCKAGES"):
-                break
-            elif in_blockages:
+            elif line.startswith(("PINS ", "BLOCKAGES ")):
+                section = line.split()[0]
+            elif line.startswith(("END PINS", "END BLOCKAGES")):
+                seen.add(section)
+                section = None
+                if seen == {"PINS", "BLOCKAGES"}:
+                    break
+            elif section == "PINS":
+                pin_text.append(line)
+            elif section == "BLOCKAGES":
                 found = re.match(r"\s*- LAYER (\S+) .*RECT \( (\S+) (\S+) \) \( (\S+) (\S+) \)", line)
                 if found:
                     layer_boxes.setdefault(found.group(1), set()).add(
                         tuple(round(float(value) * scale) for value in found.groups()[1:]))
-    if die is None or not layer_boxes:
-        sys.exit(f"check_abstract: FAIL, no die area or no layer blockages in {def_path}")
+    if die is None or not layer_boxes or "PINS" not in seen:
+        sys.exit(f"check_abstract: FAIL, no die area, layer blockages or pins in {def_path}")
     notches = [box for box in set.intersection(*layer_boxes.values()) if box[2:] == die[2:]]
     if len(notches) != 1:
         sys.exit(f"check_abstract: FAIL, no single notch blockage in {def_path}")
-    return die, notches[0]
+
+    # Move each port's shapes to the port's place
+    number = r"(-?[\d.]+)"
+    for statement in " ".join(" ".join(pin_text).split()).split(";"):
+        found = re.match(r"\s*- (\S+) ", statement)
+        use = re.search(r"\+ USE (\S+)", statement)
+        if not found or "+ SPECIAL" in statement or (use and use.group(1) in ("POWER", "GROUND")):
+            continue
+        name, shapes = found.group(1), []
+        for port in statement.split("+ PORT"):
+            rects = re.findall(rf"\+ LAYER (\S+)[^(]*\( {number} {number} \) \( {number} {number} \)", port)
+            place = re.search(rf"\+ (?:FIXED|PLACED|COVER) \( {number} {number} \) (\S+)", port)
+            if rects and not place:
+                sys.exit(f"check_abstract: FAIL, pin {name} has a shape without a place in {def_path}")
+            if not rects:
+                continue
+            if place.group(3) != "N":
+                sys.exit(f"check_abstract: FAIL, pin {name} is turned {place.group(3)} in {def_path}")
+            x, y = (round(float(value) * scale) for value in place.groups()[:2])
+            for layer, *corners in rects:
+                x_low, y_low, x_high, y_high = (round(float(value) * scale) for value in corners)
+                shapes.append((layer, (x + x_low, y + y_low, x + x_high, y + y_high)))
+        pins[name] = shapes
+    return die, notches[0], pins
+
+
+def edge_gap(edge, box, die, notch):
+    """Distance from a box to an edge of the L, and the box between them, or None off that edge."""
+    if edge == "west" and die[1] <= box[1] and box[3] <= die[3]:
+        return box[0] - die[0], (die[0], box[1], box[0], box[3])
+    if edge == "south" and die[0] <= box[0] and box[2] <= die[2]:
+        return box[1] - die[1], (box[0], die[1], box[2], box[1])
+    if edge == "notch south edge" and notch[0] <= box[0] and box[2] <= die[2]:
+        return notch[1] - box[3], (box[0], box[3], box[2], notch[1])
+    if edge == "notch west edge" and notch[1] <= box[1] and box[3] <= die[3]:
+        return notch[0] - box[2], (box[2], box[1], notch[0], box[3])
+    return None, None
 
 
 def read_macro(lef_path):
@@ -177,8 +220,8 @@ def main():
     args = parser.parse_args()
     findings = []
 
-    # Read the layout's outline, the abstract and the hand-off lists
-    die, notch = read_die_and_notch(args.def_path)
+    # Read the layout's outline and pins, the abstract and the hand-off lists
+    die, notch, layout_pins = read_layout(args.def_path)
     macro = read_macro(args.lef)
     with open(args.pins) as stream:
         order = list(csv.DictReader(line for line in stream if not line.startswith("#")))
@@ -237,18 +280,32 @@ def main():
             findings.append(f"pin {name} has no shape on {layer} at ({row['x_um']}, {row['y_um']})")
             continue
         box = boxes[0]
-        reach = {
-            "west": box[0] - die[0],
-            "south": box[1] - die[1],
-            "notch south edge": notch[1] - box[3] if box[0] >= notch[0] else None,
-            "notch west edge": notch[0] - box[2] if box[1] >= notch[1] else None,
-        }.get(edge)
-        if reach is None or not 0 <= reach <= EDGE_REACH:
+        reach, gap = edge_gap(edge, box, die, notch)
+        if reach is None or reach < 0:
             findings.append(f"pin {name} is not on the {edge}")
+        elif reach > EDGE_TOLERANCE:
+            findings.append(f"pin {name} ends {reach / DBU:g} um short of the {edge} in the abstract")
         for obstruction_layer, points in macro["obstructions"]:
             if obstruction_layer == layer and clipped_area(points, box) > 0:
                 findings.append(f"pin {name} lies under an obstruction on {layer}")
                 break
+        for obstruction_layer, points in macro["obstructions"]:
+            if gap and obstruction_layer == layer and clipped_area(points, gap) > 0:
+                findings.append(f"an obstruction on {layer} at {where(bounds(points))} closes pin {name}'s hole "
+                                f"to the {edge}")
+                break
+
+        # Judge the same pin in the layout
+        layout_boxes = [shape_box for shape_layer, shape_box in layout_pins.get(name, []) if shape_layer == layer]
+        if not layout_boxes:
+            findings.append(f"pin {name} has no shape on {layer} in the layout")
+            continue
+        reaches = [edge_gap(edge, shape_box, die, notch)[0] for shape_box in layout_boxes]
+        reaches = [value for value in reaches if value is not None and value >= 0]
+        if not reaches:
+            findings.append(f"pin {name} is not on the {edge} in the layout")
+        elif min(reaches) > EDGE_TOLERANCE:
+            findings.append(f"pin {name} ends {min(reaches) / DBU:g} um short of the {edge} in the layout")
 
     # Judge the supply pins: on their straps at the feed points and nowhere else
     for net, feeds in sources.items():
@@ -274,8 +331,9 @@ def main():
     if findings:
         print(f"check_abstract: FAIL, {len(findings)} finding{'' if len(findings) == 1 else 's'}")
         return 1
-    print(f"check_abstract: {len(order)} signal pins on their edges, {sum(len(f) for f in sources.values())} "
-          "feed points, nothing in the notch or on the chip's layers: pass")
+    print(f"check_abstract: {len(order)} signal pins end on their edges in the layout and the abstract, "
+          f"with holes open to them, {sum(len(f) for f in sources.values())} feed points, "
+          "nothing in the notch or on the chip's layers: pass")
     return 0
 
 
