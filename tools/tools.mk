@@ -18,6 +18,8 @@ layout_allow_route := --allow DRT-9890
 layout_allow_eco := --allow DRT-9890
 layout_allow_eco-plant := --allow DRT-9890
 layout_allow_eco-planted := --allow DRT-9890
+layout_allow_chip-trial := --allow DRT-9890
+layout_allow_chip-trial-bad := --allow DRT-9890
 
 # Layout stage: $(call layout_stage,STAGE,SCRIPT,CHECKS)
 # The run stops at any name that matches nothing and at anything guessed.
