@@ -400,28 +400,54 @@ to clear, and only then changes the reference and the masks.
 Latency
 -------
 
-The latency of an estimate counts core cycles from the cycle that takes symbol 831 to the cycle
-in which the last tap is accepted, and must not exceed 28,000 cycles with ``tap_ready`` high.
-The zero padding is written in idle cycles during the capture, so it adds at most 192 cycles.
+The latency of an estimate counts core cycles from the cycle that takes symbol 831 at the port to
+the cycle in which the last tap is accepted, and must not exceed 28,000 cycles with ``tap_ready``
+high.
 The estimate takes over the count from symbol 831 in the cycle in which its FWD1 starts, so that a
 capture during its tap output does not disturb it.
+
+The schedule has no free choice once a capture ends, so with ``tap_ready`` high from FWD1 to the
+last tap the latency is fixed by three things: the zero padding still to be written when symbol
+831 arrives, the window length, and the bit length of ``NOISE.THRESHOLD``.
+Each pass lasts exactly the cycles below, counted from the cycle in which the sequencer enters it
+to the cycle in which it enters the next.
 
 .. list-table::
    :header-rows: 1
 
-   * - Part
+   * - Pass
      - Cycles at LANES = 1
-   * - zero padding
-     - 0 to 192
-   * - four transforms, 40 stages
-     - 40 x (512 + L), with L = 7
-   * - three per-bin passes and the window
-     - 3,072 + 256 + the per-bin unit's depth in each pass (9 to 21)
+   * - FWD1, INV1, FWD2, INV2, each
+     - 5,193: 10 stages of 512 + L with L = 7, and 3 to start and finish the pass
+   * - reference multiply, threshold, each
+     - 1,041: 1,024 bins and the per-bin unit's depth of 17
+   * - window
+     - 2^W + 16 + max(1, b), with W = ``NOISE.WIN_LOG2`` (at most 10) and b the bit length of
+       ``NOISE.THRESHOLD``, because the floor is multiplied by the threshold one bit a cycle
+   * - fold and MMSE
+     - 1,052: 1,024 bins and a depth of 28 through the reciprocal
    * - tap output
-     - 1,024 + the read pipeline
+     - 1,031: 1,024 taps and the read pipeline of 7
 
-This is about 25,400 cycles, and about 15,200 at ``LANES = 2``.
-The measured figure is in the README.
+The passes after the capture therefore take 24,937 + 2^W + 16 + max(1, b) cycles.
+The capture needs 3 cycles from symbol 831 at the port to its last write, and then writes the
+padding points that are still left, ``P = max(0, 192 - G)``, where G counts the cycles without
+a valid symbol between the field sync and symbol 831.
+FWD1 starts once the capture has ended and the previous field's last tap has been accepted, so
+
+``latency = max(3 + P, T_prev - S) + 24,953 + 2^W + max(1, b)``
+
+where ``S`` is the cycle of symbol 831 and ``T_prev`` the cycle in which the previous estimate's
+last tap was accepted (the second term counts only when that tap comes late).
+At the reset settings (W = 8, THRESHOLD = 160, so b = 8), with symbols in every cycle and no
+previous tap output running, the latency is 25,412 cycles.
+The workload run's settings of highest activity (THRESHOLD = 0) give 25,405 cycles.
+With ``tap_ready`` high the latency is at most 26,185 cycles, within the bound: W = 10 and b = 8
+give 25,985, and the first term is at most 200, since a field sync is taken at the earliest as
+the previous tap output starts, 1,030 cycles before its last tap, and symbol 831 follows 830
+cycles later.
+The testbench checks this figure exactly in every estimate that it runs with ``tap_ready`` high.
+At ``LANES = 2`` the transforms halve, to about 15,200 cycles in all.
 
 Scan and clock gating
 ---------------------
@@ -459,7 +485,8 @@ Run ``make model-test``.
 
 The testbench (``tb/``) is written from the interface specification and this document.
 It reads the cases, checks every tap bit for bit, asserts the stream and AXI rules in every run,
-and has eleven runs:
+checks the latency of every estimate that runs with ``tap_ready`` high from its FWD1 exactly
+(Latency), and has eleven runs:
 
 .. list-table::
    :header-rows: 1
@@ -471,7 +498,8 @@ and has eleven runs:
        latency figure and the power-virus window, at the reset settings or, with
        ``+activity=full``, at the settings of highest activity
    * - ``multipath``
-     - four fields through a multipath channel on both field-sync parities, with averaging
+     - four fields through a multipath channel on both field-sync parities, with averaging, and
+       symbol gaps of 20, 10, 20 and 5% so that the padding left at symbol 831 varies
    * - ``backpressure``
      - random and long ``tap_ready`` stalls, the next field sync early in the tap output
    * - ``overrun``
@@ -517,7 +545,7 @@ The ``reset_core`` run catches it (bin 1000 reads back wrong after a core reset 
 Run ``make function`` for the testbench, coverage and mutants through the sign-off command.
 The mutant check runs the testbench on each mutated RTL without its assertions, so a mutant is
 caught only when a run fails at the ports.
-Of the 30 mutants drawn over all modules 27 are caught, against a bar of 26, and of the 20 drawn
+Of the 30 mutants drawn over all modules 28 are caught, against a bar of 26, and of the 20 drawn
 in control logic 15 are caught, against a bar of 14.
 One more, an idle read of an average bank after reset, was set aside by the check and replaced.
 The two draws together give, by module:
@@ -557,8 +585,8 @@ The two draws together give, by module:
      - 0
    * - ``chest_bin``
      - 8
-     - 4
-     - 3
+     - 5
+     - 2
      - 1
    * - ``chest_bin_round``
      - 1
@@ -632,13 +660,15 @@ The two draws together give, by module:
      - 0
    * - total
      - 51
-     - 42
-     - 8
+     - 43
+     - 7
      - 1
 
-Eight mutants survive.
+Seven mutants survive.
 Each breaks a rule of this document that holds inside the block, and none changes a port in a
 way that the specifications bound.
+An eighth, mutant 29, survived until the testbench checked the latency exactly, and its rule
+stays in the table below.
 The testbench sees only the ports, so these rules are checked by assertions that
 ``tb/chest_rules.sv`` binds into ``chest_xbar``, ``chest_agu``, ``chest_bin``, ``chest_ref_port``
 and ``chest_sequencer``.
@@ -668,8 +698,9 @@ This takes about 80 seconds.
 The sign-off's mutant score does not count these assertions.
 Its design check takes every ``bind`` in a bench file for a reach inside the design, so they
 cannot join the sign-off bench, and its mutant check simulates each mutant without assertions.
-Mutant 29 also lengthens the latency by 7 cycles, which the sign-off bench does not catch,
-because this document bounds the latency but does not fix it.
+Mutant 29 is the exception: it lengthens the reference multiply by 7 cycles, and the testbench
+catches it at the ports by the exact latency (25,419 cycles against 25,412 in the ``refmul``
+run).
 
 .. list-table::
    :header-rows: 1
@@ -694,9 +725,8 @@ because this document bounds the latency but does not fix it.
      - ``u_bin.window_mode`` also on in REFMUL
      - the noise floor sum changes only in the window pass (Noise floor and threshold)
      - the sum is cleared as every window pass starts. The extra threshold multiply after the
-       last bin of the reference multiply lengthens that pass by 7 cycles (latency 25,419
-       instead of 25,412 in the ``workload`` run), and this document bounds the latency but
-       does not fix it.
+       last bin of the reference multiply lengthens that pass by 7 cycles, which the exact
+       latency check now sees (Latency).
      - ``noise_sum_in_window``
    * - 92
      - ``u_ref_port.memory_read`` also on writes
