@@ -80,14 +80,18 @@ Pins
 Interface                           Place                                         Layer
 ==================================  ============================================  =========
 Symbols (``sym_*``)                 west edge, centred on the spine               Metal3
-Taps (``tap_*``)                    both inner edges of the notch, from 10 um     Metal2,
+Taps (``tap_*``)                    both inner edges of the notch, from 10.08 um  Metal2,
                                     beside the inner corner                       Metal3
 AXI, ``irq``, clocks, resets,       south edge, in the gap of the south row       Metal2
 scan and ``test_mode``
 ==================================  ============================================  =========
 
-Pins stand 2 um apart, and the south pins 1.92 um, a multiple of the Metal2 track pitch, so that
-each sits on a track.
+Each pin's centre line is a track of its layer, so that a chip wire can meet the pin straight
+along that track.
+The Metal3 pins stand five tracks apart (2.1 um), and the Metal2 pins on the notch four tracks
+apart (1.92 um), as do the south pins, where the gap allows.
+Off the tracks, as in release 1.0, the chip trial's router met the tap pins from the nearest
+track and ran wire into the L beside them.
 ``make pin-order`` lists every pin by edge and order in ``doc/pin_order.csv``.
 Every signal pin ends exactly on the edge that it faces, the tap pins on the notch's edges, so
 that no chip wire has to enter the L to reach one.

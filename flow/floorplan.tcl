@@ -201,10 +201,14 @@ foreach row [$block getRows] {
 }
 
 # Pins on the west edge at the spine
-set pitch 2.0
+# Each pin's centre line is a track of its layer, five Metal3 tracks apart,
+# so that a chip wire can meet it straight without entering the L.
+set track_x 0.48
+set track_y 0.42
+set pitch [expr {5 * $track_y}]
 set spine_y [expr {$notch_y - $spine_half / 2}]
 set symbol_pins [get_ports {sym_valid sym_first sym_i[*] sym_q[*]}]
-set y [expr {$spine_y - $pitch * [llength $symbol_pins] / 2}]
+set y [expr {round(($spine_y - $pitch * [llength $symbol_pins] / 2) / $track_y) * $track_y}]
 foreach port $symbol_pins {
   place_pin -pin_name [get_full_name $port] -layer Metal3 -location [list 0.5 $y] -pin_size {1.0 0.3}
   set y [expr {$y + $pitch}]
@@ -232,19 +236,20 @@ set tap_pins [get_ports {tap_valid tap_ready tap_index[*] tap_data[*]}]
 set half [expr {[llength $tap_pins] / 2}]
 set pin_width 0.3
 set pin_depth 1.0
-set offset 10.0
+set corner_offset 10.08
+set offset $corner_offset
 foreach port [lrange $tap_pins 0 [expr {$half - 1}]] {
   set x [expr {$notch_x + $offset}]
   place_pin_shape [get_full_name $port] Metal2 \
     [expr {$x - $pin_width / 2}] [expr {$notch_y - $pin_depth}] [expr {$x + $pin_width / 2}] $notch_y
-  set offset [expr {$offset + $pitch}]
+  set offset [expr {$offset + 4 * $track_x}]
 }
-set offset 10.0
+set offset $corner_offset
 foreach port [lrange $tap_pins $half end] {
   set y [expr {$notch_y + $offset}]
   place_pin_shape [get_full_name $port] Metal3 \
     [expr {$notch_x - $pin_depth}] [expr {$y - $pin_width / 2}] $notch_x [expr {$y + $pin_width / 2}]
-  set offset [expr {$offset + $pitch}]
+  set offset [expr {$offset + 5 * $track_y}]
 }
 
 # Let the tap pins abut the notch
