@@ -178,3 +178,38 @@ picture: doc/layout.png
 doc/layout.png: flow/picture.tcl $(LAST_DEF)
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAST_DEF) PICTURE=$(abspath $@) \
 	  openroad -exit -no_splash flow/picture.tcl > $(BUILD_DIR)/eco/picture.log 2>&1
+
+# Chip-level trial of the abstract
+# The trial reads the kit and the abstract alone. chip-trial-bad covers one pin
+# of a copy with an obstruction, and passes only if the trial fails on that pin.
+TRIAL_ABSTRACT ?= views/chest.lef
+TRIAL_COVERED_PIN ?= tap_valid
+TRIAL_INPUTS := scripts/chip_trial.tcl scripts/check_chip_trial.py $(TRIAL_ABSTRACT)
+
+.PHONY: chip-trial chip-trial-bad
+
+# Check the routed DEF even when the router fails, so that both verdicts show
+chip_trial = rm -rf $(BUILD_DIR)/$(1) && export TRIAL_DIR=$(BUILD_DIR)/$(1) TRIAL_ABSTRACT=$(2) && \
+  { $(call layout_stage,$(1),scripts/chip_trial.tcl,routed route_violations); routed=$$?; \
+  grep -E '^chip_trial:' $(BUILD_DIR)/$(1)/$(1).log; \
+  python3 scripts/check_chip_trial.py --def $(BUILD_DIR)/$(1)/chip_trial.def --abstract $(2) \
+    --tech $(PLATFORM_DIR)/lef/sg13g2_tech.lef --cells $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+    > $(BUILD_DIR)/$(1)/check.txt 2>&1; checked=$$?; cat $(BUILD_DIR)/$(1)/check.txt; \
+  [ $$routed -eq 0 ] && [ $$checked -eq 0 ]; }
+
+chip-trial: $(TRIAL_INPUTS)
+	@$(call chip_trial,chip-trial,$(TRIAL_ABSTRACT))
+
+chip-trial-bad: $(TRIAL_INPUTS) scripts/cover_pin.py
+	@mkdir -p $(BUILD_DIR)/chip-trial-covered
+	@python3 scripts/cover_pin.py --lef $(TRIAL_ABSTRACT) --pin $(TRIAL_COVERED_PIN) \
+	  --out $(BUILD_DIR)/chip-trial-covered/chest.lef
+	@if ( $(call chip_trial,chip-trial-bad,$(BUILD_DIR)/chip-trial-covered/chest.lef) ); then \
+	  echo "chip-trial-bad: FAIL, the trial passed with $(TRIAL_COVERED_PIN) under an obstruction"; false; \
+	elif ! { grep -qE '^chip_trial: [1-9][0-9]* violation markers' $(BUILD_DIR)/chip-trial-bad/chip-trial-bad.log && \
+	  grep -qsF -- 'net:$(TRIAL_COVERED_PIN) ' $(BUILD_DIR)/chip-trial-bad/drc.rpt; } && \
+	  ! grep -qF -- 'check_chip_trial:   $(TRIAL_COVERED_PIN) on ' $(BUILD_DIR)/chip-trial-bad/check.txt; then \
+	  echo "chip-trial-bad: FAIL, the trial failed but not on $(TRIAL_COVERED_PIN)"; false; \
+	else \
+	  echo "chip-trial-bad: the trial failed on $(TRIAL_COVERED_PIN) under an obstruction, as it must"; \
+	fi

@@ -189,6 +189,7 @@ xcheck: $(SIM_DIR)/netlist.f tests/xcheck_tb.sv
 signoff: final
 	rm -f $(BUILD_DIR)/signoff.failed
 	signoff run signoff/chest.toml --out $(SIGNOFF_OUT) || echo "sign-off run" >> $(BUILD_DIR)/signoff.failed
-	$(MAKE) -k skew clock-slew topmetal check-spares handoff scan-shift xcheck rules || echo "own checks" >> $(BUILD_DIR)/signoff.failed
+	$(MAKE) -k skew clock-slew topmetal check-spares handoff chip-trial chip-trial-bad scan-shift xcheck rules \
+	  TRIAL_ABSTRACT=$(FINAL_DIR)/chest.lef || echo "own checks" >> $(BUILD_DIR)/signoff.failed
 	@if [ -e $(BUILD_DIR)/signoff.failed ]; then echo "signoff: failed:" $$(cat $(BUILD_DIR)/signoff.failed); false; fi
 	@echo "signoff: sign-off run and own checks passed"
