@@ -13,6 +13,8 @@ MACRO_ORIENTATIONS = {"N": "R0", "FS": "MX"}
 CHANNEL_UM = 80.0
 CHAIN_COUNT = 8
 ASYNCHRONOUS_INPUTS = {"rst_n", "s_axi_aresetn"}
+PIN_EDGE_UM = 0.005
+NOTCH_PIN_REACH_UM = 100.0
 SPARE_UNITS = {
     "bin": ("clk", ("u_bin",)),
     "lane": ("clk", ("u_lane",)),
@@ -313,15 +315,21 @@ def main():
                 faults.append(f"pin {name} is on {layer}")
         if name in ("VDD", "VSS"):
             continue
-        x, y = shapes[0][-2], shapes[0][-1]
+        layer, left, bottom, right, top, x, y = shapes[0]
+        left, bottom, right, top = left + x, bottom + y, right + x, top + y
         side = next((side for side, pattern in SIDES if pattern.match(name)), None)
-        on_notch = ((abs(y - notch[1]) < 2.0 and notch[0] <= x <= notch[0] + 100.0) or
-                    (abs(x - notch[0]) < 2.0 and notch[1] <= y <= notch[1] + 100.0))
-        where = {"west": abs(x - x0) < 2.0, "south": abs(y - y0) < 2.0, "notch": on_notch}
+        gaps = {"west": left - x0, "south": bottom - y0}
+        if notch[0] <= left and right <= notch[0] + NOTCH_PIN_REACH_UM:
+            gaps["notch"] = notch[1] - top
+        elif notch[1] <= bottom and top <= notch[1] + NOTCH_PIN_REACH_UM:
+            gaps["notch"] = notch[0] - right
         if side is None:
             faults.append(f"pin {name} belongs to no interface")
-        elif not where[side]:
-            faults.append(f"pin {name} at ({x:.2f}, {y:.2f}) is not on the {side} edge")
+        elif side not in gaps:
+            faults.append(f"pin {name} at ({x:.2f}, {y:.2f}) is not beside the {side} edge")
+        elif not 0.0 <= gaps[side] <= PIN_EDGE_UM:
+            faults.append(f"pin {name} ends {gaps[side]:.3f} um from the {side} edge, "
+                          f"more than {PIN_EDGE_UM} um")
 
     # Routing and supply layers
     for net, shapes in layout.special.items():
