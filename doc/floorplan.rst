@@ -228,7 +228,11 @@ at the slow corner and 0.88 at the fast one, and the router's last changes can s
 After the repair the stage's worst fast hold reads within 5 ps of sign-off's.
 Setup has more room.
 Sign-off must read at least 0.55 ns at the slow corner after the repair, and the stage keeps
-0.70 ns on its own timing, which reads setup up to 0.15 ns better than sign-off's.
+0.95 ns on its own timing, which reads setup up to 0.3 ns better than sign-off's.
+The gap is widest where a small cell drives a long wire, whose delay grows fastest with the 12%
+of capacitance that the stage does not add: in release 1.1 an ``sg13g2_a221oi_1`` in the per-bin
+unit drives 63 fF with a 1.3 ns slew, and the stage read 0.953 ns on the path where sign-off read
+0.680 ns with the stage's earlier 0.70 ns margin (``runs/07_release_1_1.rst``).
 
 Checks
 ------

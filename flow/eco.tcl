@@ -25,9 +25,10 @@ use_kit_cut_resistances
 # Sign-off must read at least 0.10 ns of hold at the fast corner and 0.55 ns
 # of setup at the slow one. This session extracts one nominal capacitance for
 # both corners, where sign-off scales it by 1.12 and 0.88, so it reads setup
-# up to 0.15 ns better than sign-off, and both are asked for with room.
+# up to 0.3 ns better than sign-off where a small cell drives a long wire, and
+# both are asked for with room.
 set hold_margin 0.13
-set setup_margin 0.70
+set setup_margin 0.95
 
 # Time the routed layout
 proc report_worst_paths {file} {
