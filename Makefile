@@ -22,7 +22,7 @@ MACRO_LEFS := $(foreach macro,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x
   RM_IHPSG13_1P_256x48_c2_bm_bist,$(SRAM_DIR)/lef/$(macro).lef)
 
 .PHONY: synth floorplan pdn place picture check-floorplan check-floorplan-fault equivalence early ci-flow clean-flow \
-  cases model-test function ci pin-order spare-list
+  cases model-test function ci pin-order spare-list spare-map
 
 # Synthesis
 synth: $(NETLIST)
@@ -172,6 +172,12 @@ doc/pin_order.csv: scripts/pin_order.py $(LAST_DEF)
 spare-list: doc/spares.csv
 doc/spares.csv: scripts/spare_list.py $(LAST_DEF)
 	python3 scripts/spare_list.py --def $(LAST_DEF) --out $@
+
+# Picture of the spare groups over the routed layout
+spare-map: doc/spares.png
+doc/spares.png: scripts/spare_map.py $(LAST_DEF)
+	python3 scripts/spare_map.py --def $(LAST_DEF) --png $@ \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEFS)
 
 # Picture of the routed layout
 picture: doc/layout.png

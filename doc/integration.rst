@@ -191,6 +191,54 @@ and its edge, a signal pin more than 0.005 um from its edge in the abstract or i
 off its layer in the pin order, and a supply pin away from the feed points.
 It fails on release 1.0's abstract, whose 44 tap pins end 0.5 um short of the notch.
 
+``make chip-trial`` routes a small chip around the abstract and reads nothing else of the block:
+one wire from every signal pin to a cell outside the L, the tap wires into the notch, and
+TopMetal2 stripes over the L with vias on the ten feed squares.
+Because VDD and VSS squares share each height, the trial's TopMetal2 runs north and south over
+the block, against its preferred direction, and you will need the same at the chip.
+The trial fails on a router marker, on any chip shape on Metal1 to TopMetal1 over the L other
+than on its own pin, and on a chip shape over one of the abstract's obstructions
+(``runs/08_chip_trial.rst``).
+
+Spare cells
+-----------
+
+The block holds 36 groups of spare cells for a metal-only fix, placed beside the units in which
+late fixes land (floorplan document, Spare cells).
+Each group has two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, two ``sg13g2_inv_1``, one each of
+``sg13g2_mux2_1``, ``sg13g2_xor2_1``, ``sg13g2_a21oi_1`` and ``sg13g2_buf_4``, and two
+``sg13g2_sdfrbpq_1``, with one ``sg13g2_tiehi`` and three ``sg13g2_tielo`` of its own.
+
+=================================  ======  ==============  =====================================
+Unit                               Groups  Clock           Names
+=================================  ======  ==============  =====================================
+Per-bin unit                       10      ``clk``         ``spare_bin_0`` to ``spare_bin_9``
+Butterfly lane                     7       ``clk``         ``spare_lane_0`` to ``spare_lane_6``
+Sequencer                          4       ``clk``         ``spare_sequencer_0`` to ``_3``
+Register file and AXI slave        4       ``s_axi_aclk``  ``spare_axi_0`` to ``spare_axi_3``
+Tap output                         4       ``clk``         ``spare_tap_0`` to ``spare_tap_3``
+Capture unit                       4       ``clk``         ``spare_capture_0`` to ``_3``
+Address generator                  3       ``clk``         ``spare_agu_0`` to ``spare_agu_2``
+=================================  ======  ==============  =====================================
+
+``doc/spares.csv`` gives each group's centre in the block's coordinates, the clock tree net that
+its flip-flops hang on and its cells, from the routed layout (``make spare-list``), and
+``doc/spares.png`` shows the groups over the layout.
+A cell is named ``spare_UNIT_N_KIND`` with a copy number, for example ``spare_tap_2_mux0``, and a
+tie ``spare_UNIT_N_tielo0`` with its net ``spare_UNIT_N_tielo0_net``.
+
+Every input is tied inside its group: the NAND inputs high, every other input low, so the
+flip-flops sit in reset with their data, scan data and scan enable low.
+Outputs are open.
+A fix takes a cell's input off its tie net, wires it where it is needed, and leaves any unused
+input on a tie of the group.
+The flip-flops' clock pins are already on a leaf of their domain's clock tree, so a fix that uses
+one adds no tree branch, but it must also take ``RESET_B`` off its tie.
+The spare flip-flops are in no scan chain, so a flip-flop added by a fix is not scanned unless
+the fix also stitches it.
+The gates and ties are marked so that the flow's repairs leave them alone, and ``make
+check-spares`` checks that every group is still whole, tied and clocked in the final layout.
+
 Software
 --------
 

@@ -31,7 +31,7 @@ SRAM_VERILOG := $(foreach macro,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_51
 export VIEW_SDC FINAL_DIR ABSTRACT_RAW
 
 .PHONY: cts route final gds spef views skew clock-slew topmetal check-spares ir-map scan-shift xcheck signoff \
-  handoff check-abstract sdc-compare
+  handoff check-abstract sdc-compare update-views
 
 # Clock tree and the repairs on it
 cts: $(CTS_DB)
@@ -96,6 +96,10 @@ $(FINAL_DIR)/chest_pins.csv: doc/pin_order.csv
 
 spef: $(SPEFS)
 views: $(TIMING_VIEWS) $(FINAL_DIR)/chest.lef $(HANDOFF_SDCS) $(FINAL_DIR)/chest_pins.csv
+
+# Copy the views just built into views/, to commit them with a release
+update-views: views
+	cp $(FINAL_DIR)/chest.lef $(TIMING_VIEWS) $(HANDOFF_SDCS) $(FINAL_DIR)/chest_pins.csv views/
 
 # Layout views that the sign-off run and the own checks read
 final: gds spef views $(FINAL_DIR)/chest.v

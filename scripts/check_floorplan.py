@@ -258,7 +258,8 @@ def main():
                 cell_area += area
     utilization = 100.0 * (cell_area + macro_area) / l_area
     placed = sum(library.size[master][0] * library.size[master][1]
-                 for master, *_ in layout.components.values() if master in library.size)
+                 for master, *_ in layout.components.values()
+                 if master in library.size and not master.startswith(("sg13g2_fill", "sg13g2_decap")))
     print(f"check_floorplan: utilization over the L {utilization:.1f}% synthesized, "
           f"{100.0 * placed / l_area:.1f}% placed")
     if abs(utilization - args.utilization) > args.tolerance:
