@@ -2,16 +2,16 @@ name,figure,value
 chest,bench_latency_cycles,25405
 chest,bench_virus_end_ns,731890
 chest,bench_virus_start_ns,294026
-chest,cell_area_um2,587956
+chest,cell_area_um2,596606
 chest,core_area_um2,3.02332e+06
 chest,die_area_um2,3.05302e+06
 chest,excepted_endpoints,8
 chest,exceptions,8
-chest,hold_slack_ns,0.152139
+chest,hold_slack_ns,0.131676
 chest,max_delays_ns,25.53
 chest,period_ns,8.51
-chest,power_mw,28.327
-chest,setup_slack_ns,0.91365
-chest,synth_cells,29036
+chest,power_mw,29.1501
+chest,setup_slack_ns,0.760892
+chest,synth_cells,28976
 chest,timed_endpoints,19542
-chest,wire_length_um,2.4398e+06
+chest,wire_length_um,2.47076e+06
