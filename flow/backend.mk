@@ -30,7 +30,7 @@ SRAM_VERILOG := $(foreach macro,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_51
   RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_core_behavioral_bm_bist,$(SRAM_DIR)/verilog/$(macro).v)
 export VIEW_SDC FINAL_DIR ABSTRACT_RAW
 
-.PHONY: cts route final gds spef views skew clock-slew topmetal check-spares ir-map scan-shift xcheck signoff \
+.PHONY: cts route final gds spef views skew clock-slew topmetal check-spares equivalence-final ir-map scan-shift xcheck signoff \
   handoff check-abstract sdc-compare update-views
 
 # Clock tree and the repairs on it
@@ -157,6 +157,10 @@ check-spares: $(LAST_DEF)
 	python3 scripts/check_floorplan.py --def $(LAST_DEF) --netlist $(NETLIST) --config signoff/chest.toml \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEFS) --spares-only
 
+# Equivalence of the repaired netlist with the RTL
+equivalence-final: $(LAST_NETLIST)
+	$(call equivalence,final,$(LAST_NETLIST))
+
 # Nothing on TopMetal2 and nothing in the equalizer's notch
 topmetal: $(GDS)
 	python3 scripts/check_topmetal.py --def $(LAST_DEF) --gds $(GDS)
@@ -193,7 +197,8 @@ xcheck: $(SIM_DIR)/netlist.f tests/xcheck_tb.sv
 signoff: final
 	rm -f $(BUILD_DIR)/signoff.failed
 	signoff run signoff/chest.toml --out $(SIGNOFF_OUT) || echo "sign-off run" >> $(BUILD_DIR)/signoff.failed
-	$(MAKE) -k skew clock-slew topmetal check-spares handoff chip-trial chip-trial-bad scan-shift xcheck rules \
+	$(MAKE) -k skew clock-slew topmetal check-spares equivalence-final handoff chip-trial chip-trial-bad \
+	  scan-shift xcheck rules \
 	  TRIAL_ABSTRACT=$(FINAL_DIR)/chest.lef || echo "own checks" >> $(BUILD_DIR)/signoff.failed
 	@if [ -e $(BUILD_DIR)/signoff.failed ]; then echo "signoff: failed:" $$(cat $(BUILD_DIR)/signoff.failed); false; fi
 	@echo "signoff: sign-off run and own checks passed"
