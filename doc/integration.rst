@@ -145,11 +145,12 @@ redone or kept out of wherever the chip's windows fall short.
 
 Fill adds capacitance to the block's wires, which costs setup and barely moves hold.
 With the wire capacitance of the routed layout raised by a further 10% above sign-off's corners
-(1.232 times nominal at the slow corner, 0.968 at the fast one), the hand-off timing of the
-functional mode read 0.521 ns of setup slack at the slow corner against 0.848 ns without it, and
-0.157 ns of hold at the fast corner against 0.151 ns (``runs/04_closure.rst``).
-The block's setup slack at sign-off therefore covers the capacitance of a fill that adds up to
-about 10% to its wires while still keeping 0.55 ns, and about 25% before any path fails.
+(1.232 times nominal at the slow corner, 0.968 at the fast one), the hand-off timing of release
+1.1's functional mode read 0.397 ns of setup slack at the slow corner against 0.698 ns without
+it, and 0.153 ns of hold at the fast corner against 0.132 ns (``runs/07_release_1_1.rst``).
+Release 1.0 lost about the same, 0.848 to 0.521 ns (``runs/04_closure.rst``).
+The block's setup slack at sign-off, 0.761 ns, therefore covers the capacitance of a fill that
+adds about 7% to its wires while still keeping 0.55 ns, and about 25% before any path fails.
 Keep the chip's fill within that share over the L, or time the block again with the fill in
 place.
 
@@ -253,7 +254,8 @@ Hand-off files
 the post-route repair, and checks it.
 Run it after a whole sign-off run, because the drop map comes from that run; ``make signoff``
 does both.
-The files of release 1.0 come from the ``make signoff`` run of a clean checkout of commit 1bd8003
+The files of release 1.1 come from the ``make signoff`` run of a clean checkout of commit f6b08fd
+(``runs/07_release_1_1.rst``), and those of release 1.0 from commit 1bd8003
 (``runs/06_release.rst``).
 
 .. list-table::

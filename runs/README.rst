@@ -122,3 +122,39 @@ Runs
      - 0 gcells
      - 0 router, 0 KLayout markers (main rules)
      - 1,417,310 (587,900 cells)
+   * - ``07_release_1_1``, first whole run with spares, repair setup margin 0.70 ns
+     - b0d944a (working checkout)
+     - repaired, whole sign-off and own checks: all pass but ``record`` (setup and power moved)
+     - +0.680 (slow, extracted)
+     - 0
+     - +0.132 (fast)
+     - 0 gcells
+     - 0 router, 0 KLayout markers (main and extra rules)
+     - 1,426,000 (596,590 cells)
+   * - ``07_release_1_1``, release 1.1, ``make signoff`` from a clean checkout
+     - f6b08fd
+     - repaired, whole sign-off and own checks: SIGNOFF PASS, record within 2%, 21.9 minutes
+     - +0.761 (slow, extracted)
+     - 0
+     - +0.132 (fast)
+     - 0 gcells
+     - 0 router, 0 KLayout markers (main and extra rules)
+     - 1,426,016 (596,606 cells)
+   * - ``07_release_1_1``, release 1.1, ``signoff run --release``
+     - f6b08fd
+     - release bars: SIGNOFF PASS, nothing pending, 8.4 minutes
+     - +0.761 (slow, extracted)
+     - 0
+     - +0.132 (fast)
+     - 0 gcells
+     - 0 router, 0 KLayout markers (main rules)
+     - 1,426,016 (596,606 cells)
+   * - ``08_chip_trial``, the abstract routed at chip level
+     - f6b08fd
+     - chip-level route of the release 1.1 abstract: pass; release 1.0's abstract: 66 chip shapes over the L
+     - not timed
+     - not timed
+     - not timed
+     - not reported
+     - 0 router markers
+     - not applicable

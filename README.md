@@ -14,47 +14,56 @@ The picture shows the routed layout after the post-route repair, without the sup
 L-shaped outline with the equalizer's notch in the northeast, the five macro rows and the logic
 spine at the notch's south edge.
 `doc/ir_map.png` is the static drop map of both rails at 1.25 times the power-virus power, drawn
-by `make ir-map`.
+by `make ir-map`, and `doc/spares.png` shows the 36 spare groups over the placed cells.
 
 ## Status
 
-Release 1.0 is commit 1bd8003; the commits after it change only documents and run records.
+Release 1.1 is commit f6b08fd; the commits after it change only documents and run records.
 From a clean checkout of that commit, `make signoff` gave SIGNOFF PASS in both modes at the
 slow, typical and fast corners, with the kit's extra DRC rules, and the project's own checks
 passed; `signoff run signoff/chest.toml --release` then passed with nothing pending
-(`runs/06_release.rst`).
+(`runs/07_release_1_1.rst`).
 The RTL is frozen at commit 1a1f10e with an outline of 1,999.20 x 1,527.12 um (3.053 mm2); one
 later change (commit d05681b) removed two open multiplexer defaults so that equivalence is
 proved without relaxing `x`.
 The figures below come from the release run unless the row names another.
 
+| Release | Commit | What changed | Record |
+| --- | --- | --- | --- |
+| 1.1 | f6b08fd | 36 spare cell groups, pins on their edges and on tracks, chip-level trial of the abstract, latency stated and checked exactly | `runs/07_release_1_1.rst` |
+| 1.0 | 1bd8003 | first signed-off layout with hand-off views | `runs/06_release.rst` |
+
+Each release builds from its own commit with `make signoff`.
+
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup | 8.51 ns at slow, 0.25 ns uncertainty, 5% OCV | +0.914 ns slack (func, slow, extracted) | sign-off `slack` |
-| Hold, both modes | met at every corner, 0.05 ns uncertainty; +0.10 ns after the repair stage | +0.152 ns slack (fast) | sign-off `slack` |
+| Core clock, setup | 8.51 ns at slow, 0.25 ns uncertainty, 5% OCV; +0.55 ns after the repair stage | +0.761 ns slack (func, slow, extracted) | sign-off `slack` |
+| Hold, both modes | met at every corner, 0.05 ns uncertainty; +0.10 ns after the repair stage | +0.132 ns slack (fast) | sign-off `slack` |
 | AXI clock | 17.02 ns, 0.5 ns setup uncertainty, 0.3 ns offset to `clk` | met in the same run | sign-off `slack` |
-| Scan shift | 20 MHz | +22.708 ns setup slack (slow) | sign-off `slack` |
-| Clock skew, every sink with the SRAMs | at most 0.6 ns | 0.419 ns slow, 0.276 typical, 0.204 fast | `make skew` |
-| Static IR drop at 1.25 times power-virus power | under 24 mV per rail | VDD 4.62 mV, VSS 6.11 mV | `make ir-map` |
-| Power in the power-virus window | | 28.33 mW at the settings of highest activity | sign-off `power` |
-| Latency, last sync symbol to last tap | at most 28,000 cycles | 25,405 cycles | testbench run `workload` |
-| Size | about 31,000 cells, at most 62,000 | 28,976 synthesized at `LANES = 1` | sign-off `size` |
-| Utilization over the L | 53% at RTL freeze | 52.9% synthesized | `make check-floorplan` |
+| Scan shift | 20 MHz | +22.709 ns setup slack (slow) | sign-off `slack` |
+| Clock skew, every sink with the SRAMs | at most 0.6 ns | 0.411 ns slow, 0.258 typical, 0.189 fast | `make skew` |
+| Static IR drop at 1.25 times power-virus power | under 24 mV per rail | VDD 5.01 mV, VSS 5.87 mV | `make ir-map` |
+| Power in the power-virus window | | 29.15 mW at the settings of highest activity | sign-off `power` |
+| Latency, last sync symbol to last tap | at most 28,000 cycles; exactly as the specification's Latency section gives | 25,405 cycles in the workload run; 142 estimates checked exactly over eight runs | testbench |
+| Size | about 31,000 cells, at most 62,000 | 28,976 synthesized at `LANES = 1`, and 432 spare cells | sign-off `size`; `make check-spares` |
+| Utilization over the L | 53% at RTL freeze | 52.4% synthesized, 58.4% placed | `make check-floorplan` |
+| Spare cells | 30 to 40 groups beside the units, inputs tied in the group | 36 groups of 12 cells and 4 ties, 4 on `s_axi_aclk` | `make check-spares` |
+| Pins | every signal pin on the edge it faces | all 199 within 0.005 um, in the layout and the abstract | `make check-abstract` |
+| Abstract at chip level | a chip router connects every pin without crossing the L | 199 nets, 0 markers, no chip shape over the L | `make chip-trial` |
 | DRC (main and extra rules), LVS, antennas, routing, parasitics | clean | clean | sign-off `drc`, `lvs`, `antenna`, `routing`, `parasitics` |
-| Equivalence | netlists equal to the RTL | equal, with `x` not relaxed | sign-off `equiv`, `rtl`; `make equivalence` |
-| Testbench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 11 of 11; 99.82% and 98.91%; 27 of 30 and 15 of 20 | `make function` |
-| Internal rules of the surviving mutants | every rule holds, every mutant caught | 10 runs pass; 8 of 8 mutants caught | `make rules` in the release run; `make rules-faults` at commit 451921c |
+| Equivalence | netlists equal to the RTL | equal, with `x` not relaxed, the repaired netlist with spares included | sign-off `equiv`, `rtl`; `make equivalence equivalence-final` |
+| Testbench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 11 of 11; 99.82% and 98.91%; 28 of 30 and 15 of 20 | `make function` |
+| Internal rules of the eight mutants that release 1.0's sign-off missed | every rule holds, every mutant caught | 10 runs pass; 8 of 8 mutants caught | `make rules` in the release run; `make rules-faults` at commit f6b08fd |
 | Scan chains | eight, every chain shifts | 7 x 611 and 202 flip-flops, all shift | `make scan-shift` |
 | Nothing on TopMetal2 or in the notch | none | none, in the GDS and in the LEF abstract | `make topmetal`, `make check-abstract` |
 | Hand-off constraints | port slack equal to the sign-off constraints' within 10 ps | within 1 ps | `make sdc-compare` |
 
 ## What is open
 
-- Eight mutants survive sign-off's mutant check. Each breaks an internal rule that the
-  specification now states, and `make rules-faults` shows an assertion of `make rules` catching
+- Seven mutants survive sign-off's mutant check. Each breaks an internal rule that the
+  specification states, and `make rules-faults` shows an assertion of `make rules` catching
   each one, but the sign-off bench may not bind assertions inside the design, so its score does
-  not count them. One of them lengthens the latency by 7 cycles, which the specification bounds
-  but does not fix.
+  not count them.
 - The block has no metal fill and the kit's density rules were not run on it. They can only pass
   on the chip, whose fill must cover the block (`doc/integration.rst`, Metal fill).
 - The design review's R3 bound (noise floor within 1 dB of the echo-free run) does not hold and
@@ -62,7 +71,8 @@ The figures below come from the release run unless the row names another.
 - The model's field sync sequences and 8-VSB mode symbols match published quotations of the
   ATSC standard's section on the data field sync; the standard's own text was not found in
   stored documentation, so they are not confirmed against it.
-- The abstract has not been read by a chip-level router.
+- The spares have not served a metal-only change yet, and the chip trial's layout was not run
+  through the kit's DRC deck.
 - `LANES = 4` is not built, and the per-bin unit is larger than planned (13,364 cells with its
   macros against 8,000).
 
@@ -74,7 +84,7 @@ installed sign-off command `signoff`, which is the project's sign-off.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model tests, testbench with coverage and mutants, the rule assertions, synthesis through placement, floorplan check, equivalence and the early sign-off |
+| `make ci` | the test command: model tests, testbench with coverage and mutants, the rule assertions, synthesis through placement, floorplan check and its spare fault, equivalence, the early sign-off and the chip trial |
 | `make cases` | writes the test cases from the reference model |
 | `make function` | testbench, coverage and mutants through `signoff` |
 | `make synth`, `make place` | synthesis and the flow through placement |
@@ -85,6 +95,10 @@ installed sign-off command `signoff`, which is the project's sign-off.
 | `make handoff` | after a sign-off run: the hand-off folder with timing reports and the drop map, checked |
 | `make picture` | the layout picture |
 | `make pin-order` | the pin order of the routed layout, in `doc/pin_order.csv` |
+| `make check-spares`, `make spare-list`, `make spare-map` | the spare groups checked on the final layout, listed in `doc/spares.csv` and drawn in `doc/spares.png` |
+| `make chip-trial`, `make chip-trial-bad` | the abstract routed at chip level, and the same on a copy with a covered pin, which must fail |
+| `make equivalence-final` | the repaired netlist proved equal to the RTL |
+| `make update-views` | copies the views just built into `views/` |
 
 `build/` holds every result and is not committed.
 `views/` holds the committed hand-off views (LEF abstract, Liberty, stand-alone constraints and
@@ -94,8 +108,9 @@ pin order), which every whole sign-off run proves equal to the ones built from t
 
 - `doc/plan.rst`: the specification, with the arithmetic, schedule, resets and verification.
 - `doc/interface.rst`: ports, streams, registers and what happens where requests meet.
-- `doc/floorplan.rst`: the outline, macro rows, pins and power grid.
-- `doc/integration.rst`: what the chip must provide, the hand-off files and the metal fill.
+- `doc/floorplan.rst`: the outline, macro rows, pins, power grid, spare cells and margins.
+- `doc/integration.rst`: what the chip must provide, the abstract, the spares, the hand-off files
+  and the metal fill.
 - `doc/design_review.rst`: the review's findings and the tests that cover them.
 - `runs/`: the table of runs and a record of each run that decided something.
 - `tools/README.rst`: the tools, their versions and which one runs each step.
