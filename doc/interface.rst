@@ -122,6 +122,9 @@ which ``tap_ready`` is high.
 ``tap_ready`` may be high or low in any cycle, before or during ``tap_valid``.
 ``tap_valid`` is low while the core's internal reset is set, and a tap not yet accepted when the
 core reset arrives is lost.
+With ``tap_ready`` high, the last tap is accepted a fixed number of ``clk`` cycles after the field
+sync segment's symbol 831, which the specification's Latency section gives from the settings and
+the symbol gaps (25,412 cycles at the reset settings with no gaps), and never more than 28,000.
 
 AXI4-Lite slave
 ---------------
