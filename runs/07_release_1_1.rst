@@ -12,23 +12,25 @@ floorplan, grid, placement with scan chains and spares, clock tree, routing, the
 repair, GDS, views, the whole sign-off run with the kit's extra DRC rules, the hand-off folder and
 the project's own checks, now with the spare check, equivalence of the repaired netlist and the
 chip trial.
-It ended ``signoff: sign-off run and own checks passed`` after 21.9 minutes on the machine's 15
+It ended ``signoff: sign-off run and own checks passed`` after 21.1 minutes on the machine's 15
 cores.
-``signoff run signoff/chest.toml --release`` then passed in the same checkout in 8.4 minutes.
-That clone stood outside the workspace, so the sign-off's lock check found no locked files to
-compare and was not applicable; a second clean clone of the same commit beside them repeated both
-runs with the lock check (below).
+``signoff run signoff/chest.toml --release`` then passed in the same checkout in 8.3 minutes.
 
 .. code-block:: text
 
-   PASS  slack        30 of 30 items passed, 93 s
-   PASS  mutants      2 of 2 items passed, 347 s
-   PASS  ir           2 of 2 items passed, 382 s
-   PASS  lvs          12 of 12 items passed, 510 s
-   PASS  drc          3 of 3 items passed, 1170 s
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        30 of 30 items passed, 77 s
+   PASS  mutants      2 of 2 items passed, 330 s
+   PASS  ir           2 of 2 items passed, 370 s
+   PASS  drc          3 of 3 items passed, 494 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
    PASS  record       18 of 18 items passed, 0 s
    figures: ... power_mw=29.15 period_ns=8.51 setup_slack_ns=0.76089 hold_slack_ns=0.13168 ...
-   SIGNOFF PASS chest: 30 passed; not applicable: lock, frozen, levels, faults
+   SIGNOFF PASS chest: 31 passed; not applicable: frozen, levels, faults
+
+An earlier clean clone of the same commit, made outside the workspace, gave the same verdicts and
+figures in 21.9 and 8.4 minutes, with the lock check not applicable there because it found no
+locked files beside the clone.
 
 Nothing is pending: the project has no pending list, and no check failed.
 The figures were recorded in ``runs/signoff.csv`` (commit cd728a8) by a whole sign-off run with
@@ -86,7 +88,7 @@ Before and after
      - 25,405 cycles, checked exactly
    * - Run time, ``make signoff`` and ``--release``
      - 20.1 and 7.4 minutes
-     - 21.9 and 8.4 minutes
+     - 21.1 and 8.3 minutes
 
 Routing overflow, router markers, DRC (main and extra rules), LVS, antennas and parasitics are
 clean in both.

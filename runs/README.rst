@@ -133,7 +133,7 @@ Runs
      - 1,426,000 (596,590 cells)
    * - ``07_release_1_1``, release 1.1, ``make signoff`` from a clean checkout
      - f6b08fd
-     - repaired, whole sign-off and own checks: SIGNOFF PASS, record within 2%, 21.9 minutes
+     - repaired, whole sign-off and own checks: SIGNOFF PASS, record within 2%, 21.1 minutes
      - +0.761 (slow, extracted)
      - 0
      - +0.132 (fast)
@@ -142,7 +142,7 @@ Runs
      - 1,426,016 (596,606 cells)
    * - ``07_release_1_1``, release 1.1, ``signoff run --release``
      - f6b08fd
-     - release bars: SIGNOFF PASS, nothing pending, 8.4 minutes
+     - release bars: SIGNOFF PASS, nothing pending, 8.3 minutes
      - +0.761 (slow, extracted)
      - 0
      - +0.132 (fast)
