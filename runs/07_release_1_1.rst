@@ -123,7 +123,8 @@ the placement, fails as it must, in CI too:
 
 The 72 spare flip-flops add 64 ``clk`` and 8 ``s_axi_aclk`` sinks and 12 clock buffers.
 They draw 0.34 mW in the virus window, all of it clock pin power since they hold 0, and the
-leaves that reach them 0.44 mW more, which together are the 0.82 mW of added power.
+clock tree, with its 12 more buffers, draws 0.44 mW more, which together make the 0.82 mW of
+added power.
 The spares, the placed netlist and the repaired netlist are proved equal to the RTL by the
 equivalence job (``make equivalence equivalence-final``), and the scan shift of all eight chains
 (7 x 611 and 202 flip-flops, spares in none) and the four-state reset run pass.
