@@ -5,6 +5,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
 Each finding below has the case that failed, its severity, the fix that the specification now
 carries (or the reason for none) and the test or run that covers it.
 A second review of the plan added findings S1 to S4.
+Revision 1.2 was reviewed in the same way against its plan and the design as built, which added
+findings R17 to R19.
 
 .. list-table::
    :header-rows: 1
@@ -141,3 +143,38 @@ A second review of the plan added findings S1 to S4.
      - A field sync during a capture discards it and restarts at symbol 0; the discard is counted
        and reported.
      - bench run ``overrun`` (restart after 300 symbols, taps equal to the new field's)
+   * - R17
+     - The new crossing from the event stretch in the sequencer's spares to the ``START`` bit in
+       the AXI spares, about two gates and 100 um, arrives about 0.24 ns after the clock at the
+       fast corner against 0.35 ns of hold uncertainty between the clocks, in both modes. The
+       capture start, taken ahead of the settings snapshot's hold buffers, is as short, and a
+       metal-only change cannot add a repair buffer.
+     - high
+     - About 0.2 ns of delay on each such path from spare buffers and inverter pairs, counted
+       among the spares that the change uses and timed at the fast corner in both modes before
+       routing.
+     - sign-off hold at the fast corner in both modes on ``signoff/chest_start_irq.toml``, with
+       the slack of each new path listed in ``runs/09_start_irq.rst``
+   * - R18
+     - A capture starts in cycle c and the core's internal reset is set from cycle c+1. The reset
+       clears the stretch at the end of c+1, so ``START`` is set only when that edge is an
+       ``s_axi_aclk`` edge, in one phase of two, although the capture did start and sampled the
+       settings. The other four events behave the same.
+     - medium
+     - None in the logic, since the loss matches that of the other events. The interface
+       specification states that such a reset may lose ``START`` and that the capture did start
+       and sampled the settings.
+     - bench run ``start_irq`` (core reset asserted in each cycle around a capture start, at both
+       ``s_axi_aclk`` phases) on the patched RTL and on the revision's netlist
+   * - R19
+     - Release 1.1's own checks fail on the revision's layout: the spare check wants every spare
+       input tied and every output open, and the scan shift takes release 1.1's chain lengths
+       (7 x 611 and 202). The floorplan check's chain tracer would also stop at a wired spare,
+       but it reads release 1.1's placement, which the revision does not change.
+     - medium
+     - The change's script writes the spares that it used and the new chain lengths. The revision
+       runs the spare check on the untouched groups and the scan shift with the new lengths,
+       while release 1.1's checks stay as they are and pass on its own database.
+     - ``make start-irq-check-spares``, ``make start-irq-scan-shift``, and
+       ``make start-irq-spare-fault`` (the spare check seen to fail on a used spare left off the
+       list), all in ``make signoff``

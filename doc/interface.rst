@@ -164,8 +164,8 @@ Register map
    * - 0x000
      - ``ID``
      - RO
-     - 0x0001_0001
-     - [31:16] version 1, [15:0] ``LANES`` (1)
+     - 0x0002_0001
+     - [31:16] version 2, [15:0] ``LANES`` (1)
    * - 0x004
      - ``CTRL``
      - RW
@@ -187,12 +187,13 @@ Register map
        [1] ``OVERRUN``: a field sync was dropped;
        [2] ``RESTART``: a partial capture was discarded by a new field sync;
        [3] ``OVERFLOW``: an estimate saturated a value (channel estimator specification,
-       Arithmetic notation), set when that estimate's last tap is accepted
+       Arithmetic notation), set when that estimate's last tap is accepted;
+       [4] ``START``: a capture started, a restart included
    * - 0x010
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - [3:0], one bit for each ``IRQ_STATUS`` bit
+     - [4:0], one bit for each ``IRQ_STATUS`` bit
    * - 0x014
      - ``COUNTS``
      - RO
@@ -248,10 +249,25 @@ Register map
      - [15:0] latency of the last estimate in ``clk`` cycles, saturating at 0xFFFF, cleared by
        the core reset
 
+The map is that of revision 1.2.
+Releases 1.0 and 1.1 read version 1 in ``ID[31:16]``, and there bit 4 of ``IRQ_STATUS`` and of
+``IRQ_ENABLE`` reads 0 and ignores writes.
+
 ``IRQ_STATUS`` bits are set by the event and cleared by writing 1.
 When an event and a clearing write meet in one cycle, the bit stays set.
 ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero, one ``s_axi_aclk`` cycle after the
 change.
+
+``START`` is set by every capture start, whether the block was idle, was sending the previous
+field's taps or restarted a capture (channel estimator specification, Field sync acceptance).
+A field sync that is dropped or ignored does not set it.
+The settings are sampled as a capture starts, and ``START`` marks that moment for firmware.
+
+When the core's internal reset is set in the cycle after an event, the event may be lost, because
+the reset can clear it before an ``s_axi_aclk`` edge has seen it (in one phase of two).
+This holds for ``START`` as for the other four events.
+A capture whose ``START`` is lost this way did start and sampled the settings before the reset
+cleared it.
 
 Reference memory access
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -387,6 +387,9 @@ It is handled as follows, in this order:
    * - idle, or tap output of the previous field
      - a capture starts, and the settings are sampled
 
+In revision 1.2 every capture start, a restart included, also sets ``IRQ_STATUS.START``.
+A field sync that is ignored or dropped does not.
+
 The forward transform of a capture starts once the previous field's last tap has been accepted,
 since it writes buffer 1, which the tap output reads.
 A field's latency therefore includes any back-pressure on the previous field's taps.
@@ -396,6 +399,21 @@ Settings are sampled into the core when a capture starts, so a setting written d
 affects the next capture.
 The reference memory is not sampled: firmware clears ``CTRL.ENABLE``, waits for ``STATUS.BUSY``
 to clear, and only then changes the reference and the masks.
+
+Events and interrupt
+--------------------
+
+The sequencer raises each interrupt event as a one-cycle ``clk`` pulse: ``DONE``, ``OVERRUN``,
+``RESTART``, ``OVERFLOW`` and, in revision 1.2, ``START`` from the capture start.
+It stretches every pulse to two ``clk`` cycles (``event_delayed`` and ``event_level``), so the
+AXI domain sees it on one ``s_axi_aclk`` edge whichever phase the pulse falls in.
+On that edge the register file sets the event's ``IRQ_STATUS`` bit.
+A write of 1 clears the bit, except in a cycle in which its event sets it, and ``irq`` is
+registered from ``IRQ_STATUS & IRQ_ENABLE``.
+
+The core's internal reset clears the stretch.
+An event in the cycle before that reset is therefore seen only when the end of the next cycle is
+an ``s_axi_aclk`` edge, and ``START`` is no exception (interface specification, Register map).
 
 Latency
 -------
@@ -473,6 +491,27 @@ its commit.
 Commit d05681b is the one such change: the equivalence job found an open multiplexer default in
 the logic of ``u_agu.read_buffer`` and ``u_capture.point_index``, and both registers are now
 written without one, with the same priority.
+
+Revision 1.2
+------------
+
+Revision 1.2 adds the capture-start interrupt (``IRQ_STATUS.START``, ``IRQ_ENABLE[4]`` and
+version 2 in ``ID``) to release 1.1 as a metal-only change.
+It is made on release 1.1's routed layout from the spare groups placed there, so no cell is
+added, removed or moved and only the wiring of Metal1 to Metal5 changes.
+
+The RTL and testbench changes are kept as a patch, ``eco/start_irq.patch``, which make applies to
+a copy of the sources.
+Release 1.1's RTL, testbench, constraints and flow scripts stay unchanged, so that make rebuilds
+its routed database exactly, and the change starts from that database.
+The patched testbench adds the run ``start_irq``, which asserts the core reset in each cycle
+around a capture start at both ``s_axi_aclk`` phases.
+
+The revision is signed off with its own configuration, ``signoff/chest_start_irq.toml``, which
+keeps the limits of release 1.1 and starts from its rebuilt routed database.
+Release 1.1's spare check and scan shift expect untouched spares and its own chain lengths, so the
+revision runs the spare check on the groups that it leaves untouched and the scan shift with its
+new chain lengths (design review, R19).
 
 Verification
 ------------
