@@ -163,6 +163,9 @@ ci: model-test function rules ci-flow chip-trial
 # Clock tree, routing, GDS, views and sign-off
 include flow/backend.mk
 
+# Revision 1.2, a metal-only change on release 1.1
+include flow/start_irq.mk
+
 # Pin order of the routed layout, for the hand-off
 pin-order: doc/pin_order.csv
 doc/pin_order.csv: scripts/pin_order.py $(LAST_DEF)

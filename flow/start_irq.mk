@@ -1,0 +1,123 @@
+# Revision 1.2 of chest: the capture-start interrupt in metal on release 1.1
+
+# Folders of the revision
+# A sub-make that moves BUILD_DIR into the revision's folder is given these,
+# so they keep naming release 1.1's database and the revision's own files.
+START_IRQ_ROOT ?= $(BUILD_DIR)/start_irq
+START_IRQ_BASE ?= $(ECO_DB)
+START_IRQ_BASE_DEF ?= $(ECO_DEF)
+START_IRQ_SIGNOFF ?= $(BUILD_DIR)/signoff/chest_start_irq
+START_IRQ_PATCH := eco/start_irq.patch
+START_IRQ_SOURCE := $(START_IRQ_ROOT)/source
+START_IRQ_STAMP := $(START_IRQ_SOURCE)/applied
+START_IRQ_RTL ?= $(addprefix $(START_IRQ_SOURCE)/,$(RTL_FILES))
+START_IRQ_BENCH ?= $(addprefix $(START_IRQ_SOURCE)/,$(shell python3 -c \
+  'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))'))
+START_IRQ_DESIGN := $(START_IRQ_ROOT)/design.json
+START_IRQ_SYNTH := $(START_IRQ_ROOT)/synth/chest.synth.v
+START_IRQ_LAYOUT := $(START_IRQ_ROOT)/layout
+START_IRQ_DB := $(START_IRQ_LAYOUT)/chest.start_irq.odb
+START_IRQ_DEF := $(START_IRQ_LAYOUT)/chest.start_irq.def
+START_IRQ_NETLIST := $(START_IRQ_LAYOUT)/chest.start_irq.v
+START_IRQ_USED := $(START_IRQ_LAYOUT)/used_spares.txt
+START_IRQ_CHAINS := $(START_IRQ_LAYOUT)/chains.txt
+START_IRQ_FINAL := $(START_IRQ_ROOT)/final
+START_IRQ_SIM := $(START_IRQ_ROOT)/backend/sim
+START_IRQ_VIEWS := views/start_irq
+
+.PHONY: start-irq-source start-irq-synth start-irq start-irq-paths start-irq-final start-irq-checks \
+  start-irq-check-spares start-irq-spare-fault start-irq-scan-shift start-irq-function start-irq-signoff \
+  start-irq-update-views start-irq-equivalence
+
+# Patched copy of release 1.1's RTL and testbench
+# The patch must apply exactly, without offset or fuzz, to release 1.1's files.
+start-irq-source: $(START_IRQ_STAMP)
+$(START_IRQ_STAMP): $(START_IRQ_PATCH) $(RTL_FILES) $(wildcard tb/*.sv) design.json
+	rm -rf $(START_IRQ_SOURCE)
+	mkdir -p $(START_IRQ_SOURCE)
+	cp -r rtl tb design.json $(START_IRQ_SOURCE)/
+	@if ! patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(START_IRQ_SOURCE) -i $(abspath $<) \
+	  > $(START_IRQ_SOURCE)/patch.log 2>&1 || grep -qiE 'offset|fuzz|reject|reversed' $(START_IRQ_SOURCE)/patch.log; then \
+	  cat $(START_IRQ_SOURCE)/patch.log; echo "start-irq: $< does not apply cleanly to release 1.1's files"; false; fi
+	@sed 's/^/start-irq: /' $(START_IRQ_SOURCE)/patch.log
+	touch $@
+
+$(START_IRQ_RTL) $(START_IRQ_BENCH) $(START_IRQ_SOURCE)/design.json: $(START_IRQ_STAMP)
+
+# Design description of the revision, with the patched files under the build folder
+$(START_IRQ_DESIGN): $(START_IRQ_SOURCE)/design.json
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); folder = sys.argv[2]; \
+	  design["files"] = [folder + "/" + name for name in design["files"]]; \
+	  design["bench"]["files"] = [folder + "/" + name for name in design["bench"]["files"]]; \
+	  json.dump(design, open(sys.argv[3], "w"), indent=2)' $< $(START_IRQ_SOURCE) $@
+
+# Synthesis of the patched copy, for equivalence and the sign-off run
+start-irq-synth: $(START_IRQ_SYNTH)
+$(START_IRQ_SYNTH): tools/synth.tcl $(START_IRQ_RTL) $(SDC_FUNC)
+	mkdir -p $(START_IRQ_ROOT)/synth
+	export RTL_FILES="$(START_IRQ_RTL)"; $(call synthesize,$(START_IRQ_ROOT)/synth,$(SDC_FUNC))
+	@grep -E '^ +[0-9]+ .* cells$$' $(START_IRQ_ROOT)/synth/cell_counts.rpt
+
+# Spares wired on release 1.1's repaired layout and the touched nets routed again
+start-irq: $(START_IRQ_DEF)
+$(START_IRQ_DB) $(START_IRQ_DEF) $(START_IRQ_NETLIST) $(START_IRQ_USED) $(START_IRQ_CHAINS) &: flow/start_irq.tcl \
+    flow/start_irq_paths.tcl flow/corners.tcl flow/common.tcl $(START_IRQ_BASE)
+	export START_IRQ_BASE=$(START_IRQ_BASE) START_IRQ_DIR=$(START_IRQ_LAYOUT); \
+	  $(call layout_stage,start_irq,flow/start_irq.tcl,placement power_grid routed route_violations antennas)
+	@grep -E '^start_irq(_placed|_routed)?: ' $(START_IRQ_ROOT)/start_irq.log
+	python3 flow/def_order.py --def $(START_IRQ_DEF)
+
+# New paths in both modes on placement estimates, before routing
+start-irq-paths: $(START_IRQ_DB)
+	export START_IRQ_DIR=$(START_IRQ_LAYOUT) MODE=func MODE_SDC=$(SDC_FUNC); \
+	  $(call layout_stage,start_irq-paths-func,flow/start_irq_timing.tcl,placement)
+	export START_IRQ_DIR=$(START_IRQ_LAYOUT) MODE=shift MODE_SDC=$(SDC_SHIFT); \
+	  $(call layout_stage,start_irq-paths-shift,flow/start_irq_timing.tcl,placement)
+	@cat $(START_IRQ_LAYOUT)/new_paths_placed_func.rpt $(START_IRQ_LAYOUT)/new_paths_placed_shift.rpt
+
+# Targets of release 1.1's flow, run on the revision's files
+start_irq_make = $(MAKE) --no-print-directory BUILD_DIR=$(START_IRQ_ROOT) START_IRQ_ROOT=$(START_IRQ_ROOT) \
+  START_IRQ_BASE=$(START_IRQ_BASE) START_IRQ_BASE_DEF=$(START_IRQ_BASE_DEF) START_IRQ_SIGNOFF=$(START_IRQ_SIGNOFF) \
+  LAST_DB=$(START_IRQ_DB) LAST_DEF=$(START_IRQ_DEF) LAST_NETLIST=$(START_IRQ_NETLIST) \
+  RTL_FILES="$(START_IRQ_RTL)" START_IRQ_RTL="$(START_IRQ_RTL)" START_IRQ_BENCH="$(START_IRQ_BENCH)" \
+  SIGNOFF_OUT=$(START_IRQ_SIGNOFF)
+
+# GDS, parasitics, views and netlist of the revision
+start-irq-final: $(START_IRQ_DEF) $(START_IRQ_SYNTH) $(START_IRQ_DESIGN)
+	$(start_irq_make) final
+
+# Copy the revision's views into views/start_irq, to commit them with the release
+start-irq-update-views: start-irq-final
+	mkdir -p $(START_IRQ_VIEWS)
+	cp $(START_IRQ_FINAL)/chest.lef $(START_IRQ_FINAL)/chest_*.lib $(START_IRQ_FINAL)/chest_*_*.sdc \
+	  $(START_IRQ_FINAL)/chest_pins.csv $(START_IRQ_VIEWS)/
+
+# Equivalence of the revision's netlist with the patched RTL
+start-irq-equivalence: $(START_IRQ_NETLIST) $(START_IRQ_SYNTH)
+	$(start_irq_make) equivalence-final
+
+# Scan shift through every chain with the revision's chain lengths
+start-irq-scan-shift: $(START_IRQ_NETLIST) $(START_IRQ_CHAINS) tests/scan_shift_tb.sv
+	$(start_irq_make) $(START_IRQ_SIM)/netlist.f
+	$(call gate_simulation,$(START_IRQ_SIM)/netlist.f,tests/scan_shift_tb.sv,scan_shift_tb,$(START_IRQ_SIM)/scan_shift.log,\
+	  $(shell sed -n 's/^scan: chain \([0-9]\) on .* holds \([0-9]*\) flip-flops$$/+length\1=\2/p' $(START_IRQ_CHAINS)))
+	@grep -E '^scan:' $(START_IRQ_SIM)/scan_shift.log
+
+# Testbench and rules of the revision in the sign-off command's checks and the simulator
+start-irq-function: $(START_IRQ_DESIGN)
+	signoff run signoff/chest_start_irq.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD_DIR)/signoff/start_irq_function
+
+# Own checks of the revision, after its sign-off run
+# Release 1.1's checks run on the revision's files, except the spare check and
+# the scan shift, which take the spares used and the new chain lengths.
+start-irq-checks:
+	$(start_irq_make) -k skew clock-slew topmetal equivalence-final check-abstract sdc-compare ir-map xcheck \
+	  chip-trial chip-trial-bad rules TRIAL_ABSTRACT=$(START_IRQ_FINAL)/chest.lef \
+	  RULES_BENCH="$(START_IRQ_BENCH) tb/chest_rules.sv" RULES_RUNS="$(RULES_RUNS) start_irq"
+	$(MAKE) --no-print-directory -k start-irq-paths start-irq-check-spares start-irq-spare-fault start-irq-scan-shift
+
+# Sign-off of the revision and its own checks
+start-irq-signoff: start-irq-final
+	signoff run signoff/chest_start_irq.toml --out $(START_IRQ_SIGNOFF) || echo "revision sign-off run" >> $(BUILD_DIR)/signoff.failed
+	$(MAKE) --no-print-directory -k start-irq-checks || echo "revision's own checks" >> $(BUILD_DIR)/signoff.failed
