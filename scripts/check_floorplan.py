@@ -158,6 +158,40 @@ class Library:
                 self.direction[name] = dict(re.findall(r"PIN (\S+)\s+DIRECTION (\w+)", body))
 
 
+def read_used_spares(path):
+    """Spare instances that a change wires into the logic, from the first field of each line."""
+    names = []
+    for line in open(path):
+        words = line.split()
+        if words and not words[0].startswith("#"):
+            names.append(words[0])
+    return names
+
+
+def read_chains(path, faults):
+    """Chain lengths in the placement log's own lines, as {index: (clock, count)} and the total."""
+    lengths = {}
+    total = None
+    for number, line in enumerate(open(path), 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        chain = re.fullmatch(r"scan: chain (\d+) on (\S+) holds (\d+) flip-flops", line)
+        summary = re.fullmatch(r"scan: (\d+) flip-flops in (\d+) chains", line)
+        if chain:
+            index = int(chain.group(1))
+            if index in lengths:
+                faults.append(f"{path} gives chain {index} twice")
+            lengths[index] = (chain.group(2), int(chain.group(3)))
+        elif summary:
+            if total is not None:
+                faults.append(f"{path} gives the total twice")
+            total = (int(summary.group(1)), int(summary.group(2)))
+        else:
+            faults.append(f"{path} line {number} is not a chain length: {line}")
+    return lengths, total
+
+
 def overlaps(box, other, margin=1e-6):
     return (box[0] < other[2] - margin and other[0] < box[2] - margin and
             box[1] < other[3] - margin and other[1] < box[3] - margin)
@@ -173,9 +207,26 @@ def main():
     parser.add_argument("--tolerance", type=float, default=1.0)
     parser.add_argument("--spares-only", action="store_true",
                         help="check only the spare cell groups, as on the final layout")
+    parser.add_argument("--used-spares", metavar="FILE",
+                        help="spare cells that a metal change uses, exempt from the rules of untouched spares")
+    parser.add_argument("--chains", metavar="FILE",
+                        help="chain lengths in the placement log's format, compared with the traced chains")
     args = parser.parse_args()
+    if args.chains and args.spares_only:
+        parser.error("--chains needs the chain trace of the full check, which --spares-only skips")
 
+    # Spares in use by a metal change
     faults = []
+    used = set()
+    if args.used_spares:
+        names = read_used_spares(args.used_spares)
+        used = set(names)
+        if not names:
+            faults.append(f"{args.used_spares} lists no spare cell")
+        for name in sorted({name for name in names if names.count(name) > 1}):
+            faults.append(f"{args.used_spares} lists {name} twice")
+        print(f"check_floorplan: {len(used)} spare cells in use from {args.used_spares}", flush=True)
+
     print(f"check_floorplan: reading {args.layout}", flush=True)
     layout = Layout(args.layout)
     library = Library(args.lef)
@@ -225,7 +276,7 @@ def main():
                     ends.append((inst, pin, inverted))
         return ends
     if args.spares_only:
-        check_spares(layout, library, pins_of, driver, root, faults)
+        check_spares(layout, library, pins_of, driver, root, used, faults)
         report(faults)
 
     # Notch of 40% of the width and half the height, blocked for cells and every layer
@@ -348,11 +399,12 @@ def main():
                 faults.append(f"signal net {net} has a wire on {shape[1]}")
                 break
 
-    # Scan chains
+    # Scan chains, through the spare flip-flops in use
     scan_flops = {inst for inst, (master, *_) in layout.components.items()
-                  if master.startswith("sg13g2_sdf") and not inst.startswith("spare_")}
+                  if master.startswith("sg13g2_sdf") and (not inst.startswith("spare_") or inst in used)}
     seen = set()
     chains = 0
+    traced = {}
     for index in range(CHAIN_COUNT):
         loads = reach(layout.pins.get(f"scan_in[{index}]", (None,))[0])
         members = []
@@ -389,11 +441,53 @@ def main():
         if root(pins_of.get((members[-1], "D")), ["A"]) in ASYNCHRONOUS_INPUTS:
             faults.append(f"chain {index} ends on the synchronizer stage {members[-1]}")
         print(f"check_floorplan: chain {index} holds {len(members)} flip-flops on {sorted(map(str, domains))}")
+        traced[index] = (len(members), domains)
         chains += 1
     if chains != CHAIN_COUNT:
         faults.append(f"{chains} scan chains, not {CHAIN_COUNT}")
-    if scan_flops - seen:
-        faults.append(f"{len(scan_flops - seen)} scan flip-flops are in no chain")
+    unchained = {inst for inst in scan_flops - seen if inst not in used}
+    if unchained:
+        faults.append(f"{len(unchained)} scan flip-flops are in no chain")
+    for inst in sorted(scan_flops - seen - unchained):
+        print(f"check_floorplan: {inst} is in use outside the scan chains")
+
+    # Spare flip-flops in a chain shift on scan_en, out of reset
+    for inst in sorted(seen & used):
+        if root(pins_of.get((inst, "SCE")), ["A"]) != "scan_en":
+            faults.append(f"{inst} is in a chain, but its SCE is not driven from scan_en")
+        reset = pins_of.get((inst, "RESET_B"))
+        tie = driver(reset)[0] if reset else None
+        if reset is None or (tie in layout.components and layout.components[tie][0] == "sg13g2_tielo"):
+            faults.append(f"{inst} is in a chain, but its RESET_B is held low or open")
+
+    # Chain lengths against the list that the layout stage wrote
+    if args.chains:
+        before = len(faults)
+        lengths, total = read_chains(args.chains, faults)
+        for index in sorted(set(lengths) - set(range(CHAIN_COUNT))):
+            faults.append(f"{args.chains} gives chain {index}, which does not exist")
+        for index in range(CHAIN_COUNT):
+            if index not in lengths:
+                faults.append(f"{args.chains} gives no length for chain {index}")
+                continue
+            clock, count = lengths[index]
+            length, domains = traced.get(index, (0, set()))
+            if length != count:
+                faults.append(f"chain {index} holds {length} flip-flops, not {count} as {args.chains} gives")
+            if domains != {clock}:
+                faults.append(f"chain {index} runs on {sorted(map(str, domains))}, "
+                              f"not {clock} as {args.chains} gives")
+        if total is None:
+            faults.append(f"{args.chains} has no total line")
+        else:
+            if total[1] != CHAIN_COUNT:
+                faults.append(f"{args.chains} gives {total[1]} chains, not {CHAIN_COUNT}")
+            if total[0] != sum(count for clock, count in lengths.values()):
+                faults.append(f"{args.chains} gives a total of {total[0]}, not the sum of its chains")
+            if total[0] != len(seen):
+                faults.append(f"the chains hold {len(seen)} flip-flops, not {total[0]} as {args.chains} gives")
+        if len(faults) == before:
+            print(f"check_floorplan: every chain length agrees with {args.chains}, {len(seen)} flip-flops")
 
     # Supply feed points on the rails' own TopMetal1 wires
     config = tomllib.load(open(args.config, "rb"))
@@ -408,7 +502,7 @@ def main():
             if not on_wire:
                 faults.append(f"feed point {layer} ({x}, {y}) is on no wire of {net}")
 
-    check_spares(layout, library, pins_of, driver, root, faults)
+    check_spares(layout, library, pins_of, driver, root, used, faults)
     report(faults)
 
 
@@ -419,7 +513,7 @@ def report(faults):
     sys.exit(1 if faults else 0)
 
 
-def check_spares(layout, library, pins_of, driver, root, faults):
+def check_spares(layout, library, pins_of, driver, root, used, faults):
     """Spare cell groups: count, contents, ties, clocks, open outputs and places."""
     groups = {}
     for inst, (master, status, x, y, orient) in layout.components.items():
@@ -431,6 +525,12 @@ def check_spares(layout, library, pins_of, driver, root, faults):
             faults.append(f"{inst} is named as no spare group's cell")
             continue
         groups.setdefault(found.group(1), []).append((inst, found.group(3), master, x, y))
+
+    # Spares in use must be cells of a group
+    grouped = {member[0] for members in groups.values() for member in members}
+    for name in sorted(used - grouped):
+        where = "is no cell of a spare group" if name in layout.components else "is not in the layout"
+        faults.append(f"{name}, listed as a spare in use, {where}")
 
     # Count the groups and the clock domain of each unit
     low, high = SPARE_GROUPS
@@ -478,11 +578,17 @@ def check_spares(layout, library, pins_of, driver, root, faults):
                 loads = [load for load in layout.nets.get(net, []) if load[0] != inst]
                 if len(loads) > SPARE_TIE_FANOUT:
                     faults.append(f"{inst} drives {len(loads)} pins, over {SPARE_TIE_FANOUT}")
-                if any(load[0] not in {member[0] for member in members} for load in loads):
+
+                # A tie in use may also hold a pin of the logic
+                if inst not in used and any(load[0] not in {member[0] for member in members} for load in loads):
                     faults.append(f"{inst} drives a pin outside {name}")
                 continue
             for pin, way in sorted(pins.items()):
                 net = pins_of.get((inst, pin))
+
+                # A spare in use keeps only the clock rule
+                if inst in used and pin != "CLK":
+                    continue
                 if way == "OUTPUT":
                     if net is not None and [load for load in layout.nets.get(net, []) if load[0] != inst]:
                         faults.append(f"{inst} {pin} is not open")
@@ -512,8 +618,10 @@ def check_spares(layout, library, pins_of, driver, root, faults):
                        for x, y in registers.get(unit, [])), default=float("inf"))
         if nearest > SPARE_BESIDE_UM:
             faults.append(f"{name} stands {nearest:.1f} um from the nearest register of the {unit} unit")
+        in_use = sum(1 for member in members if member[0] in used)
+        note = f" ({in_use} in use)" if in_use else ""
         print(f"check_floorplan: {name} at ({centre[0]:.1f}, {centre[1]:.1f}) on {domain}, "
-              f"{len(members)} cells, {nearest:.1f} um from the unit, spread {spread:.1f} um")
+              f"{len(members)} cells{note}, {nearest:.1f} um from the unit, spread {spread:.1f} um")
     print(f"check_floorplan: {len(groups)} spare groups, {cells} spare cells with {flops} flip-flops, "
           f"{axi_groups} groups on s_axi_aclk")
 
