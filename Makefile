@@ -158,7 +158,7 @@ rules-fault-%: tests/faults/%.patch
 	  fi
 
 # Everything CI runs on a landing
-ci: model-test function rules ci-flow chip-trial
+ci: model-test function rules ci-flow chip-trial start-irq-source start-irq-function
 
 # Clock tree, routing, GDS, views and sign-off
 include flow/backend.mk

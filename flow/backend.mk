@@ -191,7 +191,8 @@ xcheck: $(SIM_DIR)/netlist.f tests/xcheck_tb.sv
 	$(call gate_simulation,$(SIM_DIR)/netlist.f,tests/xcheck_tb.sv,xcheck_tb,$(SIM_DIR)/xcheck.log,)
 	@grep -E '^xcheck:' $(SIM_DIR)/xcheck.log
 
-# Everything from a clean checkout, then the whole sign-off and the own checks
+# Everything from a clean checkout, then the whole sign-off and the own checks,
+# first of release 1.1 and then of revision 1.2
 # Every check runs even after one fails, and the target fails if any did. The
 # sign-off run stands on a line of its own so that make -n only prints it.
 signoff: final
@@ -200,5 +201,6 @@ signoff: final
 	$(MAKE) -k skew clock-slew topmetal check-spares equivalence-final handoff chip-trial chip-trial-bad \
 	  scan-shift xcheck rules \
 	  TRIAL_ABSTRACT=$(FINAL_DIR)/chest.lef || echo "own checks" >> $(BUILD_DIR)/signoff.failed
+	$(MAKE) --no-print-directory start-irq-signoff || echo "revision 1.2" >> $(BUILD_DIR)/signoff.failed
 	@if [ -e $(BUILD_DIR)/signoff.failed ]; then echo "signoff: failed:" $$(cat $(BUILD_DIR)/signoff.failed); false; fi
-	@echo "signoff: sign-off run and own checks passed"
+	@echo "signoff: sign-off runs and own checks of release 1.1 and revision 1.2 passed"

@@ -27,7 +27,7 @@ START_IRQ_VIEWS := views/start_irq
 
 .PHONY: start-irq-source start-irq-synth start-irq start-irq-paths start-irq-final start-irq-checks \
   start-irq-check-spares start-irq-spare-fault start-irq-scan-shift start-irq-function start-irq-signoff \
-  start-irq-update-views start-irq-equivalence
+  start-irq-update-views start-irq-equivalence start-irq-chain-fault
 
 # Patched copy of release 1.1's RTL and testbench
 # The patch must apply exactly, without offset or fuzz, to release 1.1's files.
@@ -103,6 +103,38 @@ start-irq-scan-shift: $(START_IRQ_NETLIST) $(START_IRQ_CHAINS) tests/scan_shift_
 	  $(shell sed -n 's/^scan: chain \([0-9]\) on .* holds \([0-9]*\) flip-flops$$/+length\1=\2/p' $(START_IRQ_CHAINS)))
 	@grep -E '^scan:' $(START_IRQ_SIM)/scan_shift.log
 
+# Floorplan check of the revision, with the spares in use exempt and the chains traced through them
+START_IRQ_CHECK := python3 scripts/check_floorplan.py --netlist $(NETLIST) --config signoff/chest.toml \
+  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEFS)
+START_IRQ_FAULTS := $(START_IRQ_ROOT)/check-faults
+
+start-irq-check-spares: $(START_IRQ_DEF) $(START_IRQ_USED) $(START_IRQ_CHAINS)
+	$(START_IRQ_CHECK) --def $(START_IRQ_DEF) --used-spares $(START_IRQ_USED) --chains $(START_IRQ_CHAINS)
+
+# The same check with the first spare in use left off the list, which must fail on that spare
+start-irq-spare-fault: $(START_IRQ_DEF) $(START_IRQ_USED) $(START_IRQ_CHAINS)
+	@mkdir -p $(START_IRQ_FAULTS)
+	@spare=$$(awk '!/^#/ && NF { print $$1; exit }' $(START_IRQ_USED)); \
+	  [ -n "$$spare" ] || { echo "start-irq-spare-fault: $(START_IRQ_USED) lists no spare"; exit 1; }; \
+	  awk -v spare=$$spare '$$1 != spare' $(START_IRQ_USED) > $(START_IRQ_FAULTS)/used_spares.txt; \
+	  if $(START_IRQ_CHECK) --def $(START_IRQ_DEF) --used-spares $(START_IRQ_FAULTS)/used_spares.txt \
+	    --chains $(START_IRQ_CHAINS) > $(START_IRQ_FAULTS)/unlisted.txt 2>&1; then \
+	    echo "start-irq-spare-fault: the check passed with $$spare left off the list"; exit 1; fi; \
+	  grep -F "FAIL $$spare " $(START_IRQ_FAULTS)/unlisted.txt || \
+	    { cat $(START_IRQ_FAULTS)/unlisted.txt; echo "start-irq-spare-fault: $$spare was not named"; exit 1; }; \
+	  echo "start-irq-spare-fault: the check failed on $$spare, left off the list, as it must"
+
+# The same check with chain 0 one flip-flop longer in the list, which must fail on that chain
+start-irq-chain-fault: $(START_IRQ_DEF) $(START_IRQ_USED) $(START_IRQ_CHAINS)
+	@mkdir -p $(START_IRQ_FAULTS)
+	@awk '/^scan: chain 0 / { $$(NF - 1) += 1 } { print }' $(START_IRQ_CHAINS) > $(START_IRQ_FAULTS)/chains.txt
+	@if $(START_IRQ_CHECK) --def $(START_IRQ_DEF) --used-spares $(START_IRQ_USED) \
+	  --chains $(START_IRQ_FAULTS)/chains.txt > $(START_IRQ_FAULTS)/length.txt 2>&1; then \
+	  echo "start-irq-chain-fault: the check passed with a wrong length for chain 0"; false; fi
+	@grep -E '^check_floorplan: FAIL chain 0 holds [0-9]+ flip-flops, not [0-9]+ as ' $(START_IRQ_FAULTS)/length.txt || \
+	  { cat $(START_IRQ_FAULTS)/length.txt; echo "start-irq-chain-fault: chain 0 was not named"; false; }
+	@echo "start-irq-chain-fault: the check failed on the wrong length of chain 0, as it must"
+
 # Testbench and rules of the revision in the sign-off command's checks and the simulator
 start-irq-function: $(START_IRQ_DESIGN)
 	signoff run signoff/chest_start_irq.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
@@ -113,9 +145,11 @@ start-irq-function: $(START_IRQ_DESIGN)
 # the scan shift, which take the spares used and the new chain lengths.
 start-irq-checks:
 	$(start_irq_make) -k skew clock-slew topmetal equivalence-final check-abstract sdc-compare ir-map xcheck \
+	  $(START_IRQ_FINAL)/chest.odb $(START_IRQ_FINAL)/chest.def \
 	  chip-trial chip-trial-bad rules TRIAL_ABSTRACT=$(START_IRQ_FINAL)/chest.lef \
 	  RULES_BENCH="$(START_IRQ_BENCH) tb/chest_rules.sv" RULES_RUNS="$(RULES_RUNS) start_irq"
-	$(MAKE) --no-print-directory -k start-irq-paths start-irq-check-spares start-irq-spare-fault start-irq-scan-shift
+	$(MAKE) --no-print-directory -k start-irq-paths start-irq-check-spares start-irq-spare-fault start-irq-chain-fault \
+	  start-irq-scan-shift
 
 # Sign-off of the revision and its own checks
 start-irq-signoff: start-irq-final
