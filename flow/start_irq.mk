@@ -27,7 +27,8 @@ START_IRQ_VIEWS := views/start_irq
 
 .PHONY: start-irq-source start-irq-synth start-irq start-irq-paths start-irq-final start-irq-checks \
   start-irq-check-spares start-irq-spare-fault start-irq-scan-shift start-irq-function start-irq-signoff \
-  start-irq-update-views start-irq-equivalence start-irq-chain-fault
+  start-irq-update-views start-irq-equivalence start-irq-chain-fault start-irq-masks start-irq-masks-fault \
+  start-irq-spare-map
 
 # Patched copy of release 1.1's RTL and testbench
 # The patch must apply exactly, without offset or fuzz, to release 1.1's files.
@@ -135,6 +136,34 @@ start-irq-chain-fault: $(START_IRQ_DEF) $(START_IRQ_USED) $(START_IRQ_CHAINS)
 	  { cat $(START_IRQ_FAULTS)/length.txt; echo "start-irq-chain-fault: chain 0 was not named"; false; }
 	@echo "start-irq-chain-fault: the check failed on the wrong length of chain 0, as it must"
 
+# Masks changed by the revision, layer by layer against release 1.1
+start-irq-masks: $(GDS) $(START_IRQ_FINAL)/chest.gds
+	python3 scripts/compare_gds_layers.py --before $(GDS) --after $(START_IRQ_FINAL)/chest.gds \
+	  --map $(PLATFORM_DIR)/sg13g2.map --out $(START_IRQ_FINAL)/masks.rst
+
+# The comparison on a copy of release 1.1 with one TopMetal1 box added
+# It passes only if the comparison fails and names TopMetal1.
+START_IRQ_MASK_FAULT := $(START_IRQ_FINAL)/masks_fault
+start-irq-masks-fault: $(GDS)
+	mkdir -p $(START_IRQ_MASK_FAULT)
+	python3 -c 'import sys, klayout.db as kdb; layout = kdb.Layout(); layout.read(sys.argv[1]); \
+	  layout.top_cell().shapes(layout.layer(126, 0)).insert(kdb.DBox(100, 100, 110, 102)); \
+	  layout.write(sys.argv[2])' $(GDS) $(START_IRQ_MASK_FAULT)/chest.gds
+	python3 scripts/compare_gds_layers.py --before $(GDS) --after $(START_IRQ_MASK_FAULT)/chest.gds \
+	  --map $(PLATFORM_DIR)/sg13g2.map > $(START_IRQ_MASK_FAULT)/compare.log 2>&1; status=$$?; \
+	  cat $(START_IRQ_MASK_FAULT)/compare.log; \
+	  if [ $$status -ne 1 ] || ! grep -q '^compare_gds_layers: FAIL, layers outside the allowed set differ: TopMetal1 (126/0)$$' \
+	    $(START_IRQ_MASK_FAULT)/compare.log; then \
+	    echo "start-irq-masks-fault: the comparison passed a TopMetal1 box or failed for another reason"; false; fi
+	@echo "start-irq-masks-fault: the comparison failed on TopMetal1 as required"
+
+# Spares of the revision over the layout, whole and around the change
+start-irq-spare-map: $(START_IRQ_DEF) $(START_IRQ_USED)
+	python3 scripts/spare_map.py --def $(START_IRQ_DEF) --used $(START_IRQ_USED) --png runs/09_start_irq_spares.png \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEFS)
+	python3 scripts/spare_map.py --def $(START_IRQ_DEF) --used $(START_IRQ_USED) --window 530 40 850 310 \
+	  --png runs/09_start_irq_spares_zoom.png --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEFS)
+
 # Testbench and rules of the revision in the sign-off command's checks and the simulator
 start-irq-function: $(START_IRQ_DESIGN)
 	signoff run signoff/chest_start_irq.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
@@ -149,7 +178,7 @@ start-irq-checks:
 	  chip-trial chip-trial-bad rules TRIAL_ABSTRACT=$(START_IRQ_FINAL)/chest.lef \
 	  RULES_BENCH="$(START_IRQ_BENCH) tb/chest_rules.sv" RULES_RUNS="$(RULES_RUNS) start_irq"
 	$(MAKE) --no-print-directory -k start-irq-paths start-irq-check-spares start-irq-spare-fault start-irq-chain-fault \
-	  start-irq-scan-shift
+	  start-irq-scan-shift start-irq-masks start-irq-masks-fault
 
 # Sign-off of the revision and its own checks
 start-irq-signoff: start-irq-final
