@@ -248,3 +248,13 @@ of its unit.
 ``make check-floorplan-fault`` leaves one spare input open in a copy of the placement and
 requires the check to fail on it, and ``make check-spares`` repeats the spare rules on the final
 layout, where every spare flip-flop must still be present.
+
+A metal-only change wires some spares into the logic and may join spare flip-flops to the chains,
+so the check takes two lists from the change's stage.
+``--used-spares`` names the spares in use: they keep only the clock rule, and a listed tie may
+drive a pin of the logic.
+``--chains`` gives each chain's length in the placement log's form, and the chain trace then
+follows the listed flip-flops and compares each chain with the list.
+Revision 1.2 runs the full check on its final layout with both lists (``make
+start-irq-check-spares``), and ``make start-irq-spare-fault`` and ``make start-irq-chain-fault``
+require it to fail on a spare in use left off the list and on a wrong chain length.

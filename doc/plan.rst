@@ -525,7 +525,7 @@ Run ``make model-test``.
 The testbench (``tb/``) is written from the interface specification and this document.
 It reads the cases, checks every tap bit for bit, asserts the stream and AXI rules in every run,
 checks the latency of every estimate that runs with ``tap_ready`` high from its FWD1 exactly
-(Latency), and has eleven runs:
+(Latency), and has eleven runs, twelve with revision 1.2's ``start_irq``:
 
 .. list-table::
    :header-rows: 1
@@ -563,6 +563,12 @@ checks the latency of every estimate that runs with ``tap_ready`` high from its 
    * - ``reset_both +sweep=status``, seed 4
      - the same in each of the 6 ``clk`` cycles of a ``STATUS`` read during the tap output,
        after 300 taps (54 resets)
+   * - ``start_irq`` (revision 1.2)
+     - ``IRQ_STATUS.START`` on a capture and on a restart, ``IRQ_ENABLE[4]`` with and without
+       ``wstrb[0]``, ``irq`` on bit 4 alone, the clearing write placed from two ``s_axi_aclk``
+       edges before the event to two after, and ``rst_n`` or ``s_axi_aresetn`` asserted from 4
+       ``clk`` cycles before a field sync to 6 after, each at both ``s_axi_aclk`` phases of the
+       sync
 
 The ``workload`` run is the power virus, so it runs with ``+activity=full``, the case
 ``workload_full``.
@@ -720,6 +726,7 @@ run is the ``workload`` run with ``+cases`` set to a case that ``tests/rule_case
 from the model.
 It holds two fields at the settings of the ``saturate`` case, so the second estimate clears the
 overflow flag that the first one set.
+Revision 1.2 adds its ``start_irq`` run, on the patched RTL and testbench, for eleven runs.
 A run passes only when the simulator exits cleanly, no assertion fails and the last line is
 ``BENCH PASS``.
 The ten runs take about 8 seconds, two at a time.
