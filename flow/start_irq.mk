@@ -28,7 +28,7 @@ START_IRQ_VIEWS := views/start_irq
 .PHONY: start-irq-source start-irq-synth start-irq start-irq-paths start-irq-final start-irq-checks \
   start-irq-check-spares start-irq-spare-fault start-irq-scan-shift start-irq-function start-irq-signoff \
   start-irq-update-views start-irq-equivalence start-irq-chain-fault start-irq-masks start-irq-masks-fault \
-  start-irq-spare-map
+  start-irq-spare-map start-irq-paths-routed
 
 # Patched copy of release 1.1's RTL and testbench
 # The patch must apply exactly, without offset or fuzz, to release 1.1's files.
@@ -75,6 +75,14 @@ start-irq-paths: $(START_IRQ_DB)
 	export START_IRQ_DIR=$(START_IRQ_LAYOUT) MODE=shift MODE_SDC=$(SDC_SHIFT); \
 	  $(call layout_stage,start_irq-paths-shift,flow/start_irq_timing.tcl,placement)
 	@cat $(START_IRQ_LAYOUT)/new_paths_placed_func.rpt $(START_IRQ_LAYOUT)/new_paths_placed_shift.rpt
+
+# New paths in both modes on the hand-off parasitics of the routed revision
+start-irq-paths-routed: $(START_IRQ_DB) $(START_IRQ_FINAL)/chest.slow.spef $(START_IRQ_FINAL)/chest.fast.spef
+	export START_IRQ_DIR=$(START_IRQ_LAYOUT) START_IRQ_DB=$(START_IRQ_DB) SPEF_DIR=$(START_IRQ_FINAL) MODE=func \
+	  MODE_SDC=$(SDC_FUNC); $(call layout_stage,start_irq-paths-routed-func,flow/start_irq_timing.tcl,placement)
+	export START_IRQ_DIR=$(START_IRQ_LAYOUT) START_IRQ_DB=$(START_IRQ_DB) SPEF_DIR=$(START_IRQ_FINAL) MODE=shift \
+	  MODE_SDC=$(SDC_SHIFT); $(call layout_stage,start_irq-paths-routed-shift,flow/start_irq_timing.tcl,placement)
+	@cat $(START_IRQ_LAYOUT)/new_paths_routed_func.rpt $(START_IRQ_LAYOUT)/new_paths_routed_shift.rpt
 
 # Targets of release 1.1's flow, run on the revision's files
 start_irq_make = $(MAKE) --no-print-directory BUILD_DIR=$(START_IRQ_ROOT) START_IRQ_ROOT=$(START_IRQ_ROOT) \
@@ -178,7 +186,7 @@ start-irq-checks:
 	  chip-trial chip-trial-bad rules TRIAL_ABSTRACT=$(START_IRQ_FINAL)/chest.lef \
 	  RULES_BENCH="$(START_IRQ_BENCH) tb/chest_rules.sv" RULES_RUNS="$(RULES_RUNS) start_irq"
 	$(MAKE) --no-print-directory -k start-irq-paths start-irq-check-spares start-irq-spare-fault start-irq-chain-fault \
-	  start-irq-scan-shift start-irq-masks start-irq-masks-fault
+	  start-irq-scan-shift start-irq-masks start-irq-masks-fault start-irq-paths-routed
 
 # Sign-off of the revision and its own checks
 start-irq-signoff: start-irq-final

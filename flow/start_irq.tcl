@@ -36,14 +36,6 @@ proc expect_master {inst pattern} {
   return $inst
 }
 
-proc find_inst {name} {
-  set inst [$::block findInst $name]
-  if {$inst eq "NULL"} {
-    error "start_irq: no instance $name"
-  }
-  return $inst
-}
-
 # Flip-flop of an RTL register, which synthesis names REGISTER$_KIND_ with
 # the brackets escaped
 proc register {name} {
@@ -320,8 +312,9 @@ set data4_port [[$block findBTerm {s_axi_wdata[4]}] getNet]
 set data4 [pin_net [expect_master [[lindex [input_pins $data4_port] 0] getInst] sg13g2_buf_*] X]
 
 # Address decodes of IRQ_STATUS and IRQ_ENABLE, from the read multiplexer
-# Each event 3 register feeds four a22oi gates: its own next state, irq, and
-# the read multiplexer, where its AND partner is the decode.
+# An event 3 register feeds a22oi gates in irq, in the read multiplexer and,
+# for the enable, in its own next state. In the read multiplexer its AND
+# partner is the decode, and neither another register nor a gate to skip.
 proc read_decode {register skip} {
   set found {}
   foreach iterm [input_pins [pin_net $register Q]] {
