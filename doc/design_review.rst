@@ -69,7 +69,9 @@ findings R17 to R19.
      - high
      - No register has an asynchronous reset: each reset pin passes two plain flip-flops, and
        every register is reset synchronously (S1 extends this to the assertion edge).
-     - netlist query for asynchronous resets; bench runs ``reset_core``, ``reset_axi``
+     - netlist query for asynchronous resets (``make start-irq-reset-query`` on release 1.1's and
+       revision 1.2's netlists, and ``make start-irq-reset-query-fault``, which must fail); bench
+       runs ``reset_core``, ``reset_axi``
    * - R9
      - A core reset during a reference write could corrupt a reference word.
      - high
@@ -152,7 +154,9 @@ findings R17 to R19.
      - high
      - About 0.2 ns of delay on each such path from spare buffers and inverter pairs, counted
        among the spares that the change uses and timed at the fast corner in both modes before
-       routing.
+       routing. The crossing got three buffers and two inverter pairs, about 0.25 ns, and holds
+       +0.167 ns. The capture start, tapped on its buffer tree beside the stretch, holds
+       +0.435 ns without added delay.
      - sign-off hold at the fast corner in both modes on ``signoff/chest_start_irq.toml``, with
        the slack of each new path listed in ``runs/09_start_irq.rst``
    * - R18

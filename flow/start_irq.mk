@@ -28,7 +28,7 @@ START_IRQ_VIEWS := views/start_irq
 .PHONY: start-irq-source start-irq-synth start-irq start-irq-paths start-irq-final start-irq-checks \
   start-irq-check-spares start-irq-spare-fault start-irq-scan-shift start-irq-function start-irq-signoff \
   start-irq-update-views start-irq-equivalence start-irq-chain-fault start-irq-masks start-irq-masks-fault \
-  start-irq-spare-map start-irq-paths-routed
+  start-irq-spare-map start-irq-paths-routed start-irq-reset-query start-irq-reset-query-fault
 
 # Patched copy of release 1.1's RTL and testbench
 # The patch must apply exactly, without offset or fuzz, to release 1.1's files.
@@ -165,6 +165,27 @@ start-irq-masks-fault: $(GDS)
 	    echo "start-irq-masks-fault: the comparison passed a TopMetal1 box or failed for another reason"; false; fi
 	@echo "start-irq-masks-fault: the comparison failed on TopMetal1 as required"
 
+# No asynchronously reset register feeding another domain, a macro pin or an output, in the
+# revision's netlist and in release 1.1's
+start-irq-reset-query: $(START_IRQ_NETLIST) $(ECO_NETLIST)
+	python3 scripts/check_async_resets.py --netlist $(START_IRQ_NETLIST)
+	python3 scripts/check_async_resets.py --netlist $(ECO_NETLIST)
+
+# The query on a copy of the revision's netlist whose irq register takes the AXI domain's
+# synchronized reset on its asynchronous reset pin, which must fail on irq
+START_IRQ_RESET_FAULT := $(START_IRQ_ROOT)/reset-fault
+start-irq-reset-query-fault: $(START_IRQ_NETLIST)
+	mkdir -p $(START_IRQ_RESET_FAULT)
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); start = text.index("\\u_regs.irq$$_DFF_P_ "); \
+	  end = text.index(");", start); \
+	  block = re.sub(r"\.RESET_B\([^)]*\)", ".RESET_B(\\\\u_axi_reset_sync.u_sync.synchronized_value )", text[start:end]); \
+	  open(sys.argv[2], "w").write(text[:start] + block + text[end:])' $< $(START_IRQ_RESET_FAULT)/chest.v
+	@if python3 scripts/check_async_resets.py --netlist $(START_IRQ_RESET_FAULT)/chest.v > $(START_IRQ_RESET_FAULT)/query.txt; then \
+	  cat $(START_IRQ_RESET_FAULT)/query.txt; echo "start-irq-reset-query-fault: the query passed an asynchronous reset on irq"; false; fi
+	@grep -F 'FAIL u_regs.irq$$_DFF_P_, reset by u_axi_reset_sync.u_sync.synchronized_value' $(START_IRQ_RESET_FAULT)/query.txt || \
+	  { cat $(START_IRQ_RESET_FAULT)/query.txt; echo "start-irq-reset-query-fault: irq was not named"; false; }
+	@echo "start-irq-reset-query-fault: the query failed on irq, as it must"
+
 # Spares of the revision over the layout, whole and around the change
 start-irq-spare-map: $(START_IRQ_DEF) $(START_IRQ_USED)
 	python3 scripts/spare_map.py --def $(START_IRQ_DEF) --used $(START_IRQ_USED) --png runs/09_start_irq_spares.png \
@@ -186,7 +207,8 @@ start-irq-checks:
 	  chip-trial chip-trial-bad rules TRIAL_ABSTRACT=$(START_IRQ_FINAL)/chest.lef \
 	  RULES_BENCH="$(START_IRQ_BENCH) tb/chest_rules.sv" RULES_RUNS="$(RULES_RUNS) start_irq"
 	$(MAKE) --no-print-directory -k start-irq-paths start-irq-check-spares start-irq-spare-fault start-irq-chain-fault \
-	  start-irq-scan-shift start-irq-masks start-irq-masks-fault start-irq-paths-routed
+	  start-irq-scan-shift start-irq-masks start-irq-masks-fault start-irq-paths-routed start-irq-reset-query \
+	  start-irq-reset-query-fault
 
 # Sign-off of the revision and its own checks
 start-irq-signoff: start-irq-final
