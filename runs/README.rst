@@ -158,3 +158,39 @@ Runs
      - not reported
      - 0 router markers
      - not applicable
+   * - ``09_start_irq``, revision 1.2's first layout (two delay buffers, two inverter pairs), partial sign-off
+     - 086ac49
+     - metal-only change routed; sign-off layout and timing checks pass, crossing hold +0.111 ns
+     - +0.760 (slow, extracted)
+     - 0
+     - +0.111 (fast, the crossing)
+     - 0 gcells
+     - 0 router markers
+     - 1,426,016 (596,606 cells)
+   * - ``09_start_irq``, revision 1.2, ``signoff run --record`` in the working checkout
+     - fdd2734
+     - whole sign-off of the revision: SIGNOFF PASS, figures recorded
+     - +0.760 (slow, extracted)
+     - 0
+     - +0.131 (fast); crossing +0.167
+     - 0 gcells
+     - 0 router, 0 KLayout markers (main and extra rules)
+     - 1,426,016 (596,606 cells)
+   * - ``09_start_irq``, release 1.2, ``make signoff`` from a clean clone
+     - fe4ced4
+     - release 1.1 and revision 1.2 rebuilt and signed off, own checks of both pass, 51.4 minutes
+     - +0.760 (slow, extracted)
+     - 0
+     - +0.131 (fast)
+     - 0 gcells
+     - 0 router, 0 KLayout markers (main and extra rules)
+     - 1,426,016 (596,606 cells)
+   * - ``09_start_irq``, release 1.2, ``signoff run --release``
+     - fe4ced4
+     - release bars: SIGNOFF PASS, nothing pending, 10.3 minutes
+     - +0.760 (slow, extracted)
+     - 0
+     - +0.131 (fast)
+     - 0 gcells
+     - 0 router, 0 KLayout markers (main rules)
+     - 1,426,016 (596,606 cells)
