@@ -25,6 +25,8 @@ leave the kit's extra DRC rules out above 10,000 cells).
 The revision's figures were first recorded in ``runs/signoff.csv`` by a whole run with
 ``--record`` on the working checkout at commit fdd2734, whose layout the clean run rebuilt bit for
 bit, and the clean run's ``record`` check held them.
+A last whole run with ``--record`` in the clean clone (SIGNOFF PASS, 31 passed, 23.7 minutes)
+wrote the same 16 figures again, so ``runs/signoff.csv`` is unchanged.
 
 Release 1.1 rebuilt
 -------------------

@@ -194,3 +194,12 @@ Runs
      - 0 gcells
      - 0 router, 0 KLayout markers (main rules)
      - 1,426,016 (596,606 cells)
+   * - ``09_start_irq``, release 1.2, ``signoff run --record`` in the clean clone
+     - fe4ced4
+     - whole sign-off of the revision: SIGNOFF PASS, the same 16 figures written again, 23.7 minutes
+     - +0.760 (slow, extracted)
+     - 0
+     - +0.131 (fast)
+     - 0 gcells
+     - 0 router, 0 KLayout markers (main and extra rules)
+     - 1,426,016 (596,606 cells)
