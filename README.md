@@ -22,6 +22,7 @@ by `make ir-map`, and `doc/spares.png` shows the 36 spare groups over the placed
 Release 1.2 is commit fe4ced4, revision 1.2 of release 1.1: it adds the capture-start interrupt
 (`IRQ_STATUS.START`, `IRQ_ENABLE[4]` and version 2 in `ID`) as a metal-only change, made from
 release 1.1's spare cells on its rebuilt routed database.
+The commits after fe4ced4 change only documents and run records.
 Release 1.1's RTL, testbench, constraints and flow scripts are unchanged, and the change's RTL and
 testbench are a patch, `eco/start_irq.patch`, which make applies to a copy.
 From a clean checkout of that commit, `make signoff` rebuilt release 1.1 exactly, gave SIGNOFF PASS
