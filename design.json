@@ -70,6 +70,7 @@
       "+test=saturate",
       "+test=reset_core",
       "+test=reset_axi",
+      "+test=start_irq",
       "+test=reset_both +sweep=ref_data +verilator+rand+reset+2 +verilator+seed+3",
       "+test=reset_both +sweep=status +verilator+rand+reset+2 +verilator+seed+4"
     ]

@@ -83,6 +83,7 @@ module chest #(
   logic        event_overrun;
   logic        event_restart;
   logic        event_overflow;
+  logic        event_start;
 
   // AXI slave and registers
   logic        access_valid;
@@ -166,6 +167,7 @@ module chest #(
     .event_overrun    (event_overrun),
     .event_restart    (event_restart),
     .event_overflow   (event_overflow),
+    .event_start      (event_start),
     .host_request     (host_request),
     .host_write       (host_write),
     .host_index       (host_index),
@@ -275,7 +277,8 @@ module chest #(
     .event_done      (event_done),
     .event_overrun   (event_overrun),
     .event_restart   (event_restart),
-    .event_overflow  (event_overflow)
+    .event_overflow  (event_overflow),
+    .event_start     (event_start)
   );
 
   // Address generation

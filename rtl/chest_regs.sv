@@ -34,6 +34,7 @@ module chest_regs #(
   input  logic        event_overrun,
   input  logic        event_restart,
   input  logic        event_overflow,
+  input  logic        event_start,
   output logic        host_request,
   output logic        host_write,
   output logic [9:0]  host_index,
@@ -65,8 +66,8 @@ module chest_regs #(
   localparam logic [1:0] SLVERR = 2'b10;
   localparam logic [1:0] DECERR = 2'b11;
 
-  logic [3:0]  irq_status;
-  logic [3:0]  irq_enable;
+  logic [4:0]  irq_status;
+  logic [4:0]  irq_enable;
   logic        reference_pending;
   logic        core_up;
   logic [31:0] register_value;
@@ -79,7 +80,7 @@ module chest_regs #(
   logic        acknowledged;
   logic        reference_reply;
   logic        write_enable;
-  logic [3:0]  irq_clear;
+  logic [4:0]  irq_clear;
 
   // Read the addressed register
   // Core status reads as its reset value while the core reset is seen, because
@@ -88,13 +89,13 @@ module chest_regs #(
 
   always_comb begin
     case (access_word)
-      ID[11:2]:         register_value = {16'd1, 16'(LANES)};
+      ID[11:2]:         register_value = {16'd2, 16'(LANES)};
       CTRL[11:2]:       register_value = {31'd0, set_enable};
       STATUS[11:2]:     register_value = {status_fields & {16{core_up}}, 13'd0,
                                           status_avg_full & core_up, core_reset,
                                           status_busy & core_up};
-      IRQ_STATUS[11:2]: register_value = {28'd0, irq_status};
-      IRQ_ENABLE[11:2]: register_value = {28'd0, irq_enable};
+      IRQ_STATUS[11:2]: register_value = {27'd0, irq_status};
+      IRQ_ENABLE[11:2]: register_value = {27'd0, irq_enable};
       COUNTS[11:2]:     register_value = {status_restarts, status_drops} & {32{core_up}};
       MASK0[11:2]:      register_value = {6'd0, set_mask0_end, 6'd0, set_mask0_start};
       MASK1[11:2]:      register_value = {6'd0, set_mask1_end, 6'd0, set_mask1_start};
@@ -130,7 +131,7 @@ module chest_regs #(
   always_ff @(posedge s_axi_aclk) begin
     if (axi_reset) begin
       set_enable <= 1'b0;
-      irq_enable <= 4'd0;
+      irq_enable <= 5'd0;
       set_mask0_start <= 10'd578;
       set_mask0_end <= 10'd640;
       set_mask1_start <= 10'd728;
@@ -147,7 +148,7 @@ module chest_regs #(
           set_enable <= merged[0];
         end
         IRQ_ENABLE[11:2]: begin
-          irq_enable <= merged[3:0];
+          irq_enable <= merged[4:0];
         end
         MASK0[11:2]: begin
           set_mask0_start <= merged[9:0];
@@ -179,16 +180,16 @@ module chest_regs #(
 
   // Set and clear interrupt status
   // An event sets its bit even in the cycle of a clearing write.
-  assign irq_clear = (write_enable & (access_word == IRQ_STATUS[11:2])) ? access_wdata[3:0] & write_mask[3:0]
-                                                                         : 4'd0;
+  assign irq_clear = (write_enable & (access_word == IRQ_STATUS[11:2])) ? access_wdata[4:0] & write_mask[4:0]
+                                                                         : 5'd0;
 
   always_ff @(posedge s_axi_aclk) begin
     if (axi_reset) begin
-      irq_status <= 4'd0;
+      irq_status <= 5'd0;
       irq <= 1'b0;
     end else begin
       irq_status <= (irq_status & ~irq_clear)
-                  | {event_overflow, event_restart, event_overrun, event_done};
+                  | {event_start, event_overflow, event_restart, event_overrun, event_done};
       irq <= |(irq_status & irq_enable);
     end
   end

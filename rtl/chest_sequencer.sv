@@ -60,7 +60,8 @@ module chest_sequencer (
   output logic        event_done,
   output logic        event_overrun,
   output logic        event_restart,
-  output logic        event_overflow
+  output logic        event_overflow,
+  output logic        event_start
 );
 
   typedef enum logic [3:0] {
@@ -264,11 +265,11 @@ module chest_sequencer (
   end
 
   // Stretch each event to two cycles so that one AXI clock edge sees it
-  logic [3:0] event_pulse;
-  logic [3:0] event_delayed;
-  logic [3:0] event_level;
+  logic [4:0] event_pulse;
+  logic [4:0] event_delayed;
+  logic [4:0] event_level;
 
-  assign event_pulse = {overflow && tap_done, restart, drop, tap_done};
+  assign event_pulse = {capture_start, overflow && tap_done, restart, drop, tap_done};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -280,6 +281,6 @@ module chest_sequencer (
     end
   end
 
-  assign {event_overflow, event_restart, event_overrun, event_done} = event_level;
+  assign {event_start, event_overflow, event_restart, event_overrun, event_done} = event_level;
 
 endmodule
