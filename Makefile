@@ -103,7 +103,7 @@ RULES_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("d
   tb/chest_rules.sv
 RULES_LIBRARY = $(CELL_VERILOG)/sg13g2_stdcell.v
 RULES_MODELS = $(CELL_VERILOG)/sg13g2_udp.v $(SRAM_VERILOG)
-RULES_RUNS := workload multipath backpressure overrun axi refmul saturate reset_core reset_axi overflow
+RULES_RUNS := workload multipath backpressure overrun axi refmul saturate reset_core reset_axi start_irq overflow
 rules_plusargs_workload := +test=workload +activity=full
 rules_plusargs_overflow := +test=workload +cases=$(RULES_CASES)
 RULES_FAULTS := $(patsubst tests/faults/%.patch,%,$(sort $(wildcard tests/faults/*.patch)))
@@ -158,13 +158,11 @@ rules-fault-%: tests/faults/%.patch
 	  fi
 
 # Everything CI runs on a landing
-ci: model-test function rules ci-flow chip-trial start-irq-source start-irq-function
+ci: model-test function rules ci-flow chip-trial
 
 # Clock tree, routing, GDS, views and sign-off
 include flow/backend.mk
 
-# Revision 1.2, a metal-only change on release 1.1
-include flow/start_irq.mk
 
 # Pin order of the routed layout, for the hand-off
 pin-order: doc/pin_order.csv

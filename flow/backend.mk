@@ -30,7 +30,7 @@ SRAM_VERILOG := $(foreach macro,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_51
   RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_core_behavioral_bm_bist,$(SRAM_DIR)/verilog/$(macro).v)
 export VIEW_SDC FINAL_DIR ABSTRACT_RAW
 
-.PHONY: cts route final gds spef views skew clock-slew topmetal check-spares equivalence-final ir-map scan-shift xcheck signoff \
+.PHONY: cts route final gds spef views skew clock-slew topmetal check-spares equivalence-final ir-map scan-shift xcheck signoff reset-query reset-query-fault \
   handoff check-abstract sdc-compare update-views
 
 # Clock tree and the repairs on it
@@ -191,16 +191,33 @@ xcheck: $(SIM_DIR)/netlist.f tests/xcheck_tb.sv
 	$(call gate_simulation,$(SIM_DIR)/netlist.f,tests/xcheck_tb.sv,xcheck_tb,$(SIM_DIR)/xcheck.log,)
 	@grep -E '^xcheck:' $(SIM_DIR)/xcheck.log
 
-# Everything from a clean checkout, then the whole sign-off and the own checks,
-# first of release 1.1 and then of revision 1.2
+# No asynchronously reset register feeding another domain, a macro pin or an output
+reset-query: $(LAST_NETLIST)
+	python3 scripts/check_async_resets.py --netlist $(LAST_NETLIST)
+
+# The query on a copy of the netlist whose irq register takes the AXI domain's
+# synchronized reset on its asynchronous reset pin, which must fail on irq
+RESET_FAULT_DIR := $(BUILD_DIR)/reset-fault
+reset-query-fault: $(LAST_NETLIST)
+	mkdir -p $(RESET_FAULT_DIR)
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); start = text.index("\\u_regs.irq$$_DFF_P_ "); \
+	  end = text.index(");", start); \
+	  block = re.sub(r"\.RESET_B\([^)]*\)", ".RESET_B(\\\\u_axi_reset_sync.u_sync.synchronized_value )", text[start:end]); \
+	  open(sys.argv[2], "w").write(text[:start] + block + text[end:])' $< $(RESET_FAULT_DIR)/chest.v
+	@if python3 scripts/check_async_resets.py --netlist $(RESET_FAULT_DIR)/chest.v > $(RESET_FAULT_DIR)/query.txt; then \
+	  cat $(RESET_FAULT_DIR)/query.txt; echo "reset-query-fault: the query passed an asynchronous reset on irq"; false; fi
+	@grep -F 'FAIL u_regs.irq$$_DFF_P_, reset by u_axi_reset_sync.u_sync.synchronized_value' $(RESET_FAULT_DIR)/query.txt || \
+	  { cat $(RESET_FAULT_DIR)/query.txt; echo "reset-query-fault: irq was not named"; false; }
+	@echo "reset-query-fault: the query failed on irq, as it must"
+
+# Everything from a clean checkout, then the whole sign-off and the own checks
 # Every check runs even after one fails, and the target fails if any did. The
 # sign-off run stands on a line of its own so that make -n only prints it.
 signoff: final
 	rm -f $(BUILD_DIR)/signoff.failed
 	signoff run signoff/chest.toml --out $(SIGNOFF_OUT) || echo "sign-off run" >> $(BUILD_DIR)/signoff.failed
 	$(MAKE) -k skew clock-slew topmetal check-spares equivalence-final handoff chip-trial chip-trial-bad \
-	  scan-shift xcheck rules \
+	  scan-shift xcheck rules reset-query reset-query-fault \
 	  TRIAL_ABSTRACT=$(FINAL_DIR)/chest.lef || echo "own checks" >> $(BUILD_DIR)/signoff.failed
-	$(MAKE) --no-print-directory start-irq-signoff || echo "revision 1.2" >> $(BUILD_DIR)/signoff.failed
 	@if [ -e $(BUILD_DIR)/signoff.failed ]; then echo "signoff: failed:" $$(cat $(BUILD_DIR)/signoff.failed); false; fi
-	@echo "signoff: sign-off runs and own checks of release 1.1 and revision 1.2 passed"
+	@echo "signoff: the sign-off run and every own check passed"
