@@ -18,7 +18,6 @@ layout_allow_route := --allow DRT-9890
 layout_allow_eco := --allow DRT-9890
 layout_allow_eco-plant := --allow DRT-9890
 layout_allow_eco-planted := --allow DRT-9890
-layout_allow_start_irq := --allow DRT-9890
 layout_allow_chip-trial := --allow DRT-9890
 layout_allow_chip-trial-bad := --allow DRT-9890
 
