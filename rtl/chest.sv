@@ -221,6 +221,7 @@ module chest #(
     .clk             (clk),
     .reset           (reset),
     .axi_reset       (axi_reset),
+    .scan_en         (scan_en),
     .set_enable      (set_enable),
     .set_mask0_start (set_mask0_start),
     .set_mask0_end   (set_mask0_end),
@@ -296,6 +297,7 @@ module chest #(
   ) u_agu (
     .clk             (clk),
     .reset           (reset),
+    .scan_en         (scan_en),
     .transform_start (transform_start),
     .inverse         (inverse),
     .schedule        (schedule),
@@ -435,6 +437,7 @@ module chest #(
   chest_ref_port u_ref_port (
     .clk              (clk),
     .reset            (reset),
+    .scan_en          (scan_en),
     .bin_read         (ref_read),
     .bin_word         (ref_word),
     .bin_rdata        (ref_rdata),
@@ -489,6 +492,7 @@ module chest #(
   ) u_xbar (
     .clk              (clk),
     .reset            (reset),
+    .scan_en          (scan_en),
     .read_valid       (read_valid),
     .read_transform   (read_transform),
     .read_buffer      (read_buffer),
@@ -523,6 +527,7 @@ module chest #(
   chest_bank_ram u_buf0_bank0 (
     .clk        (clk),
     .reset      (reset),
+    .scan_en    (scan_en),
     .read       (bank_read[0]),
     .write      (bank_write[0]),
     .address    (bank_address[0]),
@@ -533,6 +538,7 @@ module chest #(
   chest_bank_ram u_buf0_bank1 (
     .clk        (clk),
     .reset      (reset),
+    .scan_en    (scan_en),
     .read       (bank_read[1]),
     .write      (bank_write[1]),
     .address    (bank_address[1]),
@@ -543,6 +549,7 @@ module chest #(
   chest_bank_ram u_buf0_bank2 (
     .clk        (clk),
     .reset      (reset),
+    .scan_en    (scan_en),
     .read       (bank_read[2]),
     .write      (bank_write[2]),
     .address    (bank_address[2]),
@@ -553,6 +560,7 @@ module chest #(
   chest_bank_ram u_buf0_bank3 (
     .clk        (clk),
     .reset      (reset),
+    .scan_en    (scan_en),
     .read       (bank_read[3]),
     .write      (bank_write[3]),
     .address    (bank_address[3]),
@@ -563,6 +571,7 @@ module chest #(
   chest_bank_ram u_buf1_bank0 (
     .clk        (clk),
     .reset      (reset),
+    .scan_en    (scan_en),
     .read       (bank_read[4]),
     .write      (bank_write[4]),
     .address    (bank_address[4]),
@@ -573,6 +582,7 @@ module chest #(
   chest_bank_ram u_buf1_bank1 (
     .clk        (clk),
     .reset      (reset),
+    .scan_en    (scan_en),
     .read       (bank_read[5]),
     .write      (bank_write[5]),
     .address    (bank_address[5]),
@@ -583,6 +593,7 @@ module chest #(
   chest_bank_ram u_buf1_bank2 (
     .clk        (clk),
     .reset      (reset),
+    .scan_en    (scan_en),
     .read       (bank_read[6]),
     .write      (bank_write[6]),
     .address    (bank_address[6]),
@@ -593,6 +604,7 @@ module chest #(
   chest_bank_ram u_buf1_bank3 (
     .clk        (clk),
     .reset      (reset),
+    .scan_en    (scan_en),
     .read       (bank_read[7]),
     .write      (bank_write[7]),
     .address    (bank_address[7]),

@@ -5,6 +5,7 @@ module chest_agu #(
 ) (
   input  logic                    clk,
   input  logic                    reset,
+  input  logic                    scan_en,
   input  logic                    transform_start,
   input  logic                    inverse,
   input  logic [9:0]              schedule,
@@ -129,13 +130,11 @@ module chest_agu #(
     end
   end
 
-  // Count groups, stages and bins
+  // Count groups and stages
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
       stage <= 4'd0;
       count <= '0;
-      perbin_count <= '0;
-      perbin_last <= 10'((11'd1 << perbin_log2) - 11'd1);
       read_transform <= transform_start;
     end else begin
       if (state == ISSUE) begin
@@ -144,9 +143,25 @@ module chest_agu #(
       if (state == DRAIN && drained) begin
         stage <= stage + 4'd1;
       end
-      if (state == PERBIN) begin
-        perbin_count <= perbin_count + 10'd1;
-      end
+    end
+  end
+
+  // Count bins on a clock that stops during transforms
+  logic perbin_clk;
+
+  chest_clock_gate u_perbin_clock_gate (
+    .clk       (clk),
+    .enable    (state == IDLE || state == PERBIN || reset),
+    .scan_en   (scan_en),
+    .gated_clk (perbin_clk)
+  );
+
+  always_ff @(posedge perbin_clk) begin
+    if (state == IDLE) begin
+      perbin_count <= '0;
+      perbin_last <= 10'((11'd1 << perbin_log2) - 11'd1);
+    end else if (state == PERBIN) begin
+      perbin_count <= perbin_count + 10'd1;
     end
   end
 
@@ -181,8 +196,17 @@ module chest_agu #(
     end
   end
 
-  // Carry the group numbers along the lane pipeline
-  always_ff @(posedge clk) begin
+  // Carry the group numbers along the lane pipeline while a transform issues or drains
+  logic pipe_clk;
+
+  chest_clock_gate u_pipe_clock_gate (
+    .clk       (clk),
+    .enable    (state == ISSUE || |pipe_valid || reset),
+    .scan_en   (scan_en),
+    .gated_clk (pipe_clk)
+  );
+
+  always_ff @(posedge pipe_clk) begin
     pipe_count[0] <= count;
     for (int index = 1; index <= DEPTH; index++) begin
       pipe_count[index] <= pipe_count[index-1];

@@ -3,6 +3,7 @@
 module chest_bank_ram (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   input  logic        read,
   input  logic        write,
   input  logic [7:0]  address,
@@ -13,30 +14,60 @@ module chest_bank_ram (
   logic        enable_pin;
   logic        write_pin;
   logic        read_pin;
+  logic        read_done;
   logic [7:0]  address_pin;
   logic [31:0] data_pin;
   logic [31:0] sram_data;
 
-  // Drive every macro pin from a register
+  // Drive the macro controls from free-running flops
+  // They must fall in the cycle after an access, so they stay off the gated clocks.
   always_ff @(posedge clk) begin
     if (reset) begin
       enable_pin <= 1'b0;
       write_pin <= 1'b0;
       read_pin <= 1'b0;
+      read_done <= 1'b0;
     end else begin
       enable_pin <= read || write;
       write_pin <= write;
       read_pin <= read;
+      read_done <= read_pin;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read || write) begin
-      address_pin <= address;
-    end
-    if (write) begin
-      data_pin <= write_data;
-    end
+  // Gate the address, write data and read data clocks
+  logic address_clk;
+  logic data_clk;
+  logic read_clk;
+
+  chest_clock_gate u_address_clock_gate (
+    .clk       (clk),
+    .enable    (read || write || reset),
+    .scan_en   (scan_en),
+    .gated_clk (address_clk)
+  );
+
+  chest_clock_gate u_data_clock_gate (
+    .clk       (clk),
+    .enable    (write || reset),
+    .scan_en   (scan_en),
+    .gated_clk (data_clk)
+  );
+
+  chest_clock_gate u_read_clock_gate (
+    .clk       (clk),
+    .enable    (read_done || reset),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  // Load the address and data pins on an access
+  always_ff @(posedge address_clk) begin
+    address_pin <= address;
+  end
+
+  always_ff @(posedge data_clk) begin
+    data_pin <= write_data;
   end
 
   RM_IHPSG13_1P_256x32_c2_bm_bist u_sram (
@@ -59,8 +90,8 @@ module chest_bank_ram (
     .A_BIST_BM   (32'd0)
   );
 
-  // Register the read data beside the macro
-  always_ff @(posedge clk) begin
+  // Register the read data beside the macro when a read completes
+  always_ff @(posedge read_clk) begin
     read_data <= sram_data;
   end
 

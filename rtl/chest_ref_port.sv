@@ -2,6 +2,7 @@
 module chest_ref_port (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   input  logic        bin_read,
   input  logic [8:0]  bin_word,
   output logic [63:0] bin_rdata,
@@ -20,6 +21,7 @@ module chest_ref_port (
   logic        read_issued;
   logic        read_accessed;
   logic        read_returned;
+  logic        read_done;
   logic        memory_enable;
   logic        memory_write;
   logic        memory_read;
@@ -40,20 +42,50 @@ module chest_ref_port (
                     & !read_accessed
                     & !read_returned;
 
-  // Drive the macro pins from flops
+  // Drive the macro controls from free-running flops
+  // They must fall in the cycle after an access, so they stay off the gated clocks.
   always_ff @(posedge clk) begin
     if (reset) begin
       memory_enable <= 1'b0;
       memory_write <= 1'b0;
       memory_read <= 1'b0;
+      read_done <= 1'b0;
     end else begin
       memory_enable <= bin_read | host_issue;
       memory_write <= host_issue & host_write;
       memory_read <= bin_read | (host_issue & !host_write);
+      read_done <= memory_read;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the pin, read word and host data clocks
+  logic pin_clk;
+  logic word_clk;
+  logic host_clk;
+
+  chest_clock_gate u_pin_clock_gate (
+    .clk       (clk),
+    .enable    (bin_read | host_issue | reset),
+    .scan_en   (scan_en),
+    .gated_clk (pin_clk)
+  );
+
+  chest_clock_gate u_word_clock_gate (
+    .clk       (clk),
+    .enable    (read_done | reset),
+    .scan_en   (scan_en),
+    .gated_clk (word_clk)
+  );
+
+  chest_clock_gate u_host_clock_gate (
+    .clk       (clk),
+    .enable    (read_returned | reset),
+    .scan_en   (scan_en),
+    .gated_clk (host_clk)
+  );
+
+  // Load the address, data and mask pins on an access
+  always_ff @(posedge pin_clk) begin
     memory_address <= bin_read ? bin_word : host_index[9:1];
     memory_data <= host_wdata;
     memory_mask <= host_index[0] ? {host_wstrb, 4'b0000} : {4'b0000, host_wstrb};
@@ -70,9 +102,8 @@ module chest_ref_port (
     .read_data   (memory_rdata)
   );
 
-  // Register the macro output beside the macro
-  // This register loads in every cycle, because the macro holds its output between reads.
-  always_ff @(posedge clk) begin
+  // Register the macro output beside the macro when a read completes
+  always_ff @(posedge word_clk) begin
     read_word <= memory_rdata;
   end
 
@@ -92,7 +123,7 @@ module chest_ref_port (
   end
 
   // Pick the half word of the host bin
-  always_ff @(posedge clk) begin
+  always_ff @(posedge host_clk) begin
     if (read_returned) begin
       host_rdata <= host_index[0] ? read_word[63:32] : read_word[31:0];
     end

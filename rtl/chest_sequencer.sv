@@ -4,6 +4,7 @@ module chest_sequencer (
   input  logic        clk,
   input  logic        reset,
   input  logic        axi_reset,
+  input  logic        scan_en,
   input  logic        set_enable,
   input  logic [9:0]  set_mask0_start,
   input  logic [9:0]  set_mask0_end,
@@ -90,23 +91,37 @@ module chest_sequencer (
   assign transform_pass = pass == FWD1 || pass == INV1 || pass == FWD2 || pass == INV2;
   assign perbin_pass = pass == REFMUL || pass == WINDOW || pass == THRESH || pass == FOLD;
 
-  // Register the settings of the next pass
-  always_ff @(posedge clk) begin
-    inverse <= next_pass == INV1 || next_pass == INV2;
-    case (next_pass)
+  // Register the settings of the next pass when the pass changes
+  // The registers load only on a change of pass, so reset gives them the idle
+  // pass's values, which a pass change after reset would otherwise not bring.
+  logic  schedule_clk;
+  pass_t schedule_pass;
+
+  assign schedule_pass = reset ? IDLE : next_pass;
+
+  chest_clock_gate u_schedule_clock_gate (
+    .clk       (clk),
+    .enable    (next_pass != pass || reset),
+    .scan_en   (scan_en),
+    .gated_clk (schedule_clk)
+  );
+
+  always_ff @(posedge schedule_clk) begin
+    inverse <= schedule_pass == INV1 || schedule_pass == INV2;
+    case (schedule_pass)
       FWD1: schedule <= 10'h3F8;
       FWD2: schedule <= 10'h000;
       default: schedule <= 10'h3FF;
     endcase
-    perbin_buffer <= next_pass == WINDOW || next_pass == THRESH;
-    bin_buffer <= next_pass != THRESH;
-    case (next_pass)
+    perbin_buffer <= schedule_pass == WINDOW || schedule_pass == THRESH;
+    bin_buffer <= schedule_pass != THRESH;
+    case (schedule_pass)
       WINDOW: bin_mode <= 2'd1;
       THRESH: bin_mode <= 2'd2;
       FOLD: bin_mode <= 2'd3;
       default: bin_mode <= 2'd0;
     endcase
-    if (next_pass == WINDOW) begin
+    if (schedule_pass == WINDOW) begin
       perbin_base <= window_start;
       perbin_log2 <= win_log2 > 4'd10 ? 4'd10 : win_log2;
     end else begin
@@ -131,19 +146,26 @@ module chest_sequencer (
   assign capture_start = sync_seen && !drop;
 
   // Sample the settings when a capture starts
-  always_ff @(posedge clk) begin
-    if (capture_start) begin
-      mask0_start <= set_mask0_start;
-      mask0_end <= set_mask0_end;
-      mask1_start <= set_mask1_start;
-      mask1_end <= set_mask1_end;
-      window_start <= set_win_start;
-      win_log2 <= set_win_log2;
-      threshold <= set_threshold;
-      avg_shift <= set_avg_shift;
-      sigma2 <= set_sigma2;
-      ref_shift <= set_ref_shift;
-    end
+  logic settings_clk;
+
+  chest_clock_gate u_settings_clock_gate (
+    .clk       (clk),
+    .enable    (capture_start || reset),
+    .scan_en   (scan_en),
+    .gated_clk (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
+    mask0_start <= set_mask0_start;
+    mask0_end <= set_mask0_end;
+    mask1_start <= set_mask1_start;
+    mask1_end <= set_mask1_end;
+    window_start <= set_win_start;
+    win_log2 <= set_win_log2;
+    threshold <= set_threshold;
+    avg_shift <= set_avg_shift;
+    sigma2 <= set_sigma2;
+    ref_shift <= set_ref_shift;
   end
 
   // Step through the passes
@@ -225,7 +247,6 @@ module chest_sequencer (
     if (reset) begin
       capture_latency <= '0;
       estimate_latency <= '0;
-      status_latency <= '0;
     end else begin
       if (last_symbol) begin
         capture_latency <= 16'd2;
@@ -237,22 +258,29 @@ module chest_sequencer (
       end else if (estimate_latency != 16'hFFFF) begin
         estimate_latency <= estimate_latency + 16'd1;
       end
-      if (tap_done) begin
-        status_latency <= estimate_latency;
-      end
     end
   end
 
-  // Count fields, drops and restarts
-  always_ff @(posedge clk) begin
+  // Count fields, drops and restarts, and keep the last latency
+  logic status_clk;
+
+  chest_clock_gate u_status_clock_gate (
+    .clk       (clk),
+    .enable    (tap_done || drop || restart || reset),
+    .scan_en   (scan_en),
+    .gated_clk (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
     if (reset) begin
       status_fields <= '0;
       status_drops <= '0;
       status_restarts <= '0;
-      status_busy <= 1'b0;
+      status_latency <= '0;
     end else begin
       if (tap_done) begin
         status_fields <= status_fields + 16'd1;
+        status_latency <= estimate_latency;
       end
       if (drop && status_drops != 16'hFFFF) begin
         status_drops <= status_drops + 16'd1;
@@ -260,6 +288,14 @@ module chest_sequencer (
       if (restart && status_restarts != 16'hFFFF) begin
         status_restarts <= status_restarts + 16'd1;
       end
+    end
+  end
+
+  // Flag a capture or an estimate in progress
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      status_busy <= 1'b0;
+    end else begin
       status_busy <= capture_busy || pending || pass != IDLE;
     end
   end

@@ -5,6 +5,7 @@ module chest_xbar #(
 ) (
   input  logic                     clk,
   input  logic                     reset,
+  input  logic                     scan_en,
   input  logic                     read_valid,
   input  logic                     read_transform,
   input  logic                     read_buffer,
@@ -159,12 +160,27 @@ module chest_xbar #(
 
   always_ff @(posedge clk) begin
     point_bank_tag[1] <= read_bank;
-    bin_index_tag[1] <= read_position[0];
     tap_bank_tag[1] <= tap_bank;
     for (int stage = 2; stage <= READ_DELAY; stage++) begin
       point_bank_tag[stage] <= point_bank_tag[stage-1];
-      bin_index_tag[stage] <= bin_index_tag[stage-1];
       tap_bank_tag[stage] <= tap_bank_tag[stage-1];
+    end
+  end
+
+  // Gate the per-bin stream's registers while no per-bin read is in flight
+  logic bin_clk;
+
+  chest_clock_gate u_bin_clock_gate (
+    .clk       (clk),
+    .enable    ((read_valid && !read_transform) || |bin_tag || reset),
+    .scan_en   (scan_en),
+    .gated_clk (bin_clk)
+  );
+
+  always_ff @(posedge bin_clk) begin
+    bin_index_tag[1] <= read_position[0];
+    for (int stage = 2; stage <= READ_DELAY; stage++) begin
+      bin_index_tag[stage] <= bin_index_tag[stage-1];
     end
   end
 
@@ -187,7 +203,7 @@ module chest_xbar #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bin_clk) begin
     if (bin_tag[READ_DELAY]) begin
       bin_index <= bin_index_tag[READ_DELAY];
       bin_data <= bank_read_data[point_bank_tag[READ_DELAY][0]];
