@@ -47,23 +47,25 @@ set die_width [expr {$core_width + 2 * $core_margin_x}]
 set notch_width [expr {round(0.4 * $die_width / $site_width) * $site_width}]
 set notch_x [expr {$die_width - $notch_width}]
 
-# Height for the target utilization over the L
+# Height of release 1.1's outline
+# The chip keeps release 1.1's abstract, so the height is fixed at its 402 rows,
+# and the netlist must still fit the L at the target utilization.
 set utilization 0.53
 set target_area [expr {($cell_area + $macro_area) / $utilization}]
 set least_band 100.0
 set lower_macros [expr {$reference_height + 2 * $bank_height}]
 set upper_macros [expr {2 * $bank_height}]
-set rows [expr {int(ceil(($lower_macros + 2 * $least_band) / $row_height)) * 2}]
-while 1 {
-  set core_height [expr {$rows * $row_height}]
-  set die_height [expr {$core_height + 2 * $core_margin_y}]
-  set waist_rows [expr {$rows / 2}]
-  set notch_y [expr {$core_margin_y + $waist_rows * $row_height}]
-  set notch_area [expr {($die_width - $core_margin_x - $notch_x) * ($die_height - $core_margin_y - $notch_y)}]
-  set l_area [expr {$core_width * $core_height - $notch_area}]
-  set upper_space [expr {$core_height - $waist_rows * $row_height - $upper_macros}]
-  if {$l_area >= $target_area && $upper_space >= 2 * $least_band} break
-  incr rows 2
+set rows 402
+set core_height [expr {$rows * $row_height}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+set waist_rows [expr {$rows / 2}]
+set notch_y [expr {$core_margin_y + $waist_rows * $row_height}]
+set notch_area [expr {($die_width - $core_margin_x - $notch_x) * ($die_height - $core_margin_y - $notch_y)}]
+set l_area [expr {$core_width * $core_height - $notch_area}]
+set upper_space [expr {$core_height - $waist_rows * $row_height - $upper_macros}]
+if {$l_area < $target_area || $upper_space < 2 * $least_band} {
+  error [format "floorplan: the netlist needs %.0f um2 at %.0f%% utilization, and the L holds %.0f um2" \
+    $target_area [expr {100 * $utilization}] $l_area]
 }
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, L %.0f um2, utilization %.1f%%" \
   $cell_area $macro_area $l_area [expr {100.0 * ($cell_area + $macro_area) / $l_area}]]
