@@ -4,7 +4,31 @@ source [file join [file dirname [info script]] common.tcl]
 read_stage pdn chest.pdn
 
 # Global placement
+# The placer takes the gated clock nets, of 8 to 101 registers, for signal nets
+# and pulls each group onto its gate, away from the macro pins and the logic
+# that the registers serve. Their registers sit on the root clock net while
+# the cells are spread, as the tree comes later in any case.
+set root_clock [[ord::get_db_block] findNet clk]
+set gated_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set net [[$inst findITerm GCLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend gated_clock_pins [list $iterm $net]
+    $iterm disconnect
+    $iterm connect $root_clock
+  }
+}
+puts "place: [llength $gated_clock_pins] gated clock pins on the root net while the cells spread"
 global_placement -timing_driven -density 0.60
+
+# Return the registers to their gates
+foreach entry $gated_clock_pins {
+  lassign $entry iterm net
+  $iterm disconnect
+  $iterm connect $net
+}
 
 # Scan chains
 source [file join [file dirname [info script]] scan_stitch.tcl]
@@ -32,6 +56,39 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
 set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+# Give the SRAM inputs a branch of their own
+# The SRAM data and address pins need up to 0.4 ns of hold at the fast corner.
+# Where their driver also feeds logic, hold repair delays the shared stem, and
+# every setup path through it with it, so each macro's pins on such a net get
+# their own buffer first and the hold delay lands on that branch alone.
+set branches 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pins_by_net [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} continue
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} continue
+    dict lappend pins_by_net [$net getName] "[$inst getName]/[[$iterm getMTerm] getName]"
+  }
+  dict for {net_name pins} $pins_by_net {
+    set net [[ord::get_db_block] findNet $net_name]
+    set shared 0
+    set tied 0
+    foreach iterm [$net getITerms] {
+      set other [$iterm getInst]
+      if {[string match sg13g2_tie* [[$other getMaster] getName]]} { set tied 1 }
+      if {$other eq $inst || [$iterm isOutputSignal]} continue
+      if {[[$iterm getMTerm] getName] ne "SCD"} { set shared 1 }
+    }
+    if {!$shared || $tied} continue
+    insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_1 \
+      -buffer_name sram_branch_$branches -net_name sram_branch_$branches
+    incr branches
+  }
+}
+puts "place: $branches SRAM input branches"
 
 # Detailed placement
 detailed_placement
