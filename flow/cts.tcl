@@ -11,6 +11,31 @@ read_corner_stage place chest.placed
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.35
 
+# Buffer every clock gate that the tree builder left bare
+# The builder leaves a net of ten registers or fewer without a tree, and the gate
+# cell has drive 1 and the kit's fanout limit of 8, so its registers get leaf
+# buffers of eight at most.
+set bare_gates 0
+set leaf_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set net [[$inst findITerm GCLK] getNet]
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match *dfrbp* [[[$iterm getInst] getMaster] getName]]} {
+      lappend registers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {![llength $registers]} continue
+  incr bare_gates
+  for {set first 0} {$first < [llength $registers]} {incr first 8} {
+    insert_buffer -load_pins [lrange $registers $first [expr {$first + 7}]] -buffer_cell sg13g2_buf_4 \
+      -buffer_name clkgate_leaf_$leaf_count -net_name clkgate_leaf_$leaf_count
+    incr leaf_count
+  }
+}
+puts "cts: $bare_gates bare clock gates, $leaf_count leaf buffers behind them"
+
 # Mean clock arrival at the flip-flops of one clock, at the slow corner
 proc mean_arrival {clock} {
   set total 0.0
