@@ -163,6 +163,9 @@ ci: model-test function rules ci-flow chip-trial
 # Clock tree, routing, GDS, views and sign-off
 include flow/backend.mk
 
+# Power per register group against release 1.1
+include flow/power.mk
+
 
 # Pin order of the routed layout, for the hand-off
 pin-order: doc/pin_order.csv
