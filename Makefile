@@ -158,13 +158,16 @@ rules-fault-%: tests/faults/%.patch
 	  fi
 
 # Everything CI runs on a landing
-ci: model-test function rules ci-flow chip-trial
+ci: model-test function rules ci-flow chip-trial gate-check gate-check-fault scan-shift
 
 # Clock tree, routing, GDS, views and sign-off
 include flow/backend.mk
 
 # Power per register group against release 1.1
 include flow/power.mk
+
+# Clock gates, gated subtrees and macro control registers in the netlist
+include flow/gates.mk
 
 
 # Pin order of the routed layout, for the hand-off

@@ -11,6 +11,12 @@ synth = "build/synth/chest.synth.v"
 def = "build/eco/chest.eco.def"
 gds = "build/final/chest.gds"
 
+# Release 1.3 cuts the power-virus window's power from release 1.1's 29.15 mW by
+# clock gates on register groups, at the same clock and margins.
+[[goal]]
+figure = "power_mw"
+max = 25.5
+
 [[mode]]
 name = "func"
 sdc = ["constraints/chest_func.sdc"]
