@@ -174,10 +174,61 @@ proc judge_slew {mode corners limit} {
   return $failures
 }
 
+# Clock pin and register arrivals of every gated subtree per corner
+# The gates' registers count in the skew above like any other sink, and this
+# list shows where each subtree starts and how far it spreads.
+proc list_gated_subtrees {mode corners} {
+  set failures 0
+  set gates [get_cells -filter "ref_name == sg13g2_slgcp_1" *]
+  puts "skew: [llength $gates] clock gates"
+  foreach gate $gates {
+    set sinks {}
+    set nets [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        if {[get_property $pin is_register_clock]} {
+          lappend sinks $pin
+          continue
+        }
+        foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+          set next [get_nets -quiet -of_objects $output]
+          if {$next ne ""} { lappend nets $next }
+        }
+      }
+    }
+    set clock_pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+    set clock [lindex [all_clocks] 0]
+    foreach candidate [all_clocks] {
+      if {[get_name $candidate] eq "clk"} { set clock $candidate }
+    }
+    foreach corner $corners {
+      set start [latency $clock_pin $corner $clock]
+      set low ""
+      set high ""
+      foreach pin $sinks {
+        set value [latency $pin $corner $clock]
+        if {$value eq ""} continue
+        if {$low eq "" || $value < $low} { set low $value }
+        if {$high eq "" || $value > $high} { set high $value }
+      }
+      if {$start eq "" || $low eq ""} {
+        puts "skew: no arrival at [get_full_name $gate] or its registers in $corner"
+        incr failures
+        continue
+      }
+      puts [format "skew: %s %s gated subtree %s, clock pin %.3f ns, %d registers %.3f to %.3f ns" \
+        $mode $corner [get_full_name $gate] $start [llength $sinks] $low $high]
+    }
+  }
+  return $failures
+}
+
 if {$check eq "skew"} {
   set limit [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : 0.6}]
   puts "skew: limit $limit ns over every sink"
   incr failures [judge_skew $mode $corners $limit]
+  incr failures [list_gated_subtrees $mode $corners]
 } else {
   set limit [clock_slew_limit $sdc]
   if {$limit eq ""} {
