@@ -30,7 +30,7 @@ SRAM_VERILOG := $(foreach macro,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_51
   RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_core_behavioral_bm_bist,$(SRAM_DIR)/verilog/$(macro).v)
 export VIEW_SDC FINAL_DIR ABSTRACT_RAW
 
-.PHONY: cts route final gds spef views skew clock-slew topmetal check-spares equivalence-final ir-map scan-shift xcheck signoff reset-query reset-query-fault \
+.PHONY: cts route final gds spef views skew clock-slew topmetal check-spares equivalence-final ir-map scan-shift xcheck signoff reset-query reset-query-fault sram-branch-paths \
   handoff check-abstract sdc-compare update-views
 
 # Clock tree and the repairs on it
@@ -190,6 +190,16 @@ scan-shift: $(SIM_DIR)/netlist.f tests/scan_shift_tb.sv
 xcheck: $(SIM_DIR)/netlist.f tests/xcheck_tb.sv
 	$(call gate_simulation,$(SIM_DIR)/netlist.f,tests/xcheck_tb.sv,xcheck_tb,$(SIM_DIR)/xcheck.log,)
 	@grep -E '^xcheck:' $(SIM_DIR)/xcheck.log
+
+# Setup from the fold's blended word and hold into the average memories' data branches
+sram-branch-paths: scripts/sram_branch_report.tcl $(LAST_DB) $(FINAL_DIR)/chest.slow.spef $(FINAL_DIR)/chest.fast.spef
+	mkdir -p $(FINAL_DIR)/timing
+	export CORNER=slow SPEF=$(FINAL_DIR)/chest.slow.spef REPORT=$(FINAL_DIR)/timing/sram_branch_slow.rpt; \
+	  $(call layout_stage,sram-branch-slow,scripts/sram_branch_report.tcl,clocked)
+	export CORNER=fast SPEF=$(FINAL_DIR)/chest.fast.spef REPORT=$(FINAL_DIR)/timing/sram_branch_fast.rpt; \
+	  $(call layout_stage,sram-branch-fast,scripts/sram_branch_report.tcl,clocked)
+	@grep -hE '^sram_branch: (slow|fast) ' $(BUILD_DIR)/sram-branch-slow/sram-branch-slow.log \
+	  $(BUILD_DIR)/sram-branch-fast/sram-branch-fast.log
 
 # No asynchronously reset register feeding another domain, a macro pin or an output
 reset-query: $(LAST_NETLIST)
