@@ -6,7 +6,7 @@ Each finding below has the case that failed, its severity, the fix that the spec
 carries (or the reason for none) and the test or run that covers it.
 A second review of the plan added findings S1 to S4.
 Revision 1.2 was reviewed in the same way against its plan and the design as built, which added
-findings R17 to R19.
+findings R17 to R19, and release 1.3's power recovery added R20 to R23.
 
 .. list-table::
    :header-rows: 1
@@ -69,9 +69,8 @@ findings R17 to R19.
      - high
      - No register has an asynchronous reset: each reset pin passes two plain flip-flops, and
        every register is reset synchronously (S1 extends this to the assertion edge).
-     - netlist query for asynchronous resets (``make start-irq-reset-query`` on release 1.1's and
-       revision 1.2's netlists, and ``make start-irq-reset-query-fault``, which must fail); bench
-       runs ``reset_core``, ``reset_axi``
+     - netlist query for asynchronous resets (``make reset-query`` on the final netlist, and
+       ``make reset-query-fault``, which must fail); bench runs ``reset_core``, ``reset_axi``
    * - R9
      - A core reset during a reference write could corrupt a reference word.
      - high
@@ -157,8 +156,8 @@ findings R17 to R19.
        routing. The crossing got three buffers and two inverter pairs, about 0.25 ns, and holds
        +0.167 ns. The capture start, tapped on its buffer tree beside the stretch, holds
        +0.435 ns without added delay.
-     - sign-off hold at the fast corner in both modes on ``signoff/chest_start_irq.toml``, with
-       the slack of each new path listed in ``runs/09_start_irq.rst``
+     - sign-off hold at the fast corner in both modes on revision 1.2's configuration at release
+       1.2 (commit fe4ced4), with the slack of each new path listed in ``runs/09_start_irq.rst``
    * - R18
      - A capture starts in cycle c and the core's internal reset is set from cycle c+1. The reset
        clears the stretch at the end of c+1, so ``START`` is set only when that edge is an
@@ -169,7 +168,7 @@ findings R17 to R19.
        specification states that such a reset may lose ``START`` and that the capture did start
        and sampled the settings.
      - bench run ``start_irq`` (core reset asserted in each cycle around a capture start, at both
-       ``s_axi_aclk`` phases) on the patched RTL and on the revision's netlist
+       ``s_axi_aclk`` phases), on the RTL and on both netlists since release 1.3
    * - R19
      - Release 1.1's own checks fail on the revision's layout: the spare check wants every spare
        input tied and every output open, and the scan shift takes release 1.1's chain lengths
@@ -179,6 +178,55 @@ findings R17 to R19.
      - The change's script writes the spares that it used and the new chain lengths. The revision
        runs the spare check on the untouched groups and the scan shift with the new lengths,
        while release 1.1's checks stay as they are and pass on its own database.
-     - ``make start-irq-check-spares``, ``make start-irq-scan-shift``, and
-       ``make start-irq-spare-fault`` (the spare check seen to fail on a used spare left off the
-       list), all in ``make signoff``
+     - at release 1.2 (commit fe4ced4): the revision's spare check and scan shift with the new
+       lengths, and the spare check seen to fail on a used spare left off the list, all in its
+       ``make signoff``; release 1.3 is a new layout whose spares are all unused again
+   * - R20
+     - The eight address registers of one bank sit behind one gate cell of drive 1. The tree
+       builder leaves a clock net of ten registers or fewer without a tree, so the gate drives
+       about 24 fF of clock pins and wire, near 0.16 ns of slew, and nine or ten sinks would break
+       the kit's fanout limit of 8.
+     - high
+     - No gate drives more than eight sinks directly. The clock tree stage puts leaf buffers of
+       eight registers at most behind every gate that the tree builder leaves bare. On release
+       1.3's layout the builder gave each of the 37 gates a buffer of its own, so none was left
+       bare. The skew check lists every gated subtree.
+     - sign-off ``clocks`` and ``electrical``; ``make skew`` (gated subtrees per corner);
+       ``make gate-check``, which fails on a flip-flop or more than eight loads on a gate's output
+   * - R21
+     - A gate that synthesis infers has its test input tied off, because scan replacement wires
+       the test inputs of flip-flops only. The capture start is low in shift, so the chain behind
+       such a gate breaks, while sign-off's ``rtl`` and ``equiv`` and the equivalence job hold
+       ``scan_en`` low and pass.
+     - high
+     - Every gate is instantiated in the RTL through ``chest_clock_gate`` with its test input on
+       ``scan_en``, and synthesis keeps the gate cell barred, so it infers none. A netlist check
+       after scan insertion follows every gate's test input back to ``scan_en`` through buffers
+       and inverter pairs and fails on any other driver.
+     - ``make gate-check`` (37 gates on ``scan_en``) and ``make gate-check-fault``, which must fail
+       on a gate whose test input is tied low; ``make scan-shift`` over all eight chains; all in
+       CI and ``make signoff``
+   * - R22
+     - The bank wrappers load their enable, write and read pins in every cycle so that they fall
+       after an access. Gated with the access, the write pin would stay high until the next access
+       and the macro would rewrite the same word in every idle cycle, about 3.9 mW a macro at full
+       rate. The data does not change, so the testbench passes.
+     - high
+     - Only the address, write data and read data registers are gated. The control registers of
+       the bank wrappers and of the reference port, and the new read-complete flip-flops, stay on
+       the free-running clock.
+     - the power of each macro instance against release 1.1's in ``runs/10_power.rst`` (every bank
+       macro within 0.5%); ``make gate-check``, which traces each macro's enable, write and read
+       pins to a register on the free-running clock independently of the testbench, and its fault
+       target, which moves one bank's enable register behind a gate and must fail
+   * - R23
+     - The plan counted on the macro enables and on empty butterfly slots, but the macros already
+       enable only on an access and the single lane has no empty slot. Registers counted as quiet
+       include counters and a pipeline of group counts that load in every cycle. Without the bank
+       wrappers the cut is about 2.3 mW, to near 26.8 mW.
+     - medium
+     - The two empty levers are dropped. Each group is sized from the enables in the RTL and the
+       activity of release 1.1's power run, and its gain is estimated before it is added (the
+       specification's Register clock gates section).
+     - the per-group table before and after, with the share of clock edges stopped, in
+       ``runs/10_power.rst`` (``make power-groups``)

@@ -40,27 +40,26 @@ With 20 um at each end, rounded up to the 0.48 um site, the core is 1,989.60 um 
 4.80 um core margins make the die 1,999.20 um wide.
 The notch is 40% of that, 799.68 um, so it starts at x = 1,199.52 um.
 
-The height follows from the utilization.
+The height followed from the utilization at RTL freeze.
 The L must hold the synthesized cell area and the macro area at 53%, so its area is
 (cells + macros) / 0.53.
-Since the notch takes 0.4 x 0.5 of the box, the L is about 0.8 W H, and the floorplan script adds
-rows in pairs until the L reaches that area.
+Since the notch takes 0.4 x 0.5 of the box, the L is about 0.8 W H, and the floorplan script then
+added rows in pairs until the L reached that area, which gave 402 rows.
 Adding pairs keeps the waist on a row boundary.
-The script also keeps at least 100 um for each logic band, which only binds for a much smaller
-netlist than the planned one.
+The chip keeps release 1.1's abstract, so since release 1.3 the script fixes the height at those
+402 rows and fails if the netlist no longer fits the L at 53% or leaves a logic band under
+100 um.
 
-With the current synthesis the figures are these:
-
-=====================================  ===================
-Figure                                 Value
-=====================================  ===================
-Synthesized cell area                  449,899 um2
-Macro area (13 macros)                 829,410 um2
-Die                                    1,999.20 x 1,527.12 um
-Notch                                  799.68 x 763.56 um, from (1,199.52, 763.56)
-Area of the L                          2,419,383 um2
-Utilization over the L                 52.9%
-=====================================  ===================
+=====================================  ===================  ===================
+Figure                                 RTL freeze           Release 1.3
+=====================================  ===================  ===================
+Synthesized cell area                  449,899 um2          445,326 um2
+Macro area (13 macros)                 829,410 um2          829,410 um2
+Die                                    1,999.20 x 1,527.12  1,999.20 x 1,527.12
+Notch                                  799.68 x 763.56 um   the same
+Area of the L                          2,419,383 um2        2,419,383 um2
+Utilization over the L                 52.9%                52.7%
+=====================================  ===================  ===================
 
 The lower half of the die, up to the waist, holds the reference row (191.34 um), the per-bin band,
 the average and buffer 1 rows (2 x 118.78 um) and the spine's lower half.
@@ -71,7 +70,8 @@ lets nets jog between their channels, which do not line up.
 It comes out of the per-bin band, which is 156.42 um high.
 Buffer 0 banks 2 and 3 sit on the spine's upper edge, banks 0 and 1 on the top edge, and the
 372.62 um band between them holds the capture and sequencing logic.
-The outline is frozen at RTL freeze from the synthesis of that day.
+The outline was frozen at RTL freeze from the synthesis of that day, and every macro position
+follows from it.
 
 Pins
 ----
@@ -126,6 +126,38 @@ Chains 0 to 6 hold the ``clk`` domain and chain 7 the ``s_axi_aclk`` domain.
 Each reset synchronizer's first stage is kept just ahead of its second stage, so no chain ends on
 it or runs from it to another flip-flop.
 Each ``scan_out`` is the AND of ``test_mode`` and the chain's last flip-flop.
+
+Clock tree and gates
+--------------------
+
+The clock tree stage builds both trees with leaves of eight sinks at most, since the kit's
+Liberty limits every output to a fanout of 8, and holds the core tree to 0.35 ns of skew.
+Since release 1.3 the core tree carries 37 clock gates: the four unit gates and the 33 register
+gates of the specification's Register clock gates section.
+Each gate sits on a leaf of the root tree, and the tree builder gives it a subtree of its own.
+It leaves a clock net of ten registers or fewer without a tree, and a gate cell of drive 1 could
+not carry such a net, so the stage puts leaf buffers of eight registers at most behind any gate
+that it leaves bare.
+On release 1.3's layout every gate got a buffer of its own from the builder, and the stage found
+none bare.
+``make skew`` lists each gated subtree with the arrival at the gate and the spread of its
+registers, at every corner and in both modes.
+
+During global placement the registers behind the gates sit on the root clock net.
+The placer takes a net of 8 to 101 registers for a signal net and pulls the group onto its gate,
+away from the macro pins and the logic that it serves.
+In the first placement of release 1.3 that left 1,602 tracks of overflow at placement and global
+routing that did not converge in the channel between average banks 0 and 1 and in the west arm's
+channels; with the registers on the root net while the cells spread, placement overflow fell to
+512 tracks and the layout routed clean.
+
+Where a net drives SRAM data or address pins and also logic, the placement stage gives each
+macro's pins on it a buffer of their own before any repair.
+The SRAM inputs need up to 0.4 ns of hold at the fast corner, and without the branch the hold
+repair put its delay on the shared stem.
+In release 1.1 that was a 0.62 ns delay cell behind ``u_bin.blended[8]``, which feeds the average
+memories' data pins and the fold's arithmetic, on the block's worst setup path (+0.761 ns).
+All 192 such nets are the average memories' data pins behind ``u_bin.blended``.
 
 Spare cells
 -----------
@@ -255,6 +287,13 @@ so the check takes two lists from the change's stage.
 drive a pin of the logic.
 ``--chains`` gives each chain's length in the placement log's form, and the chain trace then
 follows the listed flip-flops and compares each chain with the list.
-Revision 1.2 runs the full check on its final layout with both lists (``make
-start-irq-check-spares``), and ``make start-irq-spare-fault`` and ``make start-irq-chain-fault``
-require it to fail on a spare in use left off the list and on a wrong chain length.
+Revision 1.2 ran the full check on its final layout with both lists, and release 1.3, a new
+layout, leaves every spare unused again.
+
+``make gate-check`` reads the final netlist and requires every clock gate's test input to come
+from ``scan_en`` through buffers or inverter pairs, every gate to drive clock buffers only and
+eight loads at most, the enable, write and read pins of every macro to come from registers that no
+gate stops (or only the gate of the macro's own clock, as for the average memories), and every
+spare flip-flop to be free-running.
+``make gate-check-fault`` ties one gate's test input low in a copy, and moves one bank's enable
+register behind a gate in another, and requires the check to fail on each.

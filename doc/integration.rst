@@ -236,69 +236,34 @@ input on a tie of the group.
 The flip-flops' clock pins are already on a leaf of their domain's clock tree, so a fix that uses
 one adds no tree branch, but it must also take ``RESET_B`` off its tie.
 The spare flip-flops are in no scan chain, so a flip-flop added by a fix is not scanned unless
-the fix also stitches it, as revision 1.2 does (Revision 1.2 below).
+the fix also stitches it, as revision 1.2 did.
 The gates and ties are marked so that the flow's repairs leave them alone, and ``make
 check-spares`` checks that every group is still whole, tied and clocked in the final layout.
 
-Revision 1.2
-------------
+Releases
+--------
 
-Revision 1.2 adds the capture-start interrupt (interface specification, Register map) to release
-1.1 as a metal-only change.
-It keeps release 1.1's base masks, cells, places, pins, pin order and clock tree, and wires 29
-spare cells and one spare tie into the logic.
-``make start-irq-final`` builds its hand-off under ``build/start_irq/final/`` with the same files
-as release 1.1's (Hand-off files below), and ``views/start_irq/`` holds its committed views.
-Its abstract and pin order equal release 1.1's; its timing views and constraints differ from
-release 1.1's only in the last digits of the Liberty tables and in the register that each
-constraint file's header names.
+Release 1.3 is a new layout of the whole block with revision 1.2's function, which draws less
+power at the same clock.
+Registers that load rarely sit behind clock gates, so the power in the power-virus window falls
+from 29.15 mW to 24.2 mW (``runs/10_power.rst``), and the chip's supply budget for the block can
+shrink with it.
+The outline, the notch, the macro rows and their orientations, the power grid and its feed
+points, the 36 spare groups, the eight chains and every pin stay as in release 1.1, and the pin
+order file equals release 1.1's, so the abstract's pins do not move.
+The Liberty views, constraints and the abstract's antenna figures are rebuilt from the new
+layout, so take all of ``views/`` from the release that you integrate.
 
-The revision changes these masks, from ``make start-irq-masks``, which compares the two GDS
-files layer by layer:
+Every spare cell is unused again in release 1.3.
+Its chains hold 613 flip-flops in chains 0, 1, 3 and 5, 612 in chains 2, 4 and 6 and 204 in
+chain 7, so generate scan patterns from its own netlist (``build/final/chest.v``).
+With ``scan_en`` high every gate is open, so the shift reaches every gated register.
 
-=========  =====  ==============  ================
-Layer      GDS    Shapes added    Shapes removed
-=========  =====  ==============  ================
-Metal1     8/0    34              7
-Via1       19/0   34              7
-Metal2     10/0   370             239
-Via2       29/0   138             75
-Metal3     30/0   367             188
-Via3       49/0   75              24
-Metal4     50/0   199             56
-Via4       66/0   37              4
-Metal5     67/0   66              10
-=========  =====  ==============  ================
-
-Every other layer is unchanged: the layers of the cells and macros, TopVia1, TopMetal1 and the
-pin and label layers.
-Both files place the same 112,415 instances, and none of the kit's cells differs.
-A change to any mask outside Metal1 to Metal5 and Via1 to Via4 fails the comparison.
-
-The change uses spares of the sequencer, register file and capture groups.
-These are left for the next change:
-
-=================================  ==========  ====  =======================================
-Unit                               Cells left  Of    Flip-flops, ``a21oi``, ``mux2``, ``buf``
-=================================  ==========  ====  =======================================
-Per-bin unit                       120         120   20, 10, 10, 10
-Butterfly lane                     84          84    14, 7, 7, 7
-Sequencer                          38          48    6, 4, 3, 3
-Register file and AXI slave        30          48    6, 1, 3, 3
-Tap output                         48          48    8, 4, 4, 4
-Capture unit                       47          48    8, 4, 4, 3
-Address generator                  36          36    6, 3, 3, 3
-=================================  ==========  ====  =======================================
-
-The register file groups are the most used: 3 ``nand2``, 7 ``nor2``, 3 ``inv``, 4 ``xor2`` and
-one ``a21oi`` are left there.
-``build/start_irq/layout/used_spares.txt`` lists the spares in use, and the revision's checks take
-it as the list of cells that are no longer spare.
-
-The four new flip-flops are scanned.
-Chain 0 now holds 613 flip-flops and chain 7 holds 204, and the others keep 611.
-Generate scan patterns for revision 1.2 from its own netlist, ``build/start_irq/final/chest.v``.
-Firmware tells the revision from releases 1.0 and 1.1 by version 2 in ``ID[31:16]``.
+Firmware tells releases 1.2 and 1.3 from releases 1.0 and 1.1 by version 2 in ``ID[31:16]``, and
+the register map of releases 1.2 and 1.3 is the same.
+Release 1.2 (commit fe4ced4) made the same function as a metal-only change of release 1.1: it
+kept release 1.1's base masks and changed Metal1 to Metal5 and Via1 to Via4 only, and its
+integration notes list the spares that it used.
 
 Software
 --------

@@ -249,7 +249,7 @@ Register map
      - [15:0] latency of the last estimate in ``clk`` cycles, saturating at 0xFFFF, cleared by
        the core reset
 
-The map is that of revision 1.2.
+The map is that of releases 1.2 and 1.3 (version 2).
 Releases 1.0 and 1.1 read version 1 in ``ID[31:16]``, and there bit 4 of ``IRQ_STATUS`` and of
 ``IRQ_ENABLE`` reads 0 and ignores writes.
 

@@ -404,7 +404,7 @@ Events and interrupt
 --------------------
 
 The sequencer raises each interrupt event as a one-cycle ``clk`` pulse: ``DONE``, ``OVERRUN``,
-``RESTART``, ``OVERFLOW`` and, in revision 1.2, ``START`` from the capture start.
+``RESTART``, ``OVERFLOW`` and ``START`` from the capture start (since revision 1.2).
 It stretches every pulse to two ``clk`` cycles (``event_delayed`` and ``event_level``), so the
 AXI domain sees it on one ``s_axi_aclk`` edge whichever phase the pulse falls in.
 On that edge the register file sets the event's ``IRQ_STATUS`` bit.
@@ -477,7 +477,128 @@ In shift mode both clock ports carry the tester's 20 MHz clock in phase and ``sc
 every clock gate.
 
 Clock gates (``chest_clock_gate``) stop each lane, the per-bin unit, the capture unit and the tap
-output while they are idle, and are open while their domain's reset is set.
+output while they are idle.
+Since release 1.3 further gates stop register groups that load rarely (Register clock gates).
+Every gate is open while ``scan_en`` is high and while its domain's reset is set.
+
+Register clock gates
+--------------------
+
+Release 1.3 keeps the function of revision 1.2 and cuts the power in the power-virus window
+(``workload`` with ``+activity=full``) from release 1.1's 29.15 mW to at most 25.5 mW at the same
+clock.
+A flip-flop that holds its value on a running clock draws about 4.7 uW, and release 1.1 clocked
+the bank wrappers, the sequencer, the reference port, the address generator and the crossbar in
+every cycle.
+Each group below loads only on its enable, and its gate stops the clock of the group and of the
+subtree below it otherwise.
+The groups were sized from the enables in the RTL and from the activity of release 1.1's power
+run, and the gain of each was estimated before it was added as the flip-flops times the share of
+cycles without a load times 4.7 uW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Enable
+     - Flip-flops
+     - Loads (release 1.1)
+     - Estimated gain
+   * - bank address, one a bank
+     - ``address_pin``
+     - ``read`` or ``write``
+     - 8 x 8
+     - 44% of cycles
+     - 0.17 mW
+   * - bank write data, one a bank
+     - ``data_pin``
+     - ``write``
+     - 8 x 32
+     - 22%
+     - 0.94 mW
+   * - bank read data, one a bank
+     - ``read_data``
+     - ``read_done``, the read pin one cycle later
+     - 8 x 32
+     - 22%
+     - 0.94 mW
+   * - sequencer settings
+     - the snapshot of ``MASK0``, ``MASK1``, ``NOISE``, ``AVG``, ``SIGMA2`` and the reference
+       shift
+     - capture start
+     - 101
+     - under 0.1%
+     - 0.47 mW
+   * - sequencer schedule
+     - ``inverse``, ``schedule``, the buffer selects, ``bin_mode``, ``perbin_base``,
+       ``perbin_log2``
+     - a change of pass
+     - 29
+     - under 0.1%
+     - 0.14 mW
+   * - sequencer status
+     - ``status_fields``, ``status_drops``, ``status_restarts``, ``status_latency``
+     - last tap, drop or restart
+     - 64
+     - under 0.1%
+     - 0.30 mW
+   * - reference pins
+     - ``memory_address``, ``memory_data``, ``memory_mask``
+     - a bin read or a host access
+     - 49
+     - 2%
+     - 0.23 mW
+   * - reference read word
+     - ``read_word``
+     - ``read_done``, the read pin one cycle later
+     - 64
+     - 2%
+     - 0.29 mW
+   * - reference host data
+     - ``host_rdata``
+     - ``read_returned``
+     - 32
+     - under 0.1%
+     - 0.15 mW
+   * - crossbar per-bin stream
+     - ``bin_index_tag``, ``bin_index``, ``bin_data``
+     - a per-bin read issued or in flight
+     - 72
+     - 13%
+     - 0.29 mW
+   * - address generator bins
+     - ``perbin_count``, ``perbin_last``
+     - idle or per-bin pass
+     - 20
+     - 19%
+     - 0.08 mW
+   * - address generator pipeline
+     - ``pipe_count``
+     - a group issued or in flight
+     - 72
+     - 81%
+     - 0.06 mW
+
+Together the estimate is 4.06 mW of flip-flop power, and the leaf buffers of each stopped subtree
+stop with it.
+The macro control registers (``enable_pin``, ``write_pin``, ``read_pin`` and the reference port's
+``memory_enable``, ``memory_write`` and ``memory_read``) stay on the free-running clock, because
+they must fall in the cycle after an access.
+Gated, they would keep a macro enabled and rewrite a word in every idle cycle, which no port shows
+(design review, R22).
+The macros already enable only on an access, and the single lane has no empty butterfly slot, so
+neither is a lever (R23).
+The spare flip-flops stay on the free-running tree, because a metal change needs them clocked.
+
+A gated register holds its last value where release 1.1 reloaded the same value in every cycle,
+so the outputs are unchanged.
+The read data registers hold the last read word between reads, which is the only word that the
+crossbar, the per-bin unit and the host take from them.
+The schedule registers load as the pass changes, so reset gives them the idle pass's values,
+which release 1.1 loaded in the first cycle after reset.
+The settings, the bank address and data pins and the reference pins load while reset is set,
+which nothing reads before the next capture or access loads them again.
 
 RTL freeze
 ----------
@@ -488,30 +609,24 @@ give an outline of 1,999.20 x 1,527.12 um, a bounding box of 3.053 mm2, with a n
 799.68 x 763.56 um and an L of 2.419 mm2.
 A later change of the RTL needs a reason from a report, a review or a failing test, written in
 its commit.
-Commit d05681b is the one such change: the equivalence job found an open multiplexer default in
+Commit d05681b is the first such change: the equivalence job found an open multiplexer default in
 the logic of ``u_agu.read_buffer`` and ``u_capture.point_index``, and both registers are now
 written without one, with the same priority.
+Release 1.3 merges revision 1.2's change and adds the register clock gates, whose reason is the
+power target of 25.5 mW.
+Its netlist is smaller (445,326 um2, since gated registers need no load multiplexer), and the
+outline stays at release 1.1's 402 rows because the chip keeps release 1.1's abstract.
 
 Revision 1.2
 ------------
 
-Revision 1.2 adds the capture-start interrupt (``IRQ_STATUS.START``, ``IRQ_ENABLE[4]`` and
-version 2 in ``ID``) to release 1.1 as a metal-only change.
-It is made on release 1.1's routed layout from the spare groups placed there, so no cell is
-added, removed or moved and only the wiring of Metal1 to Metal5 changes.
-
-The RTL and testbench changes are kept as a patch, ``eco/start_irq.patch``, which make applies to
-a copy of the sources.
-Release 1.1's RTL, testbench, constraints and flow scripts stay unchanged, so that make rebuilds
-its routed database exactly, and the change starts from that database.
-The patched testbench adds the run ``start_irq``, which asserts the core reset in each cycle
-around a capture start at both ``s_axi_aclk`` phases.
-
-The revision is signed off with its own configuration, ``signoff/chest_start_irq.toml``, which
-keeps the limits of release 1.1 and starts from its rebuilt routed database.
-Release 1.1's spare check and scan shift expect untouched spares and its own chain lengths, so the
-revision runs the spare check on the groups that it leaves untouched and the scan shift with its
-new chain lengths (design review, R19).
+Revision 1.2 added the capture-start interrupt (``IRQ_STATUS.START``, ``IRQ_ENABLE[4]`` and
+version 2 in ``ID``) to release 1.1 as a metal-only change, made on release 1.1's routed layout
+from its spare groups, and was released as release 1.2 (commit fe4ced4).
+There its RTL and testbench changes were a patch applied to a copy of release 1.1's sources.
+Release 1.3 applies that patch to the RTL and testbench as it stood and lays the block out anew,
+so the revision's function is now the mainline's, ``ID`` keeps version 2, and the patch flow and
+the revision's own configuration are gone.
 
 Verification
 ------------
@@ -525,7 +640,7 @@ Run ``make model-test``.
 The testbench (``tb/``) is written from the interface specification and this document.
 It reads the cases, checks every tap bit for bit, asserts the stream and AXI rules in every run,
 checks the latency of every estimate that runs with ``tap_ready`` high from its FWD1 exactly
-(Latency), and has eleven runs, twelve with revision 1.2's ``start_irq``:
+(Latency), and has twelve runs:
 
 .. list-table::
    :header-rows: 1
@@ -563,7 +678,7 @@ checks the latency of every estimate that runs with ``tap_ready`` high from its 
    * - ``reset_both +sweep=status``, seed 4
      - the same in each of the 6 ``clk`` cycles of a ``STATUS`` read during the tap output,
        after 300 taps (54 resets)
-   * - ``start_irq`` (revision 1.2)
+   * - ``start_irq``
      - ``IRQ_STATUS.START`` on a capture and on a restart, ``IRQ_ENABLE[4]`` with and without
        ``wstrb[0]``, ``irq`` on bit 4 alone, the clearing write placed from two ``s_axi_aclk``
        edges before the event to two after, and ``rst_n`` or ``s_axi_aresetn`` asserted from 4
@@ -679,8 +794,8 @@ The two draws together give, by module:
      - 0
      - 0
    * - ``chest_sequencer``
+     - 7
      - 6
-     - 5
      - 1
      - 0
    * - ``chest_sync``
@@ -694,8 +809,8 @@ The two draws together give, by module:
      - 0
      - 0
    * - ``chest_twiddle``
-     - 3
-     - 3
+     - 2
+     - 2
      - 0
      - 0
    * - ``chest_xbar``
@@ -726,10 +841,10 @@ run is the ``workload`` run with ``+cases`` set to a case that ``tests/rule_case
 from the model.
 It holds two fields at the settings of the ``saturate`` case, so the second estimate clears the
 overflow flag that the first one set.
-Revision 1.2 adds its ``start_irq`` run, on the patched RTL and testbench, for eleven runs.
+Since release 1.3 the ``start_irq`` run joins them, for eleven runs.
 A run passes only when the simulator exits cleanly, no assertion fails and the last line is
 ``BENCH PASS``.
-The ten runs take about 8 seconds, two at a time.
+The eleven runs take about 8 seconds, two at a time.
 The two ``reset_both`` sweeps are left out, because they take a minute together and their random
 start state is a feature of the sign-off's simulator.
 The ``reset_core`` and ``reset_axi`` runs still reset the block in mid-traffic.
@@ -744,6 +859,9 @@ This takes about 80 seconds.
 The sign-off's mutant score does not count these assertions.
 Its design check takes every ``bind`` in a bench file for a reach inside the design, so they
 cannot join the sign-off bench, and its mutant check simulates each mutant without assertions.
+The mutants keep their numbers from release 1.1's draw, and the patches in ``tests/faults/`` are
+named by them. Release 1.3's RTL draws the same seven survivors as 7, 16, 91, 94, 96, 97 and 98,
+and every mutant drawn in the new gate logic is caught.
 Mutant 29 is the exception: it lengthens the reference multiply by 7 cycles, and the testbench
 catches it at the ports by the exact latency (25,419 cycles against 25,412 in the ``refmul``
 run).
