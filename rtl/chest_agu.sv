@@ -157,11 +157,12 @@ module chest_agu #(
   );
 
   always_ff @(posedge perbin_clk) begin
+    if (state == PERBIN) begin
+      perbin_count <= perbin_count + 10'd1;
+    end
     if (state == IDLE) begin
       perbin_count <= '0;
       perbin_last <= 10'((11'd1 << perbin_log2) - 11'd1);
-    end else if (state == PERBIN) begin
-      perbin_count <= perbin_count + 10'd1;
     end
   end
 
