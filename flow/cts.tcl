@@ -8,8 +8,11 @@ read_corner_stage place chest.placed
 # Leaves take at most 8 sinks because the kit's Liberty limits every output,
 # clock buffers included, to a fanout of 8. The tree is held to 0.35 ns so
 # that routing and the SRAM clock pins stay inside the 0.6 ns skew target.
+# The tree is built of buffers only: the hand-off constraints and the gate check
+# follow each clock path through rising edges, and an inverting stage showed up
+# once the gated subtrees came in.
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.35
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.35 -no_inverters
 
 # Buffer every clock gate that the tree builder left bare
 # The builder leaves a net of ten registers or fewer without a tree, and the gate
