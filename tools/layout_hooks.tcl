@@ -15,3 +15,10 @@ proc repair_on_extracted_wires {rules setup_margin hold_margin} {
     -repair_args [list -skip_pin_swap] \
     -hold_args [list -setup_margin $setup_margin]
 }
+
+# Build the clock trees of buffers, within a skew bound
+# The tool's tree builder spends skew on timing unless a bound is given, and
+# picks inverters as well as buffers unless told otherwise.
+proc build_clock_trees {cluster_size max_skew} {
+  clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew -no_inverters
+}
