@@ -12,7 +12,7 @@ read_corner_stage place chest.placed
 # follow each clock path through rising edges, and an inverting stage showed up
 # once the gated subtrees came in.
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.35 -no_inverters
+build_clock_trees 8 0.35
 
 # Buffer every clock gate that the tree builder left bare
 # The builder leaves a net of ten registers or fewer without a tree, and the gate
