@@ -6,8 +6,9 @@ engine over two ping-pong buffers, divides by a reference spectrum that firmware
 impulse response against a noise floor, averages the channel over fields and hands the equalizer
 1,024 MMSE taps on a valid/ready stream.
 An AXI4-Lite slave holds the settings and the reference.
-The block has about 29,000 synthesized cells, 13 SRAM macros and two related clocks, with full scan.
-Revision 1.2 adds an interrupt on each capture start, made in metal from the block's spare cells.
+The block has about 28,000 synthesized cells, 13 SRAM macros and two related clocks, with full scan.
+Clock gates stop the units and the register groups that are idle, so the block draws 23.97 mW in
+its power-virus window at 117.5 MHz.
 
 ![Routed layout](doc/layout.png)
 
@@ -19,55 +20,57 @@ by `make ir-map`, and `doc/spares.png` shows the 36 spare groups over the placed
 
 ## Status
 
-Release 1.2 is commit fe4ced4, revision 1.2 of release 1.1: it adds the capture-start interrupt
-(`IRQ_STATUS.START`, `IRQ_ENABLE[4]` and version 2 in `ID`) as a metal-only change, made from
-release 1.1's spare cells on its rebuilt routed database.
-The commits after fe4ced4 change only documents and run records.
-Release 1.1's RTL, testbench, constraints and flow scripts are unchanged, and the change's RTL and
-testbench are a patch, `eco/start_irq.patch`, which make applies to a copy.
-From a clean checkout of that commit, `make signoff` rebuilt release 1.1 exactly, gave SIGNOFF PASS
-on release 1.1's configuration and on revision 1.2's, both with the kit's extra DRC rules, and
-every own check of both passed; `signoff run signoff/chest_start_irq.toml --release` then passed
-with nothing pending (`runs/09_start_irq.rst`).
-Release 1.1's figures are in `runs/07_release_1_1.rst`.
-The RTL is frozen at commit 1a1f10e with an outline of 1,999.20 x 1,527.12 um (3.053 mm2); one
-later change (commit d05681b) removed two open multiplexer defaults so that equivalence is
-proved without relaxing `x`.
-The figures below come from revision 1.2's sign-off run unless the row names another.
+Release 1.3 is commit RELEASE_COMMIT: a new layout of the whole block with revision 1.2's function
+(the capture-start interrupt), which draws 23.97 mW in the power-virus window where release 1.1
+drew 29.15 mW, at the same clock and margins (`runs/10_power.rst`).
+Revision 1.2's patch is applied to the RTL and testbench, and 33 clock gates stop the bank
+wrappers' address, write data and read data registers and rarely loaded groups of the sequencer,
+reference port, crossbar and address generator.
+The outline, notch, macro rows, power grid and feed points, spare groups, chains and every pin
+are release 1.1's, and the pin order file equals release 1.1's.
+From a clean checkout, `make signoff` gave SIGNOFF PASS on `signoff/chest.toml`, with the kit's
+extra DRC rules and the power goal of 25.5 mW, and every own check passed;
+`signoff run signoff/chest.toml --release` then passed with nothing pending, and `--record` wrote
+the figures again (`runs/10_power.rst`).
+The figures below come from release 1.3's sign-off run unless the row names another.
 
 | Release | Commit | What changed | Record |
 | --- | --- | --- | --- |
+| 1.3 | RELEASE_COMMIT | revision 1.2's function in the RTL, 33 register clock gates, a new layout at 23.97 mW against 29.15 | `runs/10_power.rst` |
 | 1.2 | fe4ced4 | capture-start interrupt, wired from 29 spare cells and one spare tie on Metal1 to Metal5 and Via1 to Via4 | `runs/09_start_irq.rst` |
 | 1.1 | f6b08fd | 36 spare cell groups, pins on their edges and on tracks, chip-level trial of the abstract, latency stated and checked exactly | `runs/07_release_1_1.rst` |
 | 1.0 | 1bd8003 | first signed-off layout with hand-off views | `runs/06_release.rst` |
 
-Each release builds from its own commit with `make signoff`, and at commit fe4ced4 or later
-`make signoff` builds and signs off release 1.1 and revision 1.2 in turn.
-`views/` holds release 1.1's hand-off views and `views/start_irq/` those of revision 1.2.
+Each release builds from its own commit: check it out in a clean clone and run `make signoff`.
+At fe4ced4 that builds release 1.1 and then revision 1.2 on top of it.
+Sign-off's lock check now fails at commits f6b08fd and fe4ced4 (and 1bd8003) on
+`tb/chest_tb.sv`, because the locked testbench is now revision 1.2's; their records were made
+against the lock of their time, which held the limits alone.
+`views/` holds release 1.3's hand-off views.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup | 8.51 ns at slow, 0.25 ns uncertainty, 5% OCV; +0.55 ns after the repair stage | +0.760 ns slack (func, slow, extracted) | sign-off `slack` |
-| Hold, both modes | met at every corner, 0.05 ns uncertainty; +0.10 ns after the repair stage | +0.131 ns slack (fast); the change's crossing +0.167 ns | sign-off `slack`; `make start-irq-paths-routed` |
+| Power in the power-virus window | at most 25.5 mW (release 1.1: 29.15 mW) | 23.97 mW: clock 4.00, flip-flops 9.71, logic 4.80, macros 5.46 | sign-off `power`, `goals`; `make power-groups` |
+| Core clock, setup | 8.51 ns at slow, 0.25 ns uncertainty, 5% OCV; +0.55 ns after the repair stage | +0.987 ns slack (func, slow, extracted); release 1.1 +0.761 | sign-off `slack` |
+| Hold, both modes | met at every corner, 0.05 ns uncertainty; +0.10 ns after the repair stage | +0.144 ns slack (fast, both modes) | sign-off `slack` |
 | AXI clock | 17.02 ns, 0.5 ns setup uncertainty, 0.3 ns offset to `clk` | met in the same run | sign-off `slack` |
-| Scan shift | 20 MHz | +22.702 ns setup slack (slow) | sign-off `slack` |
-| Clock skew, every sink with the SRAMs | at most 0.6 ns | 0.411 ns slow, 0.258 typical, 0.189 fast | `make skew` |
-| Static IR drop at 1.25 times power-virus power | under 24 mV per rail | VDD 5.01 mV, VSS 5.87 mV | `make ir-map` |
-| Power in the power-virus window | | 29.15 mW at the settings of highest activity | sign-off `power` |
+| Scan shift | 20 MHz | +22.951 ns setup slack (slow) | sign-off `slack` |
+| Clock skew, every sink with the SRAMs | at most 0.6 ns | 0.537 ns slow, 0.337 typical, 0.213 fast, both modes | `make skew` |
+| Static IR drop at 1.25 times power-virus power | under 24 mV per rail | VDD 4.34 mV, VSS 4.74 mV | `make ir-map` |
+| Clock gates | test input on `scan_en`, no gate bare or over eight loads, macro controls free-running | 37 gates, 4,080 gated flip-flops, 39 macro control pins free-running or behind their macro's own gate | `make gate-check`, `make gate-check-fault` |
 | Latency, last sync symbol to last tap | at most 28,000 cycles; exactly as the specification's Latency section gives | 25,405 cycles in the workload run; 142 estimates checked exactly | testbench |
-| Size | about 31,000 cells, at most 62,000 | release 1.1's 28,976 synthesized cells and 432 spare cells at `LANES = 1`; the patched copy synthesizes to 29,043 for equivalence | sign-off `size` |
-| Metal-only change | no cell added, removed, moved or resized; only Metal1 to Metal5 and Via1 to Via4 change | 0 of each; 9 masks change, Metal1 to Metal5 and Via1 to Via4 | sign-off `frozen`, `goals`; `make start-irq-masks` |
-| Spare cells | 30 to 40 groups beside the units, inputs tied in the group | 36 groups; 29 cells and one tie in use, 403 cells left | `make start-irq-check-spares` |
-| Utilization over the L | 53% at RTL freeze | 52.4% synthesized, 58.4% placed | `make check-floorplan` |
+| Size | about 31,000 cells, at most 62,000 | 28,195 synthesized cells and 432 spare cells at `LANES = 1` | sign-off `size` |
+| Outline and pins | release 1.1's outline, grid, feed points, spare groups and pin order | 1,999.20 x 1,527.12 um, the same feed points, 36 groups, pin order file equal to release 1.1's | sign-off `goals`, `rebuilt`; `make check-floorplan` |
+| Utilization over the L | 53% at RTL freeze | 52.7% synthesized | `make check-floorplan` |
 | Pins | every signal pin on the edge it faces | all 199 within 0.005 um, in the layout and the abstract | `make check-abstract` |
 | Abstract at chip level | a chip router connects every pin without crossing the L | 199 nets, 0 markers, no chip shape over the L | `make chip-trial` |
 | DRC (main and extra rules), LVS, antennas, routing, parasitics | clean | clean | sign-off `drc`, `lvs`, `antenna`, `routing`, `parasitics` |
-| Equivalence | netlists equal to the RTL | the revision's netlist equal to the patched RTL and to its synthesis, `x` not relaxed | sign-off `equiv`, `rtl`; `make start-irq-equivalence` |
-| Testbench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 on the patched RTL; 99.82% and 98.91%; 28 of 30 and 15 of 20 | sign-off `bench`, `coverage`, `mutants` |
-| Internal rules of the eight mutants that release 1.0's sign-off missed | every rule holds, every mutant caught | 11 runs pass on the patched RTL; 8 of 8 mutants caught | `make rules`; `make rules-faults` at commit f6b08fd |
-| Scan chains | eight, every chain shifts | 613, 6 x 611 and 204 flip-flops, all shift | `make start-irq-scan-shift` |
+| Equivalence | netlists equal to the RTL | synthesized, placed and final netlists equal to the RTL, `x` not relaxed | sign-off `equiv`, `rtl`; `make equivalence`, `make equivalence-final` |
+| Testbench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; 99.82% and 98.91%; 28 of 30 and 15 of 20 | sign-off `bench`, `coverage`, `mutants` |
+| Internal rules of the seven mutants that sign-off's bench misses | every rule holds, every mutant caught | 11 runs pass; 8 of 8 mutants caught | `make rules`, `make rules-faults` |
+| Scan chains | eight, every chain shifts | 4 x 613, 3 x 612 and 204 flip-flops, all shift | `make scan-shift` |
 | Nothing on TopMetal2 or in the notch | none | none, in the GDS and in the LEF abstract | `make topmetal`, `make check-abstract` |
-| Hand-off constraints | port slack equal to the sign-off constraints' within 10 ps | within 1 ps | `make sdc-compare` |
+| Hand-off constraints | port slack equal to the sign-off constraints' within 10 ps | within 10 ps | `make sdc-compare` |
 
 ## What is open
 
@@ -75,9 +78,17 @@ Each release builds from its own commit with `make signoff`, and at commit fe4ce
   specification states, and `make rules-faults` shows an assertion of `make rules` catching
   each one, but the sign-off bench may not bind assertions inside the design, so its score does
   not count them.
-- Two faults of revision 1.2's new logic pass the testbench, because neither changes a port:
-  the capture-start stretch's first stage without its reset, and a capture start that ignores
-  the core reset. Equivalence with the patched RTL covers both (`runs/09_start_irq.rst`).
+- Two faults of revision 1.2's logic pass the testbench, because neither changes a port: the
+  capture-start stretch's first stage without its reset, and a capture start that ignores the
+  core reset. Equivalence with the RTL covers the netlists (`runs/09_start_irq.rst`).
+- Release 1.3's skew margin is smaller than release 1.1's: 0.537 ns at the slow corner against
+  the 0.6 ns bound, because the gated subtrees start at leaves of the root tree.
+- The gate check accepts inverter pairs on `scan_en`, which the repair uses as buffers, and the
+  average memories' control registers behind the per-bin unit's gate, which also clocks those
+  memories (`doc/floorplan.rst`, Checks).
+- The settings snapshot, the bank pins and the reference pins load while reset is set. Nothing
+  reads them before the next capture or access loads them again, which the testbench shows only
+  at the ports (`doc/plan.rst`, Register clock gates).
 - The block has no metal fill and the kit's density rules were not run on it. They can only pass
   on the chip, whose fill must cover the block (`doc/integration.rst`, Metal fill).
 - The design review's R3 bound (noise floor within 1 dB of the echo-free run) does not hold and
@@ -86,8 +97,8 @@ Each release builds from its own commit with `make signoff`, and at commit fe4ce
   ATSC standard's section on the data field sync; the standard's own text was not found in
   stored documentation, so they are not confirmed against it.
 - The chip trial's layout was not run through the kit's DRC deck.
-- The register file's spare groups are the most used after revision 1.2: one `a21oi` and three
-  each of `nand2` and inverters are left there (`doc/integration.rst`, Revision 1.2).
+- Sign-off's `rtl` check leaves 413 of 15,950 compare points to 20,000 random cycles; the
+  project's equivalence job proves them all.
 - `LANES = 4` is not built, and the per-bin unit is larger than planned (13,364 cells with its
   macros against 8,000).
 
@@ -99,28 +110,25 @@ installed sign-off command `signoff`, which is the project's sign-off.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model tests, testbench with coverage and mutants, the rule assertions, synthesis through placement, floorplan check and its spare fault, equivalence, the early sign-off, the chip trial, and revision 1.2's patch with its lock, design and bench checks |
+| `make ci` | the test command: model tests, testbench with coverage and mutants, the rule assertions, the layout through the repair stage with the floorplan check and its spare fault, equivalence, the early sign-off, the chip trial, the clock gate check and its faults, and the scan shift |
 | `make cases` | writes the test cases from the reference model |
 | `make function` | testbench, coverage and mutants through `signoff` |
 | `make synth`, `make place` | synthesis and the flow through placement |
-| `make rules`, `make rules-faults` | the internal rule assertions over ten testbench runs (eleven on revision 1.2), and each surviving mutant caught by its assertion |
+| `make rules`, `make rules-faults` | the internal rule assertions over eleven testbench runs, and each surviving mutant caught by its assertion |
 | `make eco`, `make eco-plant` | the post-route repair, and the same stage on a planted hold miss |
 | `make final` | clock tree, routing, repair, GDS, SPEF, Liberty, LEF abstract and constraints under `build/final/` |
-| `make signoff` | everything from a clean checkout, the whole sign-off runs of release 1.1 and revision 1.2, their hand-off folders and the project's own checks |
+| `make signoff` | everything from a clean checkout, the whole sign-off run, the hand-off folder and the project's own checks |
 | `make handoff` | after a sign-off run: the hand-off folder with timing reports and the drop map, checked |
+| `make power-groups`, `make power-groups-fault` | after a sign-off run: power by register group, clock tree, gates and macro against release 1.1's run, and the same on broken copies, which must fail |
+| `make gate-check`, `make gate-check-fault` | every clock gate's test input on `scan_en`, no bare gate, macro controls on the free-running clock; and two planted faults, which must fail |
+| `make sram-branch-paths` | setup from `u_bin.blended[8]` and hold into the average memories' data branches |
+| `make reset-query`, `make reset-query-fault` | no asynchronously reset register feeds another domain, a macro pin or an output; and a planted one, which must fail |
 | `make picture` | the layout picture |
 | `make pin-order` | the pin order of the routed layout, in `doc/pin_order.csv` |
 | `make check-spares`, `make spare-list`, `make spare-map` | the spare groups checked on the final layout, listed in `doc/spares.csv` and drawn in `doc/spares.png` |
 | `make chip-trial`, `make chip-trial-bad` | the abstract routed at chip level, and the same on a copy with a covered pin, which must fail |
 | `make equivalence-final` | the repaired netlist proved equal to the RTL |
 | `make update-views` | copies the views just built into `views/` |
-| `make start-irq-source`, `make start-irq-synth` | revision 1.2: the patch applied to a copy of the sources, and its synthesis |
-| `make start-irq`, `make start-irq-final` | revision 1.2: the spares wired on release 1.1's database, then its GDS, parasitics and views under `build/start_irq/final/` |
-| `make start-irq-function`, `make start-irq-signoff` | revision 1.2: lock, design and bench checks of its configuration (in CI), and its whole sign-off with its own checks |
-| `make start-irq-paths`, `make start-irq-paths-routed` | revision 1.2: the new paths timed before routing and on the hand-off parasitics |
-| `make start-irq-masks`, `make start-irq-check-spares`, `make start-irq-scan-shift` | revision 1.2: masks changed against release 1.1, the spare and chain check, and the scan shift with the new lengths |
-| `make start-irq-reset-query` | no asynchronously reset register feeds another domain, a macro pin or an output, in both releases' netlists |
-| `make start-irq-update-views` | copies the revision's views into `views/start_irq/` |
 
 `build/` holds every result and is not committed.
 `views/` holds the committed hand-off views (LEF abstract, Liberty, stand-alone constraints and
