@@ -203,3 +203,21 @@ Runs
      - 0 gcells
      - 0 router, 0 KLayout markers (main and extra rules)
      - 1,426,016 (596,606 cells)
+   * - ``10_power``, release 1.3's first gated layout, partial sign-off (power, drop, slack, clocks, electrical)
+     - 30dcadd
+     - gated layout routed; 24.22 mW against 29.15
+     - +0.884 (slow, extracted)
+     - 0
+     - +0.152 (fast)
+     - 0 gcells
+     - 0 router markers
+     - not reported
+   * - ``10_power``, release 1.3, ``signoff run --record`` in the working checkout
+     - 6b0ee66
+     - whole sign-off: SIGNOFF PASS, 23.97 mW, figures recorded, own checks pass
+     - +0.987 (slow, extracted)
+     - 0
+     - +0.144 (fast)
+     - 0 gcells
+     - 0 router, 0 KLayout markers (main and extra rules)
+     - 1,425,224 (595,814 cells)
