@@ -279,9 +279,9 @@ Hand-off files
 the post-route repair, and checks it.
 Run it after a whole sign-off run, because the drop map comes from that run; ``make signoff``
 does both.
-The files of release 1.1 come from the ``make signoff`` run of a clean checkout of commit f6b08fd
-(``runs/07_release_1_1.rst``), and those of release 1.0 from commit 1bd8003
-(``runs/06_release.rst``).
+The files of release 1.3 come from the ``make signoff`` run of a clean clone of commit 00e264e
+(``runs/10_power.rst``), those of release 1.1 from commit f6b08fd (``runs/07_release_1_1.rst``)
+and those of release 1.0 from commit 1bd8003 (``runs/06_release.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Release 1.3: power recovery
 ===========================
 
-Release 1.3 is a new layout of the whole block with revision 1.2's function, and it draws
+Release 1.3 is commit 00e264e, a new layout of the whole block with revision 1.2's function, and it draws
 23.97 mW in the power-virus window where release 1.1 drew 29.15 mW, at the same 8.51 ns clock,
 against a goal of 25.5 mW in ``signoff/chest.toml``.
 The window, its workload (``workload`` with ``+activity=full``), the testbench and its data are
@@ -238,7 +238,25 @@ which commit ecb7a4c holds) passed in 18.5 minutes and wrote the figures into
    figures: synth_cells=28195 power_mw=23.97 setup_slack_ns=0.98706 hold_slack_ns=0.1435
    SIGNOFF PASS chest: 30 passed; not applicable: frozen, levels, faults, record
 
-Every own check of ``make signoff`` then passed on the same build, with the fault targets failing
+A clean clone of commit 00e264e, beside the locked limits and with an empty build folder, then
+ran ``make signoff``: the whole flow, the sign-off run and every own check.
+Its repaired DEF has the same MD5 sum as the working build's (``15e5dc5f6771b6a0016c90d87ba54e58``),
+and it ended ``signoff: the sign-off run and every own check passed`` after 21.1 minutes:
+
+.. code-block:: text
+
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS chest: 31 passed; not applicable: frozen, levels, faults
+
+In the same clone ``signoff run signoff/chest.toml --release`` passed with nothing pending
+(SIGNOFF PASS, 31 passed, 8.2 minutes; the release bars leave the kit's extra DRC rules out above
+10,000 cells), and a last whole run with ``--record`` (SIGNOFF PASS, 30 passed, 18.0 minutes)
+wrote the same 16 figures again, so ``runs/signoff.csv`` is unchanged.
+A CI run of ``.ci/run`` in a clean clone with an empty ``HOME`` passed in 5.0 minutes at commit
+ecb7a4c, whose layout is the same.
+
+Every own check of ``make signoff`` passed in both runs, with the fault targets failing
 as they must: skew and clock slew, TopMetal2 and notch, spares, equivalence of the final netlist,
 hand-off with its constraint comparison, chip trial and its covered pin, scan shift of all eight
 chains, four-state run, rules (11 runs) and rules faults (8 of 8), reset query, power groups,

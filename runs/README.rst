@@ -221,3 +221,30 @@ Runs
      - 0 gcells
      - 0 router, 0 KLayout markers (main and extra rules)
      - 1,425,224 (595,814 cells)
+   * - ``10_power``, release 1.3, ``make signoff`` from a clean clone
+     - 00e264e
+     - whole flow, sign-off and own checks: SIGNOFF PASS, record within 2%, 21.1 minutes
+     - +0.987 (slow, extracted)
+     - 0
+     - +0.144 (fast)
+     - 0 gcells
+     - 0 router, 0 KLayout markers (main and extra rules)
+     - 1,425,224 (595,814 cells)
+   * - ``10_power``, release 1.3, ``signoff run --release``
+     - 00e264e
+     - release bars: SIGNOFF PASS, nothing pending, 8.2 minutes
+     - +0.987 (slow, extracted)
+     - 0
+     - +0.144 (fast)
+     - 0 gcells
+     - 0 router, 0 KLayout markers (main rules)
+     - 1,425,224 (595,814 cells)
+   * - ``10_power``, release 1.3, ``signoff run --record`` in the clean clone
+     - 00e264e
+     - whole sign-off: SIGNOFF PASS, the same 16 figures written again, 18.0 minutes
+     - +0.987 (slow, extracted)
+     - 0
+     - +0.144 (fast)
+     - 0 gcells
+     - 0 router, 0 KLayout markers (main and extra rules)
+     - 1,425,224 (595,814 cells)

@@ -20,7 +20,7 @@ by `make ir-map`, and `doc/spares.png` shows the 36 spare groups over the placed
 
 ## Status
 
-Release 1.3 is the commit that the clean run of `runs/10_power.rst` names: a new layout of the whole block with revision 1.2's function
+Release 1.3 is commit 00e264e: a new layout of the whole block with revision 1.2's function
 (the capture-start interrupt), which draws 23.97 mW in the power-virus window where release 1.1
 drew 29.15 mW, at the same clock and margins (`runs/10_power.rst`).
 Revision 1.2's patch is applied to the RTL and testbench, and 33 clock gates stop the bank
@@ -28,15 +28,16 @@ wrappers' address, write data and read data registers and rarely loaded groups o
 reference port, crossbar and address generator.
 The outline, notch, macro rows, power grid and feed points, spare groups, chains and every pin
 are release 1.1's, and the pin order file equals release 1.1's.
-From a clean checkout, `make signoff` gave SIGNOFF PASS on `signoff/chest.toml`, with the kit's
-extra DRC rules and the power goal of 25.5 mW, and every own check passed;
-`signoff run signoff/chest.toml --release` then passed with nothing pending, and `--record` wrote
-the figures again (`runs/10_power.rst`).
+From a clean clone of that commit, `make signoff` gave SIGNOFF PASS on `signoff/chest.toml` (31
+passed), with the kit's extra DRC rules and the power goal of 25.5 mW, and every own check
+passed, in 21.1 minutes; `signoff run signoff/chest.toml --release` then passed with nothing
+pending, and `--record` wrote the same figures again (`runs/10_power.rst`).
+The commits after 00e264e change only documents and run records.
 The figures below come from release 1.3's sign-off run unless the row names another.
 
 | Release | Commit | What changed | Record |
 | --- | --- | --- | --- |
-| 1.3 | in `runs/10_power.rst` | revision 1.2's function in the RTL, 33 register clock gates, a new layout at 23.97 mW against 29.15 | `runs/10_power.rst` |
+| 1.3 | 00e264e | revision 1.2's function in the RTL, 33 register clock gates, a new layout at 23.97 mW against 29.15 | `runs/10_power.rst` |
 | 1.2 | fe4ced4 | capture-start interrupt, wired from 29 spare cells and one spare tie on Metal1 to Metal5 and Via1 to Via4 | `runs/09_start_irq.rst` |
 | 1.1 | f6b08fd | 36 spare cell groups, pins on their edges and on tracks, chip-level trial of the abstract, latency stated and checked exactly | `runs/07_release_1_1.rst` |
 | 1.0 | 1bd8003 | first signed-off layout with hand-off views | `runs/06_release.rst` |
