@@ -44,9 +44,10 @@ The figures below come from release 1.3's sign-off run unless the row names anot
 
 Each release builds from its own commit: check it out in a clean clone and run `make signoff`.
 At fe4ced4 that builds release 1.1 and then revision 1.2 on top of it.
-Sign-off's lock check now fails at commits f6b08fd and fe4ced4 (and 1bd8003) on
-`tb/chest_tb.sv`, because the locked testbench is now revision 1.2's; their records were made
-against the lock of their time, which held the limits alone.
+Sign-off's lock check now fails at commits 1bd8003, f6b08fd and fe4ced4 on `tb/chest_tb.sv`
+(seen with `--only lock` in a clone of each, on every configuration there), because the locked
+testbench is now revision 1.2's; their records were made against the lock of their time, which
+held the limits alone.
 `views/` holds release 1.3's hand-off views.
 
 | Target | Specification | Measured | Run |
