@@ -254,7 +254,7 @@ In the same clone ``signoff run signoff/chest.toml --release`` passed with nothi
 10,000 cells), and a last whole run with ``--record`` (SIGNOFF PASS, 30 passed, 18.0 minutes)
 wrote the same 16 figures again, so ``runs/signoff.csv`` is unchanged.
 A CI run of ``.ci/run`` in a clean clone with an empty ``HOME`` passed in 5.0 minutes at commit
-ecb7a4c, whose layout is the same.
+ecb7a4c, whose layout is the same, and in 4.3 minutes at commit 9fb820d.
 
 Every own check of ``make signoff`` passed in both runs, with the fault targets failing
 as they must: skew and clock slew, TopMetal2 and notch, spares, equivalence of the final netlist,
