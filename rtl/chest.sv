@@ -1,7 +1,12 @@
 // Channel estimator
 
+// Lanes of the configuration, set by its design description
+`ifndef CHEST_LANES
+`define CHEST_LANES 1
+`endif
+
 module chest #(
-  parameter int LANES = 1
+  parameter int LANES = `CHEST_LANES
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -42,6 +47,10 @@ module chest #(
 );
 
   localparam int POINTS = 2 * LANES;
+
+  // Four lanes take 256x64 working banks of two points a word
+  localparam int WORD_POINTS = LANES == 4 ? 2 : 1;
+  localparam int ADDRESS_BITS = LANES == 4 ? 7 : 8;
 
   // Resets
   logic reset;
@@ -481,11 +490,11 @@ module chest #(
   );
 
   // Crossbar and working buffers
-  logic [7:0]       bank_read;
-  logic [7:0]       bank_write;
-  logic [7:0][7:0]  bank_address;
-  logic [7:0][31:0] bank_write_data;
-  logic [7:0][31:0] bank_read_data;
+  logic [8*WORD_POINTS-1:0]             bank_read;
+  logic [8*WORD_POINTS-1:0]             bank_write;
+  logic [7:0][ADDRESS_BITS-1:0]         bank_address;
+  logic [7:0][32*WORD_POINTS-1:0]       bank_write_data;
+  logic [7:0][32*WORD_POINTS-1:0]       bank_read_data;
 
   chest_xbar #(
     .LANES (LANES)
@@ -528,8 +537,8 @@ module chest #(
     .clk        (clk),
     .reset      (reset),
     .scan_en    (scan_en),
-    .read       (bank_read[0]),
-    .write      (bank_write[0]),
+    .read       (bank_read[WORD_POINTS*0 +: WORD_POINTS]),
+    .write      (bank_write[WORD_POINTS*0 +: WORD_POINTS]),
     .address    (bank_address[0]),
     .write_data (bank_write_data[0]),
     .read_data  (bank_read_data[0])
@@ -539,8 +548,8 @@ module chest #(
     .clk        (clk),
     .reset      (reset),
     .scan_en    (scan_en),
-    .read       (bank_read[1]),
-    .write      (bank_write[1]),
+    .read       (bank_read[WORD_POINTS*1 +: WORD_POINTS]),
+    .write      (bank_write[WORD_POINTS*1 +: WORD_POINTS]),
     .address    (bank_address[1]),
     .write_data (bank_write_data[1]),
     .read_data  (bank_read_data[1])
@@ -550,8 +559,8 @@ module chest #(
     .clk        (clk),
     .reset      (reset),
     .scan_en    (scan_en),
-    .read       (bank_read[2]),
-    .write      (bank_write[2]),
+    .read       (bank_read[WORD_POINTS*2 +: WORD_POINTS]),
+    .write      (bank_write[WORD_POINTS*2 +: WORD_POINTS]),
     .address    (bank_address[2]),
     .write_data (bank_write_data[2]),
     .read_data  (bank_read_data[2])
@@ -561,8 +570,8 @@ module chest #(
     .clk        (clk),
     .reset      (reset),
     .scan_en    (scan_en),
-    .read       (bank_read[3]),
-    .write      (bank_write[3]),
+    .read       (bank_read[WORD_POINTS*3 +: WORD_POINTS]),
+    .write      (bank_write[WORD_POINTS*3 +: WORD_POINTS]),
     .address    (bank_address[3]),
     .write_data (bank_write_data[3]),
     .read_data  (bank_read_data[3])
@@ -572,8 +581,8 @@ module chest #(
     .clk        (clk),
     .reset      (reset),
     .scan_en    (scan_en),
-    .read       (bank_read[4]),
-    .write      (bank_write[4]),
+    .read       (bank_read[WORD_POINTS*4 +: WORD_POINTS]),
+    .write      (bank_write[WORD_POINTS*4 +: WORD_POINTS]),
     .address    (bank_address[4]),
     .write_data (bank_write_data[4]),
     .read_data  (bank_read_data[4])
@@ -583,8 +592,8 @@ module chest #(
     .clk        (clk),
     .reset      (reset),
     .scan_en    (scan_en),
-    .read       (bank_read[5]),
-    .write      (bank_write[5]),
+    .read       (bank_read[WORD_POINTS*5 +: WORD_POINTS]),
+    .write      (bank_write[WORD_POINTS*5 +: WORD_POINTS]),
     .address    (bank_address[5]),
     .write_data (bank_write_data[5]),
     .read_data  (bank_read_data[5])
@@ -594,8 +603,8 @@ module chest #(
     .clk        (clk),
     .reset      (reset),
     .scan_en    (scan_en),
-    .read       (bank_read[6]),
-    .write      (bank_write[6]),
+    .read       (bank_read[WORD_POINTS*6 +: WORD_POINTS]),
+    .write      (bank_write[WORD_POINTS*6 +: WORD_POINTS]),
     .address    (bank_address[6]),
     .write_data (bank_write_data[6]),
     .read_data  (bank_read_data[6])
@@ -605,8 +614,8 @@ module chest #(
     .clk        (clk),
     .reset      (reset),
     .scan_en    (scan_en),
-    .read       (bank_read[7]),
-    .write      (bank_write[7]),
+    .read       (bank_read[WORD_POINTS*7 +: WORD_POINTS]),
+    .write      (bank_write[WORD_POINTS*7 +: WORD_POINTS]),
     .address    (bank_address[7]),
     .write_data (bank_write_data[7]),
     .read_data  (bank_read_data[7])

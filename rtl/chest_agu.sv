@@ -25,8 +25,8 @@ module chest_agu #(
   output logic                    shift
 );
 
-  // A single lane takes each group of four in two cycles
-  localparam int COUNT_BITS = LANES == 1 ? 9 : 8;
+  // A single lane takes each group of four in two cycles, and four lanes take eight points a cycle
+  localparam int COUNT_BITS = LANES == 1 ? 9 : LANES == 2 ? 8 : 7;
 
   // Lane results leave this many cycles after their read request
   localparam int DEPTH = 7;
@@ -58,27 +58,61 @@ module chest_agu #(
     endcase
   endfunction
 
+  // Give the positions of one butterfly of four lanes, upper in the low half
+  // The eight points of a cycle differ in bit 0, the stage's bit and one more bit, so that their
+  // four words differ in both bits of one base-4 digit of the word number (in bit 8 and bit 7 of
+  // it at stage 9) and lie in four different banks. The group fills the other seven bits.
+  function automatic logic [19:0] word_pair_positions(input logic [6:0] group, input logic [3:0] step, input logic [1:0] lane);
+    logic [9:0] spread;
+    logic [3:0] lane_bit;
+    logic [9:0] upper;
+    case (step)
+      4'd0, 4'd1, 4'd2: spread = {group, 3'b000};
+      4'd3, 4'd4:       spread = {group[6:2], 2'b00, group[1:0], 1'b0};
+      4'd5, 4'd6:       spread = {group[6:4], 2'b00, group[3:0], 1'b0};
+      4'd7, 4'd8:       spread = {group[6], 2'b00, group[5:0], 1'b0};
+      default:          spread = {2'b00, group, 1'b0};
+    endcase
+    case (step)
+      4'd0:                   lane_bit = 4'd2;
+      4'd1, 4'd3, 4'd5, 4'd7: lane_bit = step + 4'd1;
+      4'd9:                   lane_bit = 4'd8;
+      default:                lane_bit = step - 4'd1;
+    endcase
+    upper = spread | (10'(lane[1]) << lane_bit);
+    if (step == 4'd0) begin
+      upper[1] = lane[0];
+    end else begin
+      upper[0] = lane[0];
+    end
+    word_pair_positions = {upper | (10'd1 << step), upper};
+  endfunction
+
   // Give the positions of one butterfly, upper in the low half
-  function automatic logic [19:0] pair_positions(input logic [COUNT_BITS-1:0] counter, input logic [3:0] step, input logic lane);
+  function automatic logic [19:0] pair_positions(input logic [COUNT_BITS-1:0] counter, input logic [3:0] step, input logic [1:0] lane);
     logic [7:0] group;
     logic       pair;
     logic [1:0] upper_digit;
     logic [1:0] lower_digit;
-    if (LANES == 1) begin
-      group = counter[COUNT_BITS-1 -: 8];
-      pair = counter[0];
+    if (LANES == 4) begin
+      pair_positions = word_pair_positions(7'(counter), step, lane);
     end else begin
-      group = counter[7:0];
-      pair = lane;
+      if (LANES == 1) begin
+        group = 8'(counter >> 1);
+        pair = counter[0];
+      end else begin
+        group = 8'(counter);
+        pair = lane[0];
+      end
+      if (step[0]) begin
+        upper_digit = {1'b0, pair};
+        lower_digit = {1'b1, pair};
+      end else begin
+        upper_digit = {pair, 1'b0};
+        lower_digit = {pair, 1'b1};
+      end
+      pair_positions = {insert_digit(group, step[3:1], lower_digit), insert_digit(group, step[3:1], upper_digit)};
     end
-    if (step[0]) begin
-      upper_digit = {1'b0, pair};
-      lower_digit = {1'b1, pair};
-    end else begin
-      upper_digit = {pair, 1'b0};
-      lower_digit = {pair, 1'b1};
-    end
-    pair_positions = {insert_digit(group, step[3:1], lower_digit), insert_digit(group, step[3:1], upper_digit)};
   endfunction
 
   // Twiddle index of an upper position
@@ -192,7 +226,7 @@ module chest_agu #(
       read_position[0] <= perbin_base + perbin_count;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
-        read_position[2*lane +: 2] <= pair_positions(count, stage, 1'(lane));
+        read_position[2*lane +: 2] <= pair_positions(count, stage, 2'(lane));
       end
     end
   end
@@ -230,14 +264,14 @@ module chest_agu #(
   // Look up twiddles one cycle after the read
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      twiddle_index[lane] = twiddle_of(pair_positions(pipe_count[1], stage, 1'(lane))[9:0], stage);
+      twiddle_index[lane] = twiddle_of(pair_positions(pipe_count[1], stage, 2'(lane))[9:0], stage);
     end
   end
 
   // Write the lane results back in place
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      write_position[2*lane +: 2] = pair_positions(pipe_count[DEPTH], write_stage, 1'(lane));
+      write_position[2*lane +: 2] = pair_positions(pipe_count[DEPTH], write_stage, 2'(lane));
     end
   end
 
