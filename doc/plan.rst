@@ -189,6 +189,7 @@ Position ``p`` lies in bank ``(d0 + d1 + d2 + d3 + d4) mod 4``, where ``d0`` to 
 base-4 digits of ``p`` (``d0 = p[1:0]``), at word ``p >> 2``.
 Every group of four positions that differ only in one base-4 digit therefore lies in four
 different banks, and so do the four positions ``4w`` to ``4w+3``.
+At ``LANES = 4`` a word holds two points and the mapping differs (Four-lane derivative).
 A bank is enabled only in a cycle in which it is written or read for a point that is used (a
 transform operand, a point of a per-bin pass or a tap).
 
@@ -599,6 +600,206 @@ The schedule registers load as the pass changes, so reset gives them the idle pa
 which release 1.1 loaded in the first cycle after reset.
 The settings, the bank address and data pins and the reference pins load while reset is set,
 which nothing reads before the next capture or access loads them again.
+
+Four-lane derivative
+--------------------
+
+The four-lane derivative is a second configuration of the same RTL with ``LANES = 4``, for a
+demodulator that needs its taps sooner.
+You select it with the define ``CHEST_LANES``, which the derivative's design description sets to
+4 for the RTL and for the testbench alike.
+Without the define, ``LANES`` is 1 and you get the mainline.
+``ID[15:0]`` reads 4, so ``ID`` reads 0x0002_0004.
+The ports, the registers and the taps are the mainline's bit for bit, because a butterfly
+computes the same result whichever lane runs it.
+The model and the test cases therefore serve both configurations, and only the working banks and
+the schedule change.
+
+Working banks
+~~~~~~~~~~~~~
+
+Each working buffer has four RM_IHPSG13_1P_256x64_c2_bm_bist banks, eight in all, and the
+reference and average memories stay as they are, for 13 macros.
+Word ``w`` (0 to 511) holds position ``2w`` in bits 31:0 and position ``2w + 1`` in bits 63:32,
+each point as in the mainline (16-bit I in the low half, 16-bit Q in the high half).
+Word ``w`` lies in bank ``(w[1:0] + w[3:2] + w[5:4] + w[7:6] + w[8]) mod 4``, the sum of its
+base-4 digits, at address ``w >> 2``.
+Each bank therefore uses addresses 0 to 127, and address bit 7 is tied low.
+At ``LANES = 1`` and 2 the banks keep the mapping of Positions and bank mapping.
+
+Transform cycles
+~~~~~~~~~~~~~~~~
+
+In each cycle of a stage the four lanes take the eight positions that differ in bit 0, in the
+stage's bit ``s`` and in one more bit.
+Lane ``l`` takes the pair whose bit ``a`` equals ``l[0]`` and whose bit ``b`` equals ``l[1]``, with
+its upper point at bit ``s`` clear and its lower point at bit ``s`` set.
+The group count ``g`` (7 bits, cycles 0 to 127 of the stage) fills the other seven position bits
+in ascending order, with ``g[0]`` in the lowest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage ``s``
+     - Varying position bits
+     - ``a``
+     - ``b``
+     - The four words differ in
+     - Bank of each word
+   * - 0
+     - 0, 1, 2
+     - 1
+     - 2
+     - ``w[1:0]``
+     - ``c + w[1:0]``
+   * - 1
+     - 0, 1, 2
+     - 0
+     - 2
+     - ``w[1:0]``
+     - ``c + w[1:0]``
+   * - 2
+     - 0, 1, 2
+     - 0
+     - 1
+     - ``w[1:0]``
+     - ``c + w[1:0]``
+   * - 3
+     - 0, 3, 4
+     - 0
+     - 4
+     - ``w[3:2]``
+     - ``c + w[3:2]``
+   * - 4
+     - 0, 3, 4
+     - 0
+     - 3
+     - ``w[3:2]``
+     - ``c + w[3:2]``
+   * - 5
+     - 0, 5, 6
+     - 0
+     - 6
+     - ``w[5:4]``
+     - ``c + w[5:4]``
+   * - 6
+     - 0, 5, 6
+     - 0
+     - 5
+     - ``w[5:4]``
+     - ``c + w[5:4]``
+   * - 7
+     - 0, 7, 8
+     - 0
+     - 8
+     - ``w[7:6]``
+     - ``c + w[7:6]``
+   * - 8
+     - 0, 7, 8
+     - 0
+     - 7
+     - ``w[7:6]``
+     - ``c + w[7:6]``
+   * - 9
+     - 0, 8, 9
+     - 0
+     - 8
+     - ``w[8]`` and ``w[7]``
+     - ``c + w[8] + 2 w[7]``
+
+Here ``c`` is the sum of the other digits of ``w``, which the group count sets and the four
+words of a cycle share, and bank numbers are taken modulo 4.
+The four words of a cycle therefore lie in four different banks.
+Every word that a cycle touches holds two of its eight positions, so a transform reads and writes
+whole words.
+Stage 0's butterflies lie inside a word.
+Each lane's twiddle index comes from its upper position by the rule of Transforms, so every stage
+has exactly the butterflies and twiddles of the one-lane schedule, in another order.
+
+To check the mapping, run ``python3 model/check_mapping.py``.
+For every stage and cycle it checks the eight positions, the pairs, the four whole words in four
+banks and each lane's twiddle against the one-lane schedule, and it checks that every bank uses
+addresses 0 to 127 once.
+It prints one line per stage and ends with ``check_mapping: PASS`` or ``check_mapping: FAIL``,
+exiting with 1 on a failure.
+With ``--fault stage3-b5`` (``b = 5`` at stage 3, so two words share a bank) or
+``--fault position-bank`` (the bank taken from the position rather than the word, which splits
+every word over two banks) it must fail, and the model tests (``make model-test``) run all three.
+In simulation the bank-conflict assertion in ``chest_xbar`` checks the same, with the two halves
+of one word counted as one access.
+
+One-point accesses
+~~~~~~~~~~~~~~~~~~
+
+The capture, the per-bin passes and the tap output move one point a cycle, as in the mainline.
+A one-point write drives the bit mask (``A_BM``) high on its point's half of the word and low on
+the other half, so the other point of the word keeps its value.
+A one-point read takes its half, chosen by bit 0 of the position, from the bank's read register.
+
+The write data and read registers of each bank wrapper have one clock gate per half word, so a
+one-point access clocks only the 32 flip-flops of its half and a transform access clocks both.
+The macro control pins, the bit mask included, stay on the free-running clock as the mainline's
+control pins do (Register clock gates).
+
+Schedule and latency
+~~~~~~~~~~~~~~~~~~~~
+
+A stage takes 128 cycles plus the lane's pipeline depth of 7, so a transform takes
+10 x (128 + 7) + 3 = 1,353 cycles against 10 x (512 + 7) + 3 = 5,193 at ``LANES = 1``.
+Every other pass keeps its length:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Cycles at LANES = 1
+     - Cycles at LANES = 4
+   * - FWD1, INV1, FWD2, INV2, each
+     - 5,193
+     - 1,353
+   * - reference multiply, threshold, each
+     - 1,041
+     - 1,041
+   * - window
+     - 2^W + 16 + max(1, b)
+     - 2^W + 16 + max(1, b)
+   * - fold and MMSE
+     - 1,052
+     - 1,052
+   * - tap output
+     - 1,031
+     - 1,031
+
+With ``T = 10 x (512 / LANES + 7) + 3`` cycles a transform, the formula of Latency becomes
+
+``latency = max(3 + P, T_prev - S) + 4 T + 4,181 + 2^W + max(1, b)``
+
+which is ``max(3 + P, T_prev - S) + 9,593 + 2^W + max(1, b)`` at ``LANES = 4``.
+The first term keeps its bound of 200, because the capture and the tap output do not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Conditions
+     - Latency at LANES = 1
+     - Latency at LANES = 4
+   * - reset settings (W = 8, b = 8), symbols in every cycle, ``tap_ready`` high, no previous tap
+       output running
+     - 25,412
+     - 10,052
+   * - the same at the ``workload`` run's settings of highest activity (THRESHOLD = 0, b = 0)
+     - 25,405
+     - 10,045
+   * - largest with ``tap_ready`` high (W = 10, b = 8, first term 200)
+     - 26,185
+     - 10,825
+
+The testbench checks the latency exactly in every estimate that it runs with ``tap_ready`` high,
+at either lane count.
+Both transform lengths are odd and differ by 3,840 cycles a transform, so every pass after FWD1
+starts at the same ``s_axi_aclk`` phase in both configurations.
+
+Size: see the run record of the first four-lane synthesis.
 
 RTL freeze
 ----------

@@ -1,6 +1,7 @@
 # Reference model checks
 
 import pathlib
+import subprocess
 import sys
 
 import numpy as np
@@ -251,6 +252,21 @@ def test_r6_low_threshold_saturates(scale, steps):
     assert trace["keep"].all()
     assert overflow
     assert trace["saturated"] == steps
+
+
+# Four-lane bank mapping
+
+def test_four_lane_mapping_and_its_faults():
+    script = REPOSITORY / "model" / "check_mapping.py"
+    for fault in [None, "stage3-b5", "position-bank"]:
+        arguments = [sys.executable, str(script)] + (["--fault", fault] if fault else [])
+        result = subprocess.run(arguments, capture_output=True, text=True, timeout=60)
+        last = result.stdout.strip().splitlines()[-1]
+        report(f"{fault or 'mapping'}: exit {result.returncode}, {last[:100]}")
+        if fault:
+            assert result.returncode == 1 and last.startswith("check_mapping: FAIL")
+        else:
+            assert result.returncode == 0 and last.startswith("check_mapping: PASS, 10 stages x 128 cycles")
 
 
 # Committed cases
