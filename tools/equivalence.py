@@ -10,16 +10,14 @@ import sys
 
 PLATFORM = os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2")
 SRAM = os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram")
-MACROS = ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist",
-          "RM_IHPSG13_1P_256x48_c2_bm_bist"]
 CLOCKS = ["clk", "s_axi_aclk"]
 RESETS = {"rst_n": 0, "s_axi_aresetn": 0}
 OPEN_VALUES = ("x", "undriven", "full_case", "parallel_case")
 
 
-def libraries():
+def libraries(macros):
     files = [f"{PLATFORM}/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
-    files += [f"{SRAM}/lib/{macro}_slow_1p08V_125C.lib" for macro in MACROS]
+    files += [f"{SRAM}/lib/{macro}_slow_1p08V_125C.lib" for macro in macros]
     return files
 
 
@@ -43,6 +41,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--stages", required=True)
     parser.add_argument("--rtl", required=True)
+    parser.add_argument("--defines", required=True, help="NAME=VALUE of the design description")
+    parser.add_argument("--macros", required=True)
     parser.add_argument("--threads", default="8")
     parser.add_argument("--budget", default="1800")
     args = parser.parse_args()
@@ -56,11 +56,17 @@ def main():
     strip_scan_outputs(args.netlist, os.path.join(inputs, "net.v"))
 
     # Write the reference without the scan outputs
-    print(f"equivalence: writing the reference for {args.name}", flush=True)
+    defines = args.defines.split()
+    macros = args.macros.split()
+    if not macros:
+        sys.exit("equivalence: no macros given")
+    print(f"equivalence: writing the reference for {args.name} with {' '.join(defines) or 'no defines'}", flush=True)
     reference = os.path.join(inputs, "ref.v")
     command = ["gatesyn", "ref", "--top", "chest", "-o", reference, "--remove-port", "scan_out",
                "--findings", os.path.join(work, "findings.txt")]
-    for library in libraries():
+    for define in defines:
+        command += ["-D", define]
+    for library in libraries(macros):
         command += ["--lib", library]
     command += [os.path.abspath(path) for path in args.rtl.split()]
     subprocess.run(command, check=True)
@@ -83,7 +89,7 @@ def main():
         handle.write("  - ['in/net.v', 'in/ref.v.boxes']\n")
         handle.write("verilog_design1_top: chest\n")
         handle.write("verilog_design2_top: chest\n")
-        handle.write(f"liberty_files: {listed(libraries())}\n")
+        handle.write(f"liberty_files: {listed(libraries(macros))}\n")
         handle.write("mode: replace\n")
         handle.write("golden_x: free\n")
         handle.write("reset: {" + ", ".join(f"{port}: {level}" for port, level in RESETS.items()) + "}\n")

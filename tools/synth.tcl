@@ -7,14 +7,14 @@ set_thread_count $::env(THREADS)
 
 # Read the slow corner, macros last
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach macro {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
+foreach macro $::env(MACROS) {
   read_liberty $sram/lib/${macro}_slow_1p08V_125C.lib
 }
 
 # Read the technology so wires are estimated from layers, not a wire load model
 read_lef -tech $platform/lef/sg13g2_tech.lef
 read_lef -library $platform/lef/sg13g2_stdcell.lef
-foreach macro {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
+foreach macro $::env(MACROS) {
   read_lef -library $sram/lef/$macro.lef
 }
 
@@ -26,7 +26,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Read and link the RTL
+# Read and link the RTL with the configuration's defines
+foreach define $::env(DEFINES) {
+  read_rtl -define $define
+}
 read_rtl -top chest {*}$::env(RTL_FILES)
 link_design chest
 

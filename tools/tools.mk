@@ -31,16 +31,17 @@ layout_stage = mkdir -p $(BUILD_DIR)/$(1) && \
 
 # Equivalence of a netlist with the RTL: $(call equivalence,NAME,NETLIST)
 equivalence = python3 tools/equivalence.py --name $(1) --work $(BUILD_DIR)/equivalence/$(1) --netlist $(2) \
-  --stages $(BUILD_DIR)/synth/stages --rtl "$(RTL_FILES)" --threads $(THREADS)
+  --stages $(BUILD_DIR)/synth/stages --rtl "$(RTL_FILES)" --defines "$(DEFINES)" --macros "$(MACROS)" \
+  --threads $(THREADS)
 
 # Gate-level simulation: $(call gate_simulation,FILE_LIST,MODEL,TOP,LOG,EXTRA)
 gate_simulation = $(SIMULATOR) sim -f $(1) $(2) --top $(3) -nospecify --timescale 1ns/1ps --seed 1 $(5) > $(4) 2>&1 \
   || { grep -E 'rror|FAIL|atal' $(4) | head -20; false; }
 
-# RTL simulation with the rule assertions: $(call rule_simulation,LIBRARY,FILES,TOP,LOG,PLUSARGS)
+# RTL simulation with the rule assertions: $(call rule_simulation,LIBRARY,FILES,TOP,LOG,PLUSARGS,DEFINES)
 # The library files only supply cells, so none of their modules is taken as a top.
-rule_simulation = $(SIMULATOR) sim $(addprefix -v ,$(1)) $(2) --top $(3) -nospecify --timescale 1ns/1ps --seed 1 \
-  --threads 1 --build-threads 1 $(5) > $(4) 2>&1
+rule_simulation = $(SIMULATOR) sim $(addprefix -v ,$(1)) $(addprefix -D ,$(6)) $(2) --top $(3) -nospecify \
+  --timescale 1ns/1ps --seed 1 --threads 1 --build-threads 1 $(5) > $(4) 2>&1
 
 # Assertions that failed in a simulation log, one name a line: $(call failed_assertions,LOG)
 failed_assertions = sed -n 's/^ *Time: [0-9]* *Scope: .*\.\([A-Za-z_][A-Za-z0-9_]*\)$$/\1/p' $(1) | sort -u
