@@ -1,14 +1,45 @@
 # chest
 
+# Configuration
+# CONFIG=l4 selects the four-lane derivative. The values that follow from it are assigned here
+# rather than taken from the environment, because a make started from another configuration's
+# run would otherwise inherit that configuration's files and build folder.
+CONFIG ?= main
+ifeq ($(CONFIG),main)
+DESIGN := design.json
+SIGNOFF_CONFIG := signoff/chest.toml
 BUILD_DIR := build
+else ifeq ($(CONFIG),l4)
+DESIGN := design_l4.json
+SIGNOFF_CONFIG := signoff/chest_l4.toml
+BUILD_DIR := build/l4
+else
+$(error CONFIG is main or l4, not '$(CONFIG)')
+endif
+
+# Read the sources, macros and lanes of the configuration
+design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(1)))' $(DESIGN))
+RTL_FILES := $(call design_list,["files"])
+BENCH_FILES := $(call design_list,["bench"]["files"])
+MACROS := $(call design_list,["macros"])
+ifeq ($(and $(RTL_FILES),$(BENCH_FILES),$(MACROS)),)
+$(error cannot read the files, bench files and macros of $(DESIGN))
+endif
+
+# The RTL and the bench are compiled together, so their lanes defines must agree
+LANES := $(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+  lanes = design["defines"]["CHEST_LANES"]; print(lanes if design["bench"]["defines"]["CHEST_LANES"] == lanes else "")' \
+  $(DESIGN))
+ifneq ($(words $(filter 1 2 4,$(LANES))),1)
+$(error $(DESIGN) must set CHEST_LANES to 1, 2 or 4 in its defines and its bench's defines alike)
+endif
+DEFINES := CHEST_LANES=$(LANES)
+
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-ifndef RTL_FILES
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-endif
 SDC_FUNC := constraints/chest_func.sdc
 SDC_SHIFT := constraints/chest_shift.sdc
-export BUILD_DIR PLATFORM_DIR SRAM_DIR RTL_FILES SDC_FUNC
+export BUILD_DIR PLATFORM_DIR SRAM_DIR RTL_FILES SDC_FUNC DEFINES MACROS
 
 include tools/tools.mk
 
@@ -18,8 +49,7 @@ FLOORPLAN := $(BUILD_DIR)/floorplan/chest.floorplan.odb
 GRID := $(BUILD_DIR)/pdn/chest.pdn.odb
 PLACED := $(BUILD_DIR)/place/chest.placed.def
 PLACED_NETLIST := $(BUILD_DIR)/place/chest.placed.v
-MACRO_LEFS := $(foreach macro,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist \
-  RM_IHPSG13_1P_256x48_c2_bm_bist,$(SRAM_DIR)/lef/$(macro).lef)
+MACRO_LEFS := $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 
 .PHONY: synth floorplan pdn place picture check-floorplan check-floorplan-fault equivalence early ci-flow clean-flow \
   cases model-test function ci pin-order spare-list spare-map
@@ -49,14 +79,14 @@ $(PLACED) $(PLACED_NETLIST) &: flow/place.tcl flow/scan_stitch.tcl flow/spares.t
 
 # Floorplan and scan targets
 check-floorplan: $(PLACED)
-	python3 scripts/check_floorplan.py --def $(PLACED) --netlist $(NETLIST) --config signoff/chest.toml \
+	python3 scripts/check_floorplan.py --def $(PLACED) --netlist $(NETLIST) --config $(SIGNOFF_CONFIG) \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEFS)
 
 # Floorplan check on a copy of the placement with one spare input left open, which must fail
 OPEN_SPARE_DEF := $(BUILD_DIR)/place/open_spare.def
 check-floorplan-fault: $(PLACED)
 	sed 's/ ( spare_bin_0_nor0 A )//' $(PLACED) > $(OPEN_SPARE_DEF)
-	@if python3 scripts/check_floorplan.py --def $(OPEN_SPARE_DEF) --netlist $(NETLIST) --config signoff/chest.toml \
+	@if python3 scripts/check_floorplan.py --def $(OPEN_SPARE_DEF) --netlist $(NETLIST) --config $(SIGNOFF_CONFIG) \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEFS) > $(OPEN_SPARE_DEF:.def=.txt); then \
 	  echo "check-floorplan-fault: the check passed a spare group with an open input"; false; fi
 	@grep -q 'FAIL spare_bin_0_nor0 A is not tied' $(OPEN_SPARE_DEF:.def=.txt) || \
@@ -70,7 +100,7 @@ equivalence: $(NETLIST) $(PLACED_NETLIST)
 
 # Constraints and taps on the placed layout
 early: $(PLACED)
-	signoff run signoff/chest.toml --early $(PLACED)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED)
 
 # Synthesis through placement, as CI runs it
 ci-flow: place check-floorplan check-floorplan-fault equivalence early
@@ -89,7 +119,7 @@ model-test:
 # Testbench, coverage and mutants through the sign-off command
 SIGNOFF_JOBS ?= 12
 function:
-	signoff run signoff/chest.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD_DIR)/signoff/function
 
 # Internal rules in RTL simulation
@@ -99,8 +129,8 @@ RULES_OUT := $(BUILD_DIR)/rules
 RULES_CASES := $(BUILD_DIR)/rules-cases
 RULES_FAULT_OUT := $(BUILD_DIR)/rules-faults
 RULES_RTL := $(RTL_FILES)
-RULES_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') \
-  tb/chest_rules.sv
+RULES_BENCH := $(BENCH_FILES) tb/chest_rules.sv
+RULES_DEFINES := $(DEFINES)
 RULES_LIBRARY = $(CELL_VERILOG)/sg13g2_stdcell.v
 RULES_MODELS = $(CELL_VERILOG)/sg13g2_udp.v $(SRAM_VERILOG)
 RULES_RUNS := workload multipath backpressure overrun axi refmul saturate reset_core reset_axi start_irq overflow
@@ -108,13 +138,17 @@ rules_plusargs_workload := +test=workload +activity=full
 rules_plusargs_overflow := +test=workload +cases=$(RULES_CASES)
 RULES_FAULTS := $(patsubst tests/faults/%.patch,%,$(sort $(wildcard tests/faults/*.patch)))
 
+# ID that every run must read, version 2 and the lanes of the configuration
+RULES_ID := $(shell printf '0x0002%04x' $(LANES))
+
 # Run two at a time, since every run of the simulator takes two threads
 RULES_JOBS := 2
 
-.PHONY: rules rule-runs rules-faults
+.PHONY: rules rule-runs rules-faults rules-define-fault
 
 rules: $(RULES_CASES)/workload/taps.hex
 	@rm -rf $(RULES_OUT)
+	@echo "rules: $(words $(RULES_RUNS)) runs of $(DESIGN) at LANES $(LANES), each reading ID $(RULES_ID)"
 	@$(MAKE) --no-print-directory -k -j $(RULES_JOBS) rule-runs
 	@echo "rules: $(words $(RULES_RUNS)) runs passed"
 
@@ -123,17 +157,20 @@ $(RULES_CASES)/workload/taps.hex: tests/rule_cases.py $(wildcard model/*.py)
 
 rule-runs: $(RULES_RUNS:%=$(RULES_OUT)/%.log)
 
-# Pass a run only on a clean exit, BENCH PASS as its last line and no failed assertion
+# Pass a run only on a clean exit, BENCH PASS as its last line, no failed assertion and the
+# configuration's ID in every ID line, so that a run that fell back to one lane fails
 $(RULES_OUT)/%.log:
 	@mkdir -p $(@D)
 	@start=$$(date +%s%N); \
-	  $(call rule_simulation,$(RULES_LIBRARY),$(RULES_MODELS) $(RULES_RTL) $(RULES_BENCH),chest_tb,$@,$(or $(rules_plusargs_$*),+test=$*)); \
+	  $(call rule_simulation,$(RULES_LIBRARY),$(RULES_MODELS) $(RULES_RTL) $(RULES_BENCH),chest_tb,$@,$(or $(rules_plusargs_$*),+test=$*),$(RULES_DEFINES)); \
 	  status=$$?; milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  fired=$$(echo $$($(call failed_assertions,$@))); last=$$(tail -n 1 $@); \
-	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && [ -z "$$fired" ]; then \
-	    printf 'rules: %-13s passed in %d.%d s\n' $* $$((milliseconds / 1000)) $$((milliseconds % 1000 / 100)); \
+	  id=$$(echo $$(sed -n 's/^chest_tb: ID \([^ ]*\).*/\1/p' $@ | sort -u)); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && [ -z "$$fired" ] && [ "$$id" = "$(RULES_ID)" ]; then \
+	    printf 'rules: %-13s passed in %d.%d s, ID %s\n' $* $$((milliseconds / 1000)) $$((milliseconds % 1000 / 100)) $$id; \
 	  else \
-	    printf 'rules: %-13s FAILED, exit %d, assertions: %s, last line: %s\n' $* $$status "$${fired:-none}" "$$last"; \
+	    printf 'rules: %-13s FAILED, exit %d, assertions: %s, ID: %s (expected $(RULES_ID)), last line: %s\n' \
+	      $* $$status "$${fired:-none}" "$${id:-none}" "$$last"; \
 	    false; \
 	  fi
 
@@ -156,6 +193,27 @@ rules-fault-%: tests/faults/%.patch
 	  else \
 	    echo "rules-faults: $* caught by" $$named "(fired:" $$fired")"; \
 	  fi
+
+# One rule run compiled without the lanes define, which must fail on the ID that it reads
+# Without the define the RTL and the bench fall back to one lane and agree with each other,
+# so only the ID check can tell.
+RULES_DEFINE_FAULT_OUT := $(BUILD_DIR)/rules-define-fault
+RULES_DEFINE_FAULT_RUN := start_irq
+
+rules-define-fault: $(RULES_CASES)/workload/taps.hex
+	@if [ $(LANES) -eq 1 ]; then \
+	  echo "rules-define-fault: $(DESIGN) sets LANES 1, the default, so a run without the define cannot fail"; false; fi
+	@rm -rf $(RULES_DEFINE_FAULT_OUT) && mkdir -p $(RULES_DEFINE_FAULT_OUT)
+	@echo "rules-define-fault: $(RULES_DEFINE_FAULT_RUN) without CHEST_LANES, expecting ID $(RULES_ID)"
+	@if $(MAKE) --no-print-directory $(RULES_DEFINE_FAULT_OUT)/$(RULES_DEFINE_FAULT_RUN).log \
+	  RULES_OUT=$(RULES_DEFINE_FAULT_OUT) RULES_DEFINES= > $(RULES_DEFINE_FAULT_OUT)/runs.txt 2>&1; then \
+	  cat $(RULES_DEFINE_FAULT_OUT)/runs.txt; echo "rules-define-fault: FAILED, the run passed without the define"; false; fi
+	@cat $(RULES_DEFINE_FAULT_OUT)/runs.txt
+	@grep -m 1 '^chest_tb: ID ' $(RULES_DEFINE_FAULT_OUT)/$(RULES_DEFINE_FAULT_RUN).log || \
+	  { echo "rules-define-fault: FAILED, the run printed no ID"; false; }
+	@if grep -q '^chest_tb: ID $(RULES_ID) ' $(RULES_DEFINE_FAULT_OUT)/$(RULES_DEFINE_FAULT_RUN).log; then \
+	  echo "rules-define-fault: FAILED, the run read ID $(RULES_ID) without the define"; false; fi
+	@echo "rules-define-fault: the run failed on its ID, as it must"
 
 # Everything CI runs on a landing
 ci: model-test function rules ci-flow chip-trial gate-check gate-check-fault scan-shift

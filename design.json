@@ -73,7 +73,10 @@
       "+test=start_irq",
       "+test=reset_both +sweep=ref_data +verilator+rand+reset+2 +verilator+seed+3",
       "+test=reset_both +sweep=status +verilator+rand+reset+2 +verilator+seed+4"
-    ]
+    ],
+    "defines": {
+      "CHEST_LANES": "1"
+    }
   },
   "spec": "doc/plan.rst",
   "model": "model/chest_model.py",
@@ -96,5 +99,8 @@
   "lineage": {
     "kind": "own",
     "documents": []
+  },
+  "defines": {
+    "CHEST_LANES": "1"
   }
 }

@@ -26,8 +26,7 @@ SDC_CHECKS := $(foreach mode,$(MODES),$(foreach corner,$(REPORT_CORNERS),$(VIEW_
 SIGNOFF_OUT := $(BUILD_DIR)/signoff/chest
 SIM_DIR := $(BUILD_DIR)/backend/sim
 CELL_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-SRAM_VERILOG := $(foreach macro,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist \
-  RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_core_behavioral_bm_bist,$(SRAM_DIR)/verilog/$(macro).v)
+SRAM_VERILOG := $(foreach macro,$(MACROS) RM_IHPSG13_1P_core_behavioral_bm_bist,$(SRAM_DIR)/verilog/$(macro).v)
 export VIEW_SDC FINAL_DIR ABSTRACT_RAW
 
 .PHONY: cts route final gds spef views skew clock-slew topmetal check-spares equivalence-final ir-map scan-shift xcheck signoff reset-query reset-query-fault sram-branch-paths \
@@ -69,13 +68,13 @@ $(FINAL_DIR)/chest_%.lib $(FINAL_DIR)/chest.%.spef: flow/finish.tcl $(LAST_DB) $
 $(ABSTRACT_RAW): $(FINAL_DIR)/chest_slow.lib
 
 # Abstract of the L, with the notch and TopMetal2 left free
-$(FINAL_DIR)/chest.lef: scripts/abstract_lef.py $(ABSTRACT_RAW) $(LAST_DEF) signoff/chest.toml
+$(FINAL_DIR)/chest.lef: scripts/abstract_lef.py $(ABSTRACT_RAW) $(LAST_DEF) $(SIGNOFF_CONFIG)
 	python3 scripts/abstract_lef.py --lef $(ABSTRACT_RAW) --def $(LAST_DEF) \
-	  --tech $(PLATFORM_DIR)/lef/sg13g2_tech.lef --config signoff/chest.toml --out $@
+	  --tech $(PLATFORM_DIR)/lef/sg13g2_tech.lef --config $(SIGNOFF_CONFIG) --out $@
 
 check-abstract: $(FINAL_DIR)/chest.lef doc/pin_order.csv
 	python3 scripts/check_abstract.py --lef $(FINAL_DIR)/chest.lef --def $(LAST_DEF) \
-	  --pins doc/pin_order.csv --config signoff/chest.toml
+	  --pins doc/pin_order.csv --config $(SIGNOFF_CONFIG)
 
 # Stand-alone constraints of each mode at each corner
 handoff_sdc = mkdir -p $(VIEW_WORK) && export MODE=$(1) CORNER=$(2) MODE_SDC=$(3) \
@@ -154,7 +153,7 @@ skew clock-slew: $(LAST_DEF) $(SPEFS)
 
 # Every spare group still whole, tied and clocked in the final layout
 check-spares: $(LAST_DEF)
-	python3 scripts/check_floorplan.py --def $(LAST_DEF) --netlist $(NETLIST) --config signoff/chest.toml \
+	python3 scripts/check_floorplan.py --def $(LAST_DEF) --netlist $(NETLIST) --config $(SIGNOFF_CONFIG) \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEFS) --spares-only
 
 # Equivalence of the repaired netlist with the RTL
@@ -183,11 +182,13 @@ $(SIM_DIR)/netlist.f: $(SIM_DIR)/cells.v $(LAST_NETLIST)
 	printf '%s\n' $(CELL_VERILOG)/sg13g2_udp.v $(SIM_DIR)/cells.v $(SRAM_VERILOG) $(LAST_NETLIST) > $@
 
 scan-shift: $(SIM_DIR)/netlist.f tests/scan_shift_tb.sv
+	@echo "scan-shift: $(LAST_NETLIST) at LANES $(LANES), chain lengths from $(BUILD_DIR)/place/place.log"
 	$(call gate_simulation,$(SIM_DIR)/netlist.f,tests/scan_shift_tb.sv,scan_shift_tb,$(SIM_DIR)/scan_shift.log,\
 	  $(shell sed -n 's/^scan: chain \([0-9]\) on .* holds \([0-9]*\) flip-flops$$/+length\1=\2/p' $(BUILD_DIR)/place/place.log))
 	@grep -E '^scan:' $(SIM_DIR)/scan_shift.log
 
 xcheck: $(SIM_DIR)/netlist.f tests/xcheck_tb.sv
+	@echo "xcheck: $(LAST_NETLIST) at LANES $(LANES)"
 	$(call gate_simulation,$(SIM_DIR)/netlist.f,tests/xcheck_tb.sv,xcheck_tb,$(SIM_DIR)/xcheck.log,)
 	@grep -E '^xcheck:' $(SIM_DIR)/xcheck.log
 
@@ -225,7 +226,7 @@ reset-query-fault: $(LAST_NETLIST)
 # sign-off run stands on a line of its own so that make -n only prints it.
 signoff: final
 	rm -f $(BUILD_DIR)/signoff.failed
-	signoff run signoff/chest.toml --out $(SIGNOFF_OUT) || echo "sign-off run" >> $(BUILD_DIR)/signoff.failed
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || echo "sign-off run" >> $(BUILD_DIR)/signoff.failed
 	$(MAKE) -k skew clock-slew topmetal check-spares equivalence-final handoff chip-trial chip-trial-bad \
 	  scan-shift xcheck rules reset-query reset-query-fault power-groups power-groups-fault gate-check gate-check-fault sram-branch-paths \
 	  TRIAL_ABSTRACT=$(FINAL_DIR)/chest.lef || echo "own checks" >> $(BUILD_DIR)/signoff.failed

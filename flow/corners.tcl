@@ -3,7 +3,7 @@
 proc read_corner_inputs {} {
   set platform $::env(PLATFORM_DIR)
   set sram $::env(SRAM_DIR)
-  set macros {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
+  set macros $::env(MACROS)
   read_lef $platform/lef/sg13g2_tech.lef
   read_lef $platform/lef/sg13g2_stdcell.lef
   foreach macro $macros {

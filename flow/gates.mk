@@ -7,13 +7,13 @@ GATE_FAULT_BANK := u_buf0_bank0
 
 # Gate test inputs, gated subtrees, macro control registers and spare clocks
 gate-check: $(LAST_NETLIST)
-	python3 scripts/check_clock_gates.py --netlist $(LAST_NETLIST)
+	python3 scripts/check_clock_gates.py --lanes $(LANES) --netlist $(LAST_NETLIST)
 
 # Run the check on a faulty copy and require a failure that names the fault
 # The first argument names the copy, the second is the expected failure and the
 # third describes the fault. The planted names are read from the copy's .target file.
 gate_fault_check = read gate register < $(GATE_FAULT_DIR)/$(1).target; \
-  if python3 scripts/check_clock_gates.py --netlist $(GATE_FAULT_DIR)/$(1).v > $(GATE_FAULT_DIR)/$(1).txt 2>&1; then \
+  if python3 scripts/check_clock_gates.py --lanes $(LANES) --netlist $(GATE_FAULT_DIR)/$(1).v > $(GATE_FAULT_DIR)/$(1).txt 2>&1; then \
   cat $(GATE_FAULT_DIR)/$(1).txt; echo "gate-check-fault: the check passed $(3)"; exit 1; fi; \
   if ! grep -F "$(2)" $(GATE_FAULT_DIR)/$(1).txt; then \
   tail -n 8 $(GATE_FAULT_DIR)/$(1).txt; echo "gate-check-fault: the failure did not name $(3)"; exit 1; fi; \

@@ -4,7 +4,7 @@ set platform $::env(PLATFORM_DIR)
 set sram $::env(SRAM_DIR)
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-foreach macro {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
+foreach macro $::env(MACROS) {
   read_lef $sram/lef/$macro.lef
 }
 read_def $::env(LAYOUT_DEF)

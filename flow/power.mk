@@ -10,7 +10,7 @@ POWER_FAULT_COLUMN := total_w
 
 # Compare the sign-off run's power with release 1.1's
 power-groups: scripts/power_groups.py $(POWER_BASE)
-	python3 scripts/power_groups.py --base $(POWER_BASE) --run $(SIGNOFF_OUT) --out $(POWER_DIR)/groups.rst
+	python3 scripts/power_groups.py --lanes $(LANES) --base $(POWER_BASE) --run $(SIGNOFF_OUT) --out $(POWER_DIR)/groups.rst
 
 # Build a copy of the run with a broken instance table
 # Every other input is a link to the run itself. The first argument names the copy, the second
@@ -20,7 +20,7 @@ power_fault_run = rm -rf $(POWER_FAULT_DIR)/$(1) && mkdir -p $(POWER_FAULT_DIR)/
   $(2) $(SIGNOFF_OUT)/power/instances.tsv > $(POWER_FAULT_DIR)/$(1)/power/instances.tsv
 
 # Require the comparison to fail on the copy and to name the fault
-power_fault_check = if python3 scripts/power_groups.py --base $(POWER_BASE) --run $(POWER_FAULT_DIR)/$(1) \
+power_fault_check = if python3 scripts/power_groups.py --lanes $(LANES) --base $(POWER_BASE) --run $(POWER_FAULT_DIR)/$(1) \
   --out $(POWER_FAULT_DIR)/$(1)/groups.rst > $(POWER_FAULT_DIR)/$(1)/output.txt 2>&1; then \
   echo "power-groups-fault: the comparison passed $(3)"; exit 1; fi; \
   if ! grep -q 'FAIL.*$(2)' $(POWER_FAULT_DIR)/$(1)/output.txt; then \

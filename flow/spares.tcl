@@ -1,14 +1,17 @@
 # Spare cell groups
 
 # Groups per unit, found by the registers' name prefix, and the clock of their flip-flops
-set spare_plan {
-  bin       {u_bin}                  clk        10
-  lane      {u_lane}                 clk         7
-  sequencer {u_sequencer}            clk         4
-  axi       {u_regs u_axi_slave}     s_axi_aclk  4
-  tap       {u_tap_out}              clk         4
-  capture   {u_capture}              clk         4
-  agu       {u_agu}                  clk         3
+# A configuration's settings may give a plan of their own.
+if {![info exists spare_plan]} {
+  set spare_plan {
+    bin       {u_bin}                  clk        10
+    lane      {u_lane}                 clk         7
+    sequencer {u_sequencer}            clk         4
+    axi       {u_regs u_axi_slave}     s_axi_aclk  4
+    tap       {u_tap_out}              clk         4
+    capture   {u_capture}              clk         4
+    agu       {u_agu}                  clk         3
+  }
 }
 
 # Cells of one group, as name, master and count

@@ -19,6 +19,12 @@ ANTENNA = re.compile(r"^sg13g2_antenna")
 CONTROL_PINS = ("A_MEN", "A_WEN", "A_REN")
 MAXIMUM_DIRECT_LOADS = 8
 
+# Working banks of each lane count; at four lanes a one-point write drives the bit mask
+BANK_MACROS = {1: "RM_IHPSG13_1P_256x32_c2_bm_bist", 2: "RM_IHPSG13_1P_256x32_c2_bm_bist",
+               4: "RM_IHPSG13_1P_256x64_c2_bm_bist"}
+BANK_COUNT = 8
+MASK_BITS = {4: 64}
+
 TOKEN = re.compile(r"""
     (?P<space>\s+|//[^\n]*|/\*.*?\*/|\(\*.*?\*\))
   | (?P<escaped>\\\S+)
@@ -386,6 +392,7 @@ def gated_subtree(netlist, output):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--lanes", type=int, required=True, choices=sorted(BANK_MACROS))
     args = parser.parse_args()
 
     # Read the netlist
@@ -415,6 +422,14 @@ def main():
 
     for problem in netlist.problems:
         fail(problem)
+
+    # Working banks of the configuration
+    bank_macro = BANK_MACROS[args.lanes]
+    banks = [name for name in macros if cells[name][0] == bank_macro]
+    print(f"check_clock_gates: LANES {args.lanes}, {len(banks)} working banks of {bank_macro}", flush=True)
+    if len(banks) != BANK_COUNT:
+        fail(f"{len(banks)} instances of {bank_macro}, LANES {args.lanes} expects {BANK_COUNT}")
+    mask_pins = tuple(f"A_BM[{bit}]" for bit in range(MASK_BITS.get(args.lanes, 0)))
 
     # Test inputs of the gates
     print("check_clock_gates: scan enable of every gate", flush=True)
@@ -476,13 +491,15 @@ def main():
     # unit's gate clocks the average banks and their registers in this way.
     print("check_clock_gates: control registers of every macro", flush=True)
     before = len(failures)
-    free, shared = 0, 0
+    free, shared, checked = 0, 0, 0
     for macro in macros:
+        pins = CONTROL_PINS + (mask_pins if macro in banks else ())
+        checked += len(pins)
         macro_source, macro_gates, fault = clock_source(netlist, macro, "A_CLK")
         if fault:
             fail(f"{macro}: {fault}")
             continue
-        for pin in CONTROL_PINS:
+        for pin in pins:
             register, fault = control_register(netlist, macro, pin)
             if fault:
                 fail(f"{macro} {fault}")
@@ -503,7 +520,7 @@ def main():
                 free += 1
     if not macros:
         fail("no RM_IHPSG13 macro in the netlist")
-    summaries.append(f"macro controls: {len(macros) * len(CONTROL_PINS)} pins of {len(macros)} macros, "
+    summaries.append(f"macro controls: {checked} pins of {len(macros)} macros, "
                      f"{free} from free-running registers, {shared} behind their macro's own gate, "
                      f"{len(failures) - before} failed")
 

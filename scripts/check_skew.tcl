@@ -5,7 +5,7 @@ set sram $::env(SRAM_DIR)
 set check $::env(CHECK)
 set mode $::env(MODE)
 set sdc $::env(MODE_SDC)
-set macros {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
+set macros $::env(MACROS)
 set corners {slow typ fast}
 set cell_views {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 set macro_views {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}

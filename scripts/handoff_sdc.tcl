@@ -6,7 +6,7 @@ set mode $::env(MODE)
 set corner $::env(CORNER)
 set mode_sdc $::env(MODE_SDC)
 set output $::env(OUT)
-set macros {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
+set macros $::env(MACROS)
 set cell_views {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 set macro_views {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 puts "handoff_sdc: $mode at the $corner corner from $mode_sdc"

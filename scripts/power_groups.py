@@ -22,6 +22,7 @@ GROUPS = [
     ("other", re.compile(r"")),
 ]
 GATED_GROUPS = ("bank wrappers", "sequencer", "reference port", "address generation", "crossbar")
+LANE_INSTANCE = re.compile(r"u_lane\[(\d+)\]\.")
 
 FLOP_CELL = re.compile(r"sg13g2_\w*dfrbp")
 GATE_CELL = "sg13g2_slgcp_1"
@@ -208,7 +209,7 @@ def clock_structure(ports, cells, connections):
     return roots, tree
 
 
-def measure(run):
+def measure(run, lanes):
     run = Path(run)
     instances = read_instances(run / "power" / "instances.tsv")
     activity = read_activity(run / "activity" / "activity.tcl")
@@ -220,6 +221,13 @@ def measure(run):
     for name, cell in cells.items():
         if FLOP_CELL.match(cell) and name not in instances:
             raise Failure(f"flip-flop {name} of the netlist has no row in the power table")
+
+    # Check that the run is of the configuration's lanes
+    found = sorted({int(match.group(1)) for name, cell in cells.items()
+                    if FLOP_CELL.match(cell) and (match := LANE_INSTANCE.match(name))})
+    if found != list(range(lanes)):
+        raise Failure(f"the netlist has flip-flops in lanes {found}, LANES {lanes} expects 0 to {lanes - 1}")
+    progress(f"flip-flops in u_lane[0] to u_lane[{lanes - 1}], as LANES {lanes} expects")
 
     # Sort the flip-flops into groups
     members = {label: [] for label, _ in GROUPS}
@@ -408,6 +416,7 @@ def compare(before, after):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--run", required=True, help="folder of a sign-off run (build/signoff/chest)")
+    parser.add_argument("--lanes", type=int, required=True, help="LANES of the configuration")
     action = parser.add_mutually_exclusive_group()
     action.add_argument("--base", help="baseline table to compare the run with")
     action.add_argument("--write-base", help="write the run's figures as a baseline table")
@@ -416,7 +425,7 @@ def main():
 
     try:
         progress(f"reading {args.run}")
-        result = measure(args.run)
+        result = measure(args.run, args.lanes)
         print_run(result)
         if args.write_base:
             write_base(result, args.write_base, "python3 " + shlex.join(sys.argv))

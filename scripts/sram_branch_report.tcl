@@ -3,7 +3,7 @@
 set platform $::env(PLATFORM_DIR)
 set sram $::env(SRAM_DIR)
 set corner $::env(CORNER)
-set macros {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
+set macros $::env(MACROS)
 set cell_views {slow slow_1p08V_125C fast fast_1p32V_m40C}
 set macro_views {slow slow_1p08V_125C fast fast_1p32V_m55C}
 set report $::env(REPORT)

@@ -7,7 +7,7 @@ set corner $::env(CORNER)
 set mode_sdc $::env(MODE_SDC)
 set spef $::env(SPEF)
 set out $::env(REPORT_DIR)
-set macros {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
+set macros $::env(MACROS)
 set cell_views {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 set macro_views {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 file mkdir $out

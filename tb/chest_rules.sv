@@ -1,17 +1,30 @@
 // Internal design rules
 
 // Crossbar rules
+// Take the lanes from the bench's define, as the testbench does, and fail where the crossbar
+// was built with others. At four lanes bank_read has a bit for each half word.
 module chest_xbar_rules #(
-  parameter int LANES = 2
+`ifdef CHEST_LANES
+  parameter int LANES = `CHEST_LANES,
+`else
+  parameter int LANES = 1,
+`endif
+  parameter int DESIGN_LANES = LANES,
+  parameter int WORD_POINTS = LANES == 4 ? 2 : 1
 ) (
-  input logic       clk,
-  input logic       reset,
-  input logic       read_valid,
-  input logic       read_transform,
-  input logic       write_valid,
-  input logic       tap_read,
-  input logic [7:0] bank_read
+  input logic                     clk,
+  input logic                     reset,
+  input logic                     read_valid,
+  input logic                     read_transform,
+  input logic                     write_valid,
+  input logic                     tap_read,
+  input logic [8*WORD_POINTS-1:0] bank_read
 );
+
+  // Check the lanes
+  initial begin
+    if (DESIGN_LANES != LANES) $error("the crossbar has %0d lanes, the bench %0d", DESIGN_LANES, LANES);
+  end
 
   // Arm at the first reset
   // A random start state can hold any pipeline contents, so every check waits until a reset has acted.
@@ -188,7 +201,7 @@ module chest_sequencer_rules (
 endmodule
 
 // Attach the checkers
-bind chest_xbar chest_xbar_rules #(.LANES(LANES)) u_xbar_rules (
+bind chest_xbar chest_xbar_rules #(.DESIGN_LANES(LANES)) u_xbar_rules (
   .clk            (clk),
   .reset          (reset),
   .read_valid     (read_valid),
