@@ -9,10 +9,14 @@ ifeq ($(CONFIG),main)
 DESIGN := design.json
 SIGNOFF_CONFIG := signoff/chest.toml
 BUILD_DIR := build
+FLOORPLAN_SCRIPT := flow/floorplan.tcl
+FLOW_SETTINGS :=
 else ifeq ($(CONFIG),l4)
 DESIGN := design_l4.json
 SIGNOFF_CONFIG := signoff/chest_l4.toml
 BUILD_DIR := build/l4
+FLOORPLAN_SCRIPT := flow/l4/floorplan.tcl
+FLOW_SETTINGS := flow/l4/settings.tcl
 else
 $(error CONFIG is main or l4, not '$(CONFIG)')
 endif
@@ -39,7 +43,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SDC_FUNC := constraints/chest_func.sdc
 SDC_SHIFT := constraints/chest_shift.sdc
-export BUILD_DIR PLATFORM_DIR SRAM_DIR RTL_FILES SDC_FUNC DEFINES MACROS
+export BUILD_DIR PLATFORM_DIR SRAM_DIR RTL_FILES SDC_FUNC DEFINES MACROS FLOW_SETTINGS
 
 include tools/tools.mk
 
@@ -63,8 +67,8 @@ $(NETLIST): tools/synth.tcl $(RTL_FILES) $(SDC_FUNC)
 
 # Floorplan, power grid and placement
 floorplan: $(FLOORPLAN)
-$(FLOORPLAN): flow/floorplan.tcl flow/common.tcl flow/scan_swap.tcl $(NETLIST) $(SDC_FUNC)
-	$(call layout_stage,floorplan,flow/floorplan.tcl,)
+$(FLOORPLAN): $(FLOORPLAN_SCRIPT) flow/common.tcl flow/scan_swap.tcl $(FLOW_SETTINGS) $(NETLIST) $(SDC_FUNC)
+	$(call layout_stage,floorplan,$(FLOORPLAN_SCRIPT),)
 	@grep '^floorplan:' $(BUILD_DIR)/floorplan/floorplan.log
 
 pdn: $(GRID)

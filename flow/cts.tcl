@@ -53,6 +53,31 @@ proc mean_arrival {clock} {
   expr {$total / $count}
 }
 
+# Bring early macro clock pins up to the registers
+# Where the configuration's settings give a bound, each SRAM clock pin that the
+# tree reaches more than that bound before the mean register gets buffers in
+# front of it, so that no macro is the earliest sink by a wide step. The read
+# paths out of the macros have nanoseconds to spare, and hold repair follows.
+if {[info exists macro_clock_lag]} {
+  estimate_parasitics -placement
+  set target [mean_arrival clk]
+  set macro_buffers 0
+  foreach pin [get_pins *u_sram/A_CLK] {
+    set name [get_full_name $pin]
+    set stage 0
+    while {$target - [get_property [get_pins $name] arrival_max_rise] > $macro_clock_lag && $stage < 8} {
+      insert_buffer -load_pins [list $name] -buffer_cell sg13g2_buf_2 \
+        -buffer_name macro_clock_delay_$macro_buffers -net_name macro_clock_delay_$macro_buffers
+      incr macro_buffers
+      incr stage
+      estimate_parasitics -placement
+    }
+    puts [format "cts: %s at %.3f ns after %d buffers, registers at %.3f ns" $name \
+      [get_property [get_pins $name] arrival_max_rise] $stage $target]
+  }
+  detailed_placement
+}
+
 # Delay the AXI tree to the core tree
 # The AXI tree has about 200 sinks against 4,300 and comes out over 1 ns
 # earlier, which every path between the domains would pay as skew. A buffer
