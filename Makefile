@@ -11,15 +11,25 @@ SIGNOFF_CONFIG := signoff/chest.toml
 BUILD_DIR := build
 FLOORPLAN_SCRIPT := flow/floorplan.tcl
 FLOW_SETTINGS :=
+DOC_DIR := doc
+VIEWS_DIR := views
+POWER_BASE := runs/power_base_1.1.tsv
 else ifeq ($(CONFIG),l4)
 DESIGN := design_l4.json
 SIGNOFF_CONFIG := signoff/chest_l4.toml
 BUILD_DIR := build/l4
 FLOORPLAN_SCRIPT := flow/l4/floorplan.tcl
 FLOW_SETTINGS := flow/l4/settings.tcl
+DOC_DIR := doc/l4
+VIEWS_DIR := views/l4
+POWER_BASE := none
 else
 $(error CONFIG is main or l4, not '$(CONFIG)')
 endif
+
+# Build folders of both configurations, for the targets that run one after the other
+MAIN_BUILD_DIR := build
+L4_BUILD_DIR := build/l4
 
 # Read the sources, macros and lanes of the configuration
 design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(1)))' $(DESIGN))
@@ -56,7 +66,7 @@ PLACED_NETLIST := $(BUILD_DIR)/place/chest.placed.v
 MACRO_LEFS := $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 
 .PHONY: synth floorplan pdn place picture check-floorplan check-floorplan-fault equivalence early ci-flow clean-flow \
-  cases model-test function ci pin-order spare-list spare-map
+  cases model-test function bench ci ci-main ci-l4 pin-order spare-list spare-map
 
 # Synthesis
 synth: $(NETLIST)
@@ -82,16 +92,18 @@ $(PLACED) $(PLACED_NETLIST) &: flow/place.tcl flow/scan_stitch.tcl flow/spares.t
 	@grep '^place:' $(BUILD_DIR)/place/place.log
 
 # Floorplan and scan targets
+# The spare plan is the flow's default, or the one that the configuration's settings give.
+SPARE_PLAN := flow/spares.tcl $(FLOW_SETTINGS)
 check-floorplan: $(PLACED)
 	python3 scripts/check_floorplan.py --def $(PLACED) --netlist $(NETLIST) --config $(SIGNOFF_CONFIG) \
-	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEFS)
+	  --spare-plan $(SPARE_PLAN) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEFS)
 
 # Floorplan check on a copy of the placement with one spare input left open, which must fail
 OPEN_SPARE_DEF := $(BUILD_DIR)/place/open_spare.def
 check-floorplan-fault: $(PLACED)
 	sed 's/ ( spare_bin_0_nor0 A )//' $(PLACED) > $(OPEN_SPARE_DEF)
 	@if python3 scripts/check_floorplan.py --def $(OPEN_SPARE_DEF) --netlist $(NETLIST) --config $(SIGNOFF_CONFIG) \
-	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEFS) > $(OPEN_SPARE_DEF:.def=.txt); then \
+	  --spare-plan $(SPARE_PLAN) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEFS) > $(OPEN_SPARE_DEF:.def=.txt); then \
 	  echo "check-floorplan-fault: the check passed a spare group with an open input"; false; fi
 	@grep -q 'FAIL spare_bin_0_nor0 A is not tied' $(OPEN_SPARE_DEF:.def=.txt) || \
 	  { cat $(OPEN_SPARE_DEF:.def=.txt); echo "check-floorplan-fault: the open input was not named"; false; }
@@ -104,7 +116,7 @@ equivalence: $(NETLIST) $(PLACED_NETLIST)
 
 # Constraints and taps on the placed layout
 early: $(PLACED)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED) --out $(BUILD_DIR)/signoff/$(notdir $(SIGNOFF_CONFIG:.toml=.early))
 
 # Synthesis through placement, as CI runs it
 ci-flow: place check-floorplan check-floorplan-fault equivalence early
@@ -125,6 +137,10 @@ SIGNOFF_JOBS ?= 12
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD_DIR)/signoff/function
+
+# Testbench alone, as CI runs it on the derivative
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/function
 
 # Internal rules in RTL simulation
 # The rule assertions are bound into the RTL, which the sign-off bench may not do, so they run
@@ -219,8 +235,15 @@ rules-define-fault: $(RULES_CASES)/workload/taps.hex
 	  echo "rules-define-fault: FAILED, the run read ID $(RULES_ID) without the define"; false; fi
 	@echo "rules-define-fault: the run failed on its ID, as it must"
 
-# Everything CI runs on a landing
-ci: model-test function rules ci-flow chip-trial gate-check gate-check-fault scan-shift
+# Everything CI runs on a landing: the mainline's checks, then the derivative's quick ones
+# Each configuration runs in a make of its own that is given its build folder.
+ci:
+	$(MAKE) --no-print-directory ci-main CONFIG=main BUILD_DIR=$(MAIN_BUILD_DIR)
+	$(MAKE) --no-print-directory ci-l4 CONFIG=l4 BUILD_DIR=$(L4_BUILD_DIR)
+
+ci-main: model-test function rules ci-flow chip-trial gate-check gate-check-fault scan-shift
+
+ci-l4: bench rules rules-define-fault ci-flow
 
 # Clock tree, routing, GDS, views and sign-off
 include flow/backend.mk
@@ -233,31 +256,35 @@ include flow/gates.mk
 
 
 # Pin order of the routed layout, for the hand-off
-pin-order: doc/pin_order.csv
-doc/pin_order.csv: scripts/pin_order.py $(LAST_DEF)
+pin-order: $(DOC_DIR)/pin_order.csv
+$(DOC_DIR)/pin_order.csv: scripts/pin_order.py $(LAST_DEF)
+	mkdir -p $(@D)
 	python3 scripts/pin_order.py --def $(LAST_DEF) --out $@
 
 # Spare groups of the routed layout, for the hand-off
-spare-list: doc/spares.csv
-doc/spares.csv: scripts/spare_list.py $(LAST_DEF)
+spare-list: $(DOC_DIR)/spares.csv
+$(DOC_DIR)/spares.csv: scripts/spare_list.py $(LAST_DEF)
+	mkdir -p $(@D)
 	python3 scripts/spare_list.py --def $(LAST_DEF) --out $@
 
 # Picture of the spare groups over the routed layout
-spare-map: doc/spares.png
-doc/spares.png: scripts/spare_map.py $(LAST_DEF)
+spare-map: $(DOC_DIR)/spares.png
+$(DOC_DIR)/spares.png: scripts/spare_map.py $(LAST_DEF)
+	mkdir -p $(@D)
 	python3 scripts/spare_map.py --def $(LAST_DEF) --png $@ \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEFS)
 
 # Picture of the routed layout
-picture: doc/layout.png
-doc/layout.png: flow/picture.tcl $(LAST_DEF)
+picture: $(DOC_DIR)/layout.png
+$(DOC_DIR)/layout.png: flow/picture.tcl $(LAST_DEF)
+	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAST_DEF) PICTURE=$(abspath $@) \
 	  openroad -exit -no_splash flow/picture.tcl > $(BUILD_DIR)/eco/picture.log 2>&1
 
 # Chip-level trial of the abstract
 # The trial reads the kit and the abstract alone. chip-trial-bad covers one pin
 # of a copy with an obstruction, and passes only if the trial fails on that pin.
-TRIAL_ABSTRACT ?= views/chest.lef
+TRIAL_ABSTRACT ?= $(VIEWS_DIR)/chest.lef
 TRIAL_COVERED_PIN ?= tap_valid
 TRIAL_INPUTS := scripts/chip_trial.tcl scripts/check_chip_trial.py $(TRIAL_ABSTRACT)
 

@@ -29,8 +29,8 @@ CELL_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM_VERILOG := $(foreach macro,$(MACROS) RM_IHPSG13_1P_core_behavioral_bm_bist,$(SRAM_DIR)/verilog/$(macro).v)
 export VIEW_SDC FINAL_DIR ABSTRACT_RAW
 
-.PHONY: cts route final gds spef views skew clock-slew topmetal check-spares equivalence-final ir-map scan-shift xcheck signoff reset-query reset-query-fault sram-branch-paths \
-  handoff check-abstract sdc-compare update-views
+.PHONY: cts route final gds spef views skew clock-slew topmetal check-spares equivalence-final ir-map ir-picture scan-shift xcheck signoff \
+  signoff-config reset-query reset-query-fault sram-branch-paths handoff check-abstract sdc-compare update-views
 
 # Clock tree and the repairs on it
 cts: $(CTS_DB)
@@ -72,9 +72,9 @@ $(FINAL_DIR)/chest.lef: scripts/abstract_lef.py $(ABSTRACT_RAW) $(LAST_DEF) $(SI
 	python3 scripts/abstract_lef.py --lef $(ABSTRACT_RAW) --def $(LAST_DEF) \
 	  --tech $(PLATFORM_DIR)/lef/sg13g2_tech.lef --config $(SIGNOFF_CONFIG) --out $@
 
-check-abstract: $(FINAL_DIR)/chest.lef doc/pin_order.csv
+check-abstract: $(FINAL_DIR)/chest.lef $(DOC_DIR)/pin_order.csv
 	python3 scripts/check_abstract.py --lef $(FINAL_DIR)/chest.lef --def $(LAST_DEF) \
-	  --pins doc/pin_order.csv --config $(SIGNOFF_CONFIG)
+	  --pins $(DOC_DIR)/pin_order.csv --config $(SIGNOFF_CONFIG)
 
 # Stand-alone constraints of each mode at each corner
 handoff_sdc = mkdir -p $(VIEW_WORK) && export MODE=$(1) CORNER=$(2) MODE_SDC=$(3) \
@@ -89,16 +89,17 @@ $(FINAL_DIR)/chest_shift_%.sdc: scripts/handoff_sdc.tcl $(SDC_SHIFT) $(FINAL_DIR
 	$(call handoff_sdc,shift,$*,$(SDC_SHIFT))
 
 # Pin order for the hand-off
-$(FINAL_DIR)/chest_pins.csv: doc/pin_order.csv
+$(FINAL_DIR)/chest_pins.csv: $(DOC_DIR)/pin_order.csv
 	mkdir -p $(FINAL_DIR)
 	cp $< $@
 
 spef: $(SPEFS)
 views: $(TIMING_VIEWS) $(FINAL_DIR)/chest.lef $(HANDOFF_SDCS) $(FINAL_DIR)/chest_pins.csv
 
-# Copy the views just built into views/, to commit them with a release
+# Copy the views just built into the configuration's views folder, to commit them with a release
 update-views: views
-	cp $(FINAL_DIR)/chest.lef $(TIMING_VIEWS) $(HANDOFF_SDCS) $(FINAL_DIR)/chest_pins.csv views/
+	mkdir -p $(VIEWS_DIR)
+	cp $(FINAL_DIR)/chest.lef $(TIMING_VIEWS) $(HANDOFF_SDCS) $(FINAL_DIR)/chest_pins.csv $(VIEWS_DIR)/
 
 # Layout views that the sign-off run and the own checks read
 final: gds spef views $(FINAL_DIR)/chest.v
@@ -139,7 +140,7 @@ sdc-compare: $(TIMING_REPORTS) $(SDC_CHECKS)
 
 # Hand-off folder, after a whole sign-off run
 handoff: final $(FINAL_DIR)/chest.odb $(FINAL_DIR)/chest.def $(TIMING_REPORTS) check-abstract sdc-compare ir-map \
-  doc/spares.csv
+  $(DOC_DIR)/spares.csv
 	@ls -l $(FINAL_DIR) $(FINAL_DIR)/timing
 
 # Skew and insertion delay over every sink, each mode at three corners on their own parasitics
@@ -154,7 +155,7 @@ skew clock-slew: $(LAST_DEF) $(SPEFS)
 # Every spare group still whole, tied and clocked in the final layout
 check-spares: $(LAST_DEF)
 	python3 scripts/check_floorplan.py --def $(LAST_DEF) --netlist $(NETLIST) --config $(SIGNOFF_CONFIG) \
-	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEFS) --spares-only
+	  --spare-plan $(SPARE_PLAN) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEFS) --spares-only
 
 # Equivalence of the repaired netlist with the RTL
 equivalence-final: $(LAST_NETLIST)
@@ -167,8 +168,15 @@ topmetal: $(GDS)
 # Drop map at 1.25 times the power-virus power, after a whole sign-off run
 ir-map:
 	mkdir -p $(FINAL_DIR)
-	python3 scripts/ir_map.py --ir $(SIGNOFF_OUT)/ir --netlist $(LAST_NETLIST) --png $(FINAL_DIR)/chest_ir.png > $(FINAL_DIR)/chest_ir.txt; \
+	python3 scripts/ir_map.py --ir $(SIGNOFF_OUT)/ir --netlist $(LAST_NETLIST) --def $(LAST_DEF) \
+	  --png $(FINAL_DIR)/chest_ir.png > $(FINAL_DIR)/chest_ir.txt; \
 	  status=$$?; cat $(FINAL_DIR)/chest_ir.txt; exit $$status
+
+# Drop map for the documents, from the last ir-map run
+ir-picture: $(DOC_DIR)/ir_map.png
+$(DOC_DIR)/ir_map.png: $(FINAL_DIR)/chest_ir.png
+	mkdir -p $(@D)
+	cp $< $@
 
 # Gate-level simulations of the routed netlist
 # The cell models are copied with a 1 ns clock-to-output delay on every
@@ -221,14 +229,25 @@ reset-query-fault: $(LAST_NETLIST)
 	  { cat $(RESET_FAULT_DIR)/query.txt; echo "reset-query-fault: irq was not named"; false; }
 	@echo "reset-query-fault: the query failed on irq, as it must"
 
-# Everything from a clean checkout, then the whole sign-off and the own checks
+# Both configurations from a clean checkout, the mainline first
+# Each runs in a make of its own that is given its build folder, because a
+# folder given on this command line would otherwise reach both. Both always
+# run, and the target fails if either failed.
+signoff:
+	@failed=; \
+	  $(MAKE) --no-print-directory signoff-config CONFIG=main BUILD_DIR=$(MAIN_BUILD_DIR) || failed="$$failed main"; \
+	  $(MAKE) --no-print-directory signoff-config CONFIG=l4 BUILD_DIR=$(L4_BUILD_DIR) || failed="$$failed l4"; \
+	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; false; fi
+	@echo "signoff: the mainline and the four-lane derivative passed"
+
+# One configuration from a clean checkout, then the whole sign-off and the own checks
 # Every check runs even after one fails, and the target fails if any did. The
 # sign-off run stands on a line of its own so that make -n only prints it.
-signoff: final
+signoff-config: final
 	rm -f $(BUILD_DIR)/signoff.failed
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || echo "sign-off run" >> $(BUILD_DIR)/signoff.failed
 	$(MAKE) -k skew clock-slew topmetal check-spares equivalence-final handoff chip-trial chip-trial-bad \
 	  scan-shift xcheck rules reset-query reset-query-fault power-groups power-groups-fault gate-check gate-check-fault sram-branch-paths \
 	  TRIAL_ABSTRACT=$(FINAL_DIR)/chest.lef || echo "own checks" >> $(BUILD_DIR)/signoff.failed
-	@if [ -e $(BUILD_DIR)/signoff.failed ]; then echo "signoff: failed:" $$(cat $(BUILD_DIR)/signoff.failed); false; fi
-	@echo "signoff: the sign-off run and every own check passed"
+	@if [ -e $(BUILD_DIR)/signoff.failed ]; then echo "signoff: $(CONFIG) failed:" $$(cat $(BUILD_DIR)/signoff.failed); false; fi
+	@echo "signoff: $(CONFIG): the sign-off run and every own check passed"

@@ -1,6 +1,8 @@
 # Power per register group of chest
 
-POWER_BASE := runs/power_base_1.1.tsv
+# The mainline is compared with release 1.1's table. The derivative has no earlier release, so
+# its POWER_BASE is none and its run is tabulated alone.
+POWER_BASE_FILE := $(filter-out none,$(POWER_BASE))
 POWER_DIR := $(BUILD_DIR)/power
 POWER_FAULT_DIR := $(BUILD_DIR)/power-fault
 POWER_FAULT_MACRO := u_buf1_bank2.u_sram
@@ -8,8 +10,8 @@ POWER_FAULT_COLUMN := total_w
 
 .PHONY: power-groups power-groups-fault
 
-# Compare the sign-off run's power with release 1.1's
-power-groups: scripts/power_groups.py $(POWER_BASE)
+# Compare the sign-off run's power with release 1.1's, or tabulate it alone
+power-groups: scripts/power_groups.py $(POWER_BASE_FILE)
 	python3 scripts/power_groups.py --lanes $(LANES) --base $(POWER_BASE) --run $(SIGNOFF_OUT) --out $(POWER_DIR)/groups.rst
 
 # Build a copy of the run with a broken instance table
@@ -28,7 +30,7 @@ power_fault_check = if python3 scripts/power_groups.py --lanes $(LANES) --base $
   grep 'FAIL' $(POWER_FAULT_DIR)/$(1)/output.txt; \
   echo "power-groups-fault: the comparison failed on $(3), as it must"
 
-power-groups-fault: scripts/power_groups.py $(POWER_BASE)
+power-groups-fault: scripts/power_groups.py $(POWER_BASE_FILE)
 	@$(call power_fault_run,missing-macro,grep -v '^$(POWER_FAULT_MACRO)	')
 	@$(call power_fault_check,missing-macro,$(POWER_FAULT_MACRO),a table without $(POWER_FAULT_MACRO))
 	@$(call power_fault_run,renamed-column,sed '1s/	$(POWER_FAULT_COLUMN)/	total_mw/')

@@ -15,15 +15,7 @@ CHAIN_COUNT = 8
 ASYNCHRONOUS_INPUTS = {"rst_n", "s_axi_aresetn"}
 PIN_EDGE_UM = 0.005
 NOTCH_PIN_REACH_UM = 100.0
-SPARE_UNITS = {
-    "bin": ("clk", ("u_bin",)),
-    "lane": ("clk", ("u_lane",)),
-    "sequencer": ("clk", ("u_sequencer",)),
-    "axi": ("s_axi_aclk", ("u_regs", "u_axi_slave")),
-    "tap": ("clk", ("u_tap_out",)),
-    "capture": ("clk", ("u_capture",)),
-    "agu": ("clk", ("u_agu",)),
-}
+MACRO_COUNT = 13
 SPARE_CELLS = {
     "nand": ("sg13g2_nand2_1", 2),
     "nor": ("sg13g2_nor2_1", 2),
@@ -36,7 +28,6 @@ SPARE_CELLS = {
 }
 SPARE_TIES = {"sg13g2_tiehi", "sg13g2_tielo"}
 SPARE_FLOP_LOW = ("D", "SCD", "SCE", "RESET_B")
-SPARE_GROUPS = (30, 40)
 SPARE_AXI_GROUPS = 2
 SPARE_TIE_FANOUT = 8
 SPARE_SPREAD_UM = 40.0
@@ -158,6 +149,59 @@ class Library:
                 self.direction[name] = dict(re.findall(r"PIN (\S+)\s+DIRECTION (\w+)", body))
 
 
+def tcl_words(text):
+    """Words of a Tcl list whose braces balance, with braced words kept whole and their braces removed."""
+    words, index = [], 0
+    while index < len(text):
+        if text[index].isspace():
+            index += 1
+        elif text[index] == "{":
+            depth, start = 0, index
+            while True:
+                depth += {"{": 1, "}": -1}.get(text[index], 0)
+                index += 1
+                if depth == 0:
+                    break
+            words.append(text[start + 1:index - 1])
+        else:
+            start = index
+            while index < len(text) and not text[index].isspace():
+                index += 1
+            words.append(text[start:index])
+    return words
+
+
+def read_spare_plan(paths):
+    """Spare groups per unit as {unit: (clock, prefixes, groups)}, from the last file that sets spare_plan."""
+    plan, source = None, None
+    for path in paths:
+        text = open(path).read()
+        found = [match.end() for match in re.finditer(r"^\s*set spare_plan \{", text, re.M)]
+        if len(found) > 1:
+            sys.exit(f"check_floorplan: FAIL, {path} sets spare_plan {len(found)} times")
+        if not found:
+            continue
+        depth, end = 1, found[0]
+        while depth and end < len(text):
+            depth += {"{": 1, "}": -1}.get(text[end], 0)
+            end += 1
+        if depth:
+            sys.exit(f"check_floorplan: FAIL, the spare_plan of {path} has no closing brace")
+        words = tcl_words(text[found[0]:end - 1])
+        if not words or len(words) % 4:
+            sys.exit(f"check_floorplan: FAIL, the spare_plan of {path} is not in rows of unit, prefixes, clock and count")
+        plan, source = {}, path
+        for unit, prefixes, clock, count in zip(*[iter(words)] * 4):
+            if unit in plan or not count.isdigit() or not prefixes.split():
+                sys.exit(f"check_floorplan: FAIL, the spare_plan of {path} has a bad row for {unit}")
+            plan[unit] = (clock, tuple(prefixes.split()), int(count))
+    if plan is None:
+        sys.exit(f"check_floorplan: FAIL, no spare_plan in {' '.join(paths)}")
+    print(f"check_floorplan: spare plan of {source}: {sum(row[2] for row in plan.values())} groups in "
+          f"{len(plan)} units", flush=True)
+    return plan
+
+
 def read_used_spares(path):
     """Spare instances that a change wires into the logic, from the first field of each line."""
     names = []
@@ -203,6 +247,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--spare-plan", nargs="+", required=True, metavar="TCL",
+                        help="flow scripts and settings that set spare_plan; the last one that sets it counts")
     parser.add_argument("--utilization", type=float, default=53.0)
     parser.add_argument("--tolerance", type=float, default=1.0)
     parser.add_argument("--spares-only", action="store_true",
@@ -227,6 +273,11 @@ def main():
             faults.append(f"{args.used_spares} lists {name} twice")
         print(f"check_floorplan: {len(used)} spare cells in use from {args.used_spares}", flush=True)
 
+    plan = read_spare_plan(args.spare_plan)
+    config = tomllib.load(open(args.config, "rb"))
+    masters = {macro["name"] for macro in config.get("macro", [])}
+    if not masters:
+        faults.append(f"{args.config} lists no macro")
     print(f"check_floorplan: reading {args.layout}", flush=True)
     layout = Layout(args.layout)
     library = Library(args.lef)
@@ -276,7 +327,7 @@ def main():
                     ends.append((inst, pin, inverted))
         return ends
     if args.spares_only:
-        check_spares(layout, library, pins_of, driver, root, used, faults)
+        check_spares(layout, library, plan, pins_of, driver, root, used, faults)
         report(faults)
 
     # Notch of 40% of the width and half the height, blocked for cells and every layer
@@ -333,12 +384,16 @@ def main():
                 faults.append(f"a via of {net} lies in the notch")
                 break
 
-    # Macros in R0 or MX, apart by the channel width within a row
+    # Macros of the configuration's masters in R0 or MX, apart by the channel width within a row
     macros = {name: value for name, value in layout.components.items() if value[0].startswith("RM_")}
-    if len(macros) != 13:
-        faults.append(f"{len(macros)} macros are placed, not 13")
+    if len(macros) != MACRO_COUNT:
+        faults.append(f"{len(macros)} macros are placed, not {MACRO_COUNT}")
+    for master in sorted(masters - {value[0] for value in macros.values()}):
+        faults.append(f"no macro of {master} is placed")
     boxes = {}
     for name, (master, status, x, y, orient) in macros.items():
+        if master not in masters:
+            faults.append(f"{name} is a {master}, which {args.config} does not list")
         if orient not in MACRO_ORIENTATIONS:
             faults.append(f"{name} is placed in orientation {orient}, not R0 or MX")
         if status != "FIXED" and status != "FIRM":
@@ -490,7 +545,6 @@ def main():
             print(f"check_floorplan: every chain length agrees with {args.chains}, {len(seen)} flip-flops")
 
     # Supply feed points on the rails' own TopMetal1 wires
-    config = tomllib.load(open(args.config, "rb"))
     sources = config.get("power", {}).get("sources", {})
     for net in ("VDD", "VSS"):
         points = sources.get(net, [])
@@ -502,7 +556,7 @@ def main():
             if not on_wire:
                 faults.append(f"feed point {layer} ({x}, {y}) is on no wire of {net}")
 
-    check_spares(layout, library, pins_of, driver, root, used, faults)
+    check_spares(layout, library, plan, pins_of, driver, root, used, faults)
     report(faults)
 
 
@@ -513,14 +567,14 @@ def report(faults):
     sys.exit(1 if faults else 0)
 
 
-def check_spares(layout, library, pins_of, driver, root, used, faults):
+def check_spares(layout, library, plan, pins_of, driver, root, used, faults):
     """Spare cell groups: count, contents, ties, clocks, open outputs and places."""
     groups = {}
     for inst, (master, status, x, y, orient) in layout.components.items():
         if not inst.startswith("spare_"):
             continue
         found = re.fullmatch(r"(spare_([a-z]+)_\d+)_(tiehi|tielo|[a-z]+)(\d+)", inst)
-        if not found or (found.group(2) not in SPARE_UNITS) or (
+        if not found or (found.group(2) not in plan) or (
                 found.group(3) not in SPARE_CELLS and found.group(3) not in ("tiehi", "tielo")):
             faults.append(f"{inst} is named as no spare group's cell")
             continue
@@ -532,15 +586,12 @@ def check_spares(layout, library, pins_of, driver, root, used, faults):
         where = "is no cell of a spare group" if name in layout.components else "is not in the layout"
         faults.append(f"{name}, listed as a spare in use, {where}")
 
-    # Count the groups and the clock domain of each unit
-    low, high = SPARE_GROUPS
-    if not low <= len(groups) <= high:
-        faults.append(f"{len(groups)} spare groups, not {low} to {high}")
-    units = {name.split("_")[1] for name in groups}
-    for unit in SPARE_UNITS:
-        if unit not in units:
-            faults.append(f"no spare group beside the {unit} unit")
-    axi_groups = sum(1 for name in groups if SPARE_UNITS[name.split("_")[1]][0] == "s_axi_aclk")
+    # Count the groups of each unit against the plan, and those of the AXI domain
+    for unit, (domain, prefixes, count) in plan.items():
+        have = sum(1 for name in groups if name.split("_")[1] == unit)
+        if have != count:
+            faults.append(f"{have} spare groups beside the {unit} unit, not {count} as the plan gives")
+    axi_groups = sum(1 for name in groups if plan[name.split("_")[1]][0] == "s_axi_aclk")
     if axi_groups < SPARE_AXI_GROUPS:
         faults.append(f"{axi_groups} spare groups in the s_axi_aclk domain, not {SPARE_AXI_GROUPS} or more")
 
@@ -549,7 +600,7 @@ def check_spares(layout, library, pins_of, driver, root, used, faults):
     for inst, (master, status, x, y, orient) in layout.components.items():
         if "CLK" not in library.direction.get(master, {}) or inst.startswith("spare_"):
             continue
-        for unit, (domain, prefixes) in SPARE_UNITS.items():
+        for unit, (domain, prefixes, count) in plan.items():
             if any(re.match(re.escape(prefix) + r"(\\?\[\d+\\?\])?[./]", inst) for prefix in prefixes):
                 registers.setdefault(unit, []).append((x, y))
 
@@ -557,7 +608,7 @@ def check_spares(layout, library, pins_of, driver, root, used, faults):
     flops = 0
     for name, members in sorted(groups.items()):
         unit = name.split("_")[1]
-        domain = SPARE_UNITS[unit][0]
+        domain = plan[unit][0]
         cells += sum(1 for member in members if member[1] in SPARE_CELLS)
 
         # Contents

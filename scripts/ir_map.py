@@ -99,6 +99,19 @@ def read_netlist(path):
     return {drivers[net] for net in macro_clocks if net in drivers}
 
 
+def read_inner_corner(path):
+    """Return the L's inner corner, the southwest corner of the notch's placement blockage, in um."""
+    text = Path(path).read_text()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    die = re.search(r"^DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text, re.M)
+    if not units or not die:
+        raise ValueError(f"{path} has no units or die area")
+    for box in re.findall(r"- PLACEMENT\s+RECT \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text):
+        if box[2:] == die.groups()[2:]:
+            return tuple(int(value) / int(units.group(1)) for value in box[:2])
+    raise ValueError(f"{path} has no placement blockage at the northeast corner")
+
+
 def unit_of(instance):
     """Name the unit of a named cell by up to two levels of its hierarchy, or None."""
     levels = instance.replace("\\", "").split(".")[:-1]
@@ -135,7 +148,7 @@ def worst_spots(points, macro_buffers, corner, tile_um, radius_um, count):
         described.append({
             "drop": drop, "x": x, "y": y, "instance": instance,
             "from_corner": (x - corner[0], y - corner[1]),
-            "units": sorted(units.items(), key=lambda item: -item[1])[:3],
+            "units": sorted(units.items(), key=lambda item: (-item[1], item[0]))[:3],
             "clock_buffers": len(clock_buffers),
             "macro_clock_buffers": len(clock_buffers & macro_buffers),
         })
@@ -151,8 +164,7 @@ def main():
     parser.add_argument("--scale", type=float, default=1.25, help="factor on the drop")
     parser.add_argument("--limit-mv", type=float, default=24.0)
     parser.add_argument("--spot-mv", type=float, default=12.0, help="drop above which a spot is a hot spot")
-    parser.add_argument("--corner", type=float, nargs=2, default=(1199.52, 763.56),
-                        help="inner corner of the L, um")
+    parser.add_argument("--def", dest="def_path", required=True, help="the analysed layout, for the inner corner")
     parser.add_argument("--pixel-um", type=float, default=5.0)
     args = parser.parse_args()
 
@@ -171,6 +183,8 @@ def main():
         print(f"ir_map: read {len(points)} nodes of {net} from {path}")
     macro_buffers = read_netlist(args.netlist)
     print(f"ir_map: {len(macro_buffers)} clock buffers drive SRAM clock pins in {args.netlist}")
+    corner = read_inner_corner(args.def_path)
+    print(f"ir_map: inner corner of the L at ({corner[0]:.2f}, {corner[1]:.2f}) in {args.def_path}")
 
     # Judge the worst scaled drop at a cell pin of each rail
     failures = 0
@@ -186,7 +200,7 @@ def main():
 
     # List the worst spots of each rail
     for net, points in rails.items():
-        for rank, spot in enumerate(worst_spots(points, macro_buffers, args.corner, 20.0, 40.0, 5), 1):
+        for rank, spot in enumerate(worst_spots(points, macro_buffers, corner, 20.0, 40.0, 5), 1):
             dx, dy = spot["from_corner"]
             units = ", ".join(f"{unit} ({cells})" for unit, cells in spot["units"]) or "no named cells"
             hot = "hot" if spot["drop"] * 1e3 > args.spot_mv else "below the hot-spot level"

@@ -217,10 +217,12 @@ def measure(run, lanes):
     ports, cells, connections = read_netlist(run / "layout" / "final.v")
     roots, traced_tree = clock_structure(ports, cells, connections)
 
-    # Check that the power table holds every flip-flop of the netlist
+    # Check that the power table holds every flip-flop and macro of the netlist
     for name, cell in cells.items():
         if FLOP_CELL.match(cell) and name not in instances:
             raise Failure(f"flip-flop {name} of the netlist has no row in the power table")
+        if cell.startswith(MACRO_CELL) and name not in instances:
+            raise Failure(f"macro {name} of the netlist has no row in the power table")
 
     # Check that the run is of the configuration's lanes
     found = sorted({int(match.group(1)) for name, cell in cells.items()
@@ -374,6 +376,26 @@ def counted(before, after):
     return f"{after:,}" if before == after else f"{before:,} to {after:,}"
 
 
+def tabulate(result):
+    # Register groups
+    rows = [[label, f"{count:,}", f"{clock_on:.1f}%", f"{toggles:.3f}", f"{mw:.3f}"]
+            for label, (count, clock_on, toggles, mw) in result["groups"].items()]
+    text = simple_table("Register groups", ["Group", "Flip-flops", "Clock on", "Toggles per cycle", "mW"], rows)
+
+    # Clock, sign-off breakdown and edges stopped
+    rows = [[f"Clock {label} ({count:,} cells)", f"{mw:.3f}"] for label, (count, mw) in result["clock"].items()]
+    rows += [[f"Sign-off, {label}", f"{mw:.3f}"] for label, mw in result["signoff"].items()]
+    text += "\n" + simple_table("Clock and sign-off breakdown", ["Part", "mW"], rows)
+    rows = [[f"{label.capitalize()} ({count:,})", f"{100 - share:.1f}%"] for label, (count, share) in result["edges"].items()]
+    text += "\n" + simple_table("Flip-flop clock edges stopped", ["Flip-flops", "Stopped"], rows)
+    text += f"\nThe gated groups are the {', '.join(GATED_GROUPS[:-1])} and {GATED_GROUPS[-1]}.\n"
+
+    # Macro instances
+    rows = [[name, f"{mw:.3f}"] for name, mw in result["macros"].items()]
+    text += "\n" + simple_table("Macro instances", ["Instance", "mW"], rows)
+    return text
+
+
 def compare(before, after):
     missing = [name for name in before["macros"] if name not in after["macros"]]
     if missing:
@@ -418,7 +440,7 @@ def main():
     parser.add_argument("--run", required=True, help="folder of a sign-off run (build/signoff/chest)")
     parser.add_argument("--lanes", type=int, required=True, help="LANES of the configuration")
     action = parser.add_mutually_exclusive_group()
-    action.add_argument("--base", help="baseline table to compare the run with")
+    action.add_argument("--base", help="baseline table to compare the run with, or none to tabulate the run alone")
     action.add_argument("--write-base", help="write the run's figures as a baseline table")
     parser.add_argument("--out", help="file for the comparison in reStructuredText")
     args = parser.parse_args()
@@ -430,7 +452,7 @@ def main():
         if args.write_base:
             write_base(result, args.write_base, "python3 " + shlex.join(sys.argv))
         elif args.base:
-            text = compare(read_base(args.base), result)
+            text = tabulate(result) if args.base == "none" else compare(read_base(args.base), result)
             print(text)
             if args.out:
                 Path(args.out).parent.mkdir(parents=True, exist_ok=True)

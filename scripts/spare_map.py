@@ -18,6 +18,7 @@ UNIT_COLOURS = {
     "tap": (0, 160, 80),
     "capture": (0, 170, 200),
     "agu": (120, 80, 20),
+    "xbar": (230, 60, 160),
 }
 
 
@@ -63,6 +64,9 @@ def main():
             spares[name] = ((found.group(1), found.group(2)), master, x, y, orient)
     if not groups:
         sys.exit(f"spare_map: no spare groups in {args.def_file}")
+    uncoloured = sorted({unit for unit, index in groups} - set(UNIT_COLOURS))
+    if uncoloured:
+        sys.exit(f"spare_map: no colour for the spare groups of {', '.join(uncoloured)}")
 
     # Read the used spares and count them by group
     # Ties are counted apart, because a change taps them rather than using them up.
