@@ -1,4 +1,4 @@
-# Sign-off of chest
+# Sign-off of chest, four-lane derivative
 include = "signoff/chest_l4.limits.toml"
 design = "design_l4.json"
 
@@ -7,15 +7,21 @@ design = "design_l4.json"
 related_clocks = [["clk", "s_axi_aclk"]]
 
 [files]
-synth = "build/synth/chest.synth.v"
-def = "build/eco/chest.eco.def"
-gds = "build/final/chest.gds"
+synth = "build/l4/synth/chest.synth.v"
+def = "build/l4/eco/chest.eco.def"
+gds = "build/l4/final/chest.gds"
 
-# Release 1.3 cuts the power-virus window's power from release 1.1's 29.15 mW by
-# clock gates on register groups, at the same clock and margins.
+# Outline frozen with the RTL: the 3,119.52 x 1,527.12 um bounding box of the L,
+# 52.8% utilization over the L at the first synthesis
 [[goal]]
-figure = "power_mw"
-max = 25.5
+figure = "die_area_um2"
+max = 4763900
+
+# Exact latency of the workload run at four lanes, from the specification
+[[goal]]
+figure = "bench_latency_cycles"
+min = 10045
+max = 10045
 
 [[mode]]
 name = "func"
@@ -65,22 +71,22 @@ reason = "each reset pin enters its own domain's two-flop synchronizer"
 
 # Hand-off views, which make final writes from the last layout
 [[rebuilt]]
-committed = "views/chest.lef"
-built = "build/final/chest.lef"
+committed = "views/l4/chest.lef"
+built = "build/l4/final/chest.lef"
 
 [[rebuilt]]
-committed = "views/chest_*.lib"
-built = "build/final/chest_*.lib"
+committed = "views/l4/chest_*.lib"
+built = "build/l4/final/chest_*.lib"
 
 [[rebuilt]]
-committed = "views/chest_*_*.sdc"
-built = "build/final/chest_*_*.sdc"
+committed = "views/l4/chest_*_*.sdc"
+built = "build/l4/final/chest_*_*.sdc"
 
 [[rebuilt]]
-committed = "views/chest_pins.csv"
-built = "build/final/chest_pins.csv"
+committed = "views/l4/chest_pins.csv"
+built = "build/l4/final/chest_pins.csv"
 
 [power]
-sources.VDD = [["TopMetal1", 345.00, 8.56], ["TopMetal1", 1000.20, 8.56], ["TopMetal1", 1655.40, 8.56], ["TopMetal1", 42.60, 458.14], ["TopMetal1", 42.60, 1068.98]]
-sources.VSS = [["TopMetal1", 319.80, 8.56], ["TopMetal1", 975.00, 8.56], ["TopMetal1", 1680.60, 8.56], ["TopMetal1", 17.40, 458.14], ["TopMetal1", 17.40, 1068.98]]
+sources.VDD = [["TopMetal1", 546.60, 8.56], ["TopMetal1", 1554.60, 8.56], ["TopMetal1", 2613.00, 8.56], ["TopMetal1", 42.60, 458.14], ["TopMetal1", 42.60, 1068.98]]
+sources.VSS = [["TopMetal1", 521.40, 8.56], ["TopMetal1", 1579.80, 8.56], ["TopMetal1", 2587.80, 8.15], ["TopMetal1", 17.40, 458.14], ["TopMetal1", 17.40, 1068.98]]
 
