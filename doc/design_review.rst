@@ -7,6 +7,8 @@ carries (or the reason for none) and the test or run that covers it.
 A second review of the plan added findings S1 to S4.
 Revision 1.2 was reviewed in the same way against its plan and the design as built, which added
 findings R17 to R19, and release 1.3's power recovery added R20 to R23.
+The four-lane derivative was reviewed against its plan and the design as built, which added
+findings R24 to R26.
 
 .. list-table::
    :header-rows: 1
@@ -230,3 +232,49 @@ findings R17 to R19, and release 1.3's power recovery added R20 to R23.
        specification's Register clock gates section).
      - the per-group table before and after, with the share of clock edges stopped, in
        ``runs/10_power.rst`` (``make power-groups``)
+   * - R24
+     - Release 1.3 reaches 0.537 ns of skew at the slow corner with a macro clock pin as the
+       earliest sink. In the derivative one gate for a bank's whole 64-bit write data or read
+       register would drive 64 flip-flops over 763 um of pin edge instead of 32 over 395 um,
+       about one more buffer level (near 0.1 ns) in 16 groups, while the trunk grows with the
+       larger die, so the 0.6 ns bound would break.
+     - high
+     - One gate per half word on the write data and read registers, so each group matches
+       release 1.3's and a one-point access clocks only its own half. The clock stage puts
+       buffers in front of every SRAM clock pin that the tree reaches more than 0.10 ns before
+       the mean register, and the first tree aims at 0.45 ns at the slow corner.
+     - ``make CONFIG=l4 skew`` at every corner in both modes, with every gated subtree and macro
+       pin listed. The first tree with the mainline's settings read 0.556 ns at the slow corner,
+       with ``u_buf1_bank0.u_sram/A_CLK`` earliest at 1.780 ns against a mean of 2.190 ns. With
+       35 buffers in front of 12 SRAM clock pins the repaired layout reads 0.235, 0.176 and
+       0.169 ns at the slow, typical and fast corners, and 0.321 ns at the slow corner with
+       ``s_axi_aclk``, in both modes
+   * - R25
+     - ``make rules`` and ``make rules-faults`` compiled the RTL and the testbench with no define,
+       so for the derivative both took ``LANES = 1``, ``ID`` read 0x0002_0001 as the testbench
+       expected, and all eleven rule runs passed without running the four-lane crossbar, word
+       mapping, bit-mask writes or half-word reads.
+     - medium
+     - Every own check takes ``LANES`` from its configuration's design description through one
+       make variable that reaches the RTL and the testbench alike, and make stops if the design
+       description's RTL and bench defines differ. Every testbench run prints the ``ID`` that it
+       reads, and a rule run of the derivative fails unless that is 0x0002_0004.
+     - ``make CONFIG=l4 rules``, where each of the eleven runs passes only with ID 0x0002_0004 in
+       its log, and ``make CONFIG=l4 rules-define-fault``, where the ``start_irq`` run compiled
+       without the define must fail on its ``ID``
+   * - R26
+     - At the mainline's proportions a box of 4.8 mm2 is about 2,510 by 1,915 um, so the west arm
+       is about 1,505 um wide, where two 256x64 banks with their channel need 1,649 um. Only three
+       of the eight banks face the spine, and five buses (about 690 nets) cross another macro row,
+       where the mainline's first placement already overflowed 1,886 gcell edges with 150
+       crossing nets.
+     - medium
+     - The width comes from the banks that must face the spine: two in the west arm and three in
+       the south arm, for a die of 3,119.52 x 1,527.12 um. A channel that buses cross is sized
+       from the bus's 148 nets and 2.5 tracks per um (108.96 um for one bus, 197.76 um for two),
+       and the openings below the spine are aligned through both rows that they cross (floorplan
+       document, Four-lane derivative).
+     - the placement stage's global route (``make CONFIG=l4 place``) on seven layouts in turn.
+       The kept layout leaves 149 tracks over the reduced capacity on 143 edges, each within its
+       full capacity, with the tightest area (102%) in the west arm's spine. The routing stage's
+       global route has no overflow, and detailed routing ends with no violations

@@ -8,6 +8,8 @@ supply wire enters it.
 The remaining L holds five rows of SRAM macros with logic bands between them.
 A logic spine runs east and west along the L's waist, at the height of the notch's south edge,
 from the symbol pins on the west edge to the inner corner, where the tap pins sit.
+The four-lane derivative has an outline and macro rows of its own, which the last section
+(Four-lane derivative) derives.
 
 Macro rows
 ----------
@@ -297,3 +299,256 @@ gate stops (or only the gate of the macro's own clock, as for the average memori
 spare flip-flop to be free-running.
 ``make gate-check-fault`` ties one gate's test input low in a copy, and moves one bank's enable
 register behind a gate in another, and requires the check to fail on each.
+
+Four-lane derivative
+--------------------
+
+The four-lane derivative (``LANES = 4``, the specification's Four-lane derivative section) keeps
+the mainline's rules for macros, halos, channels, pins, grid, scan and spare cells, but its eight
+working banks are RM_IHPSG13_1P_256x64_c2_bm_bist macros of 784.48 x 118.78 um, nearly twice as
+wide as the mainline's, so the mainline's rows do not carry over.
+The reference (784.48 x 191.34 um) and the four average banks (596.48 x 118.78 um) are the
+mainline's.
+``flow/l4/floorplan.tcl`` derives the outline from the synthesized netlist and places every macro.
+You run it with ``make CONFIG=l4 floorplan``.
+
+Data flow
+~~~~~~~~~
+
+The buses of all eight banks meet at the crossbar and the lanes, so these sit on the spine, and
+the outline is chosen so that as many banks as possible face the spine with their pins.
+Five do: buffer 0 banks 2 and 3 from the west arm above it, and buffer 1 banks 0, 1 and 2 from the
+south arm below it.
+The other three send their buses across another macro row.
+Buffer 0 banks 0 and 1 on the top edge use the channel between banks 2 and 3, and buffer 1 bank 3
+on the south edge uses an opening of its own in both rows below the spine.
+The average banks face the per-bin band, and the tap output sits at the notch's inner edges, as
+in the mainline.
+
+Crossing channels
+~~~~~~~~~~~~~~~~~
+
+A channel that buses cross is sized from their nets and the vertical tracks:
+
+``width = 1.5 x buses x nets / tracks per um + 2 x 10 um``
+
+rounded up to the 0.48 um site, and never under 80 um.
+The script counts the nets of one bank's bus in the netlist, as the D and Q nets of the bank
+wrapper's registers that leave the wrapper, and finds 148.
+A bus crosses a row on Metal2 and Metal4, whose tracks are 0.48 um apart.
+At placement the router keeps 35% of Metal2 and 85% of Metal4, so a channel offers 2.5 tracks per
+um.
+The factor 1.5 leaves half as many tracks again for local nets and detours, and the 10 um on each
+side is the macros' halo.
+
+=========  ====  =========
+Buses      Nets  Width
+=========  ====  =========
+one bank   148   108.96 um
+two banks  296   197.76 um
+=========  ====  =========
+
+Channels that no bus crosses stay 80 um wide, halos 10 um and row ends 20 um, as in the mainline.
+
+Width and height
+~~~~~~~~~~~~~~~~
+
+The width comes from the west arm, which must hold two banks facing the spine.
+From the west edge each of its rows holds a 20 um row end, two banks with the 197.76 um channel
+between them, and an 80 um passage between the east bank and the notch.
+The channel carries the buses of the two top banks down to the spine, and the passage takes the
+upper band's nets to the inner corner:
+20 + 2 x 784.48 + 197.76 + 80 = 1,866.72 um.
+With the 4.80 um core margin the notch's west edge lies at x = 1,871.52 um.
+That is 60% of the width, so the die is 1,871.52 / 0.6 um rounded up to the site, 3,119.52 um,
+and the notch is 1,248.00 um wide.
+At the mainline's proportions the west arm would hold one bank, and only three banks would face
+the spine (design review, R26).
+The south arm has room to spare: the buffer 1 row with its two openings needs 2,768.96 um of the
+core's 3,109.92 um.
+
+The height follows from the area at 53% utilization, as in the mainline.
+At the first synthesis the cells and macros take 1,996,010 um2, so the L must hold at least
+1,996,010 / 0.53 = 3,766,057 um2.
+The script adds rows in pairs, which keeps the waist on a row boundary, until the L holds that
+area.
+It stops at 402 rows, the mainline's height.
+
+=====================================  ==============================================
+Figure                                 First synthesis
+=====================================  ==============================================
+Synthesized cell area                  817,064 um2
+Macro area (13 macros)                 1,178,946 um2
+Die                                    3,119.52 x 1,527.12 um
+Notch                                  1,248.00 x 763.56 um, from (1,871.52, 763.56)
+Area of the L                          3,781,152 um2
+Utilization over the L                 52.8%
+=====================================  ==============================================
+
+Rows
+~~~~
+
+===========================  ===========  ==========================================  ============
+Row, from the south edge     Orientation  Macros                                      Pins face
+===========================  ===========  ==========================================  ============
+South edge                   MX           average bank 3, reference, buffer 1 bank 3  per-bin band
+Above the per-bin band       R0           average banks 0 to 2                        per-bin band
+Above a seam of 8 rows       MX           buffer 1 banks 0 to 2                       spine
+West arm, above the spine    R0           buffer 0 banks 2 and 3                      spine
+West arm, top edge           R0           buffer 0 banks 0 and 1                      upper band
+===========================  ===========  ==========================================  ============
+
+The south edge row leaves a 280 um gap between average bank 3 and the reference for the south
+pins, as in the mainline.
+The per-bin band is 156.42 um high, and a seam of eight rows (30.24 um) lies between the average
+row and the buffer 1 row.
+The spine takes the rest of the lower half up to the waist, and in the west arm also the
+421.76 um from the waist to buffer 0's lower row.
+The upper band holds only the wrapper registers of the two top banks and the turn of their buses
+into the channel, so it is 26 rows (98.28 um) high and buffer 0's lower row sits just below it.
+
+Openings below the spine
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+About 340 nets cross the average and buffer 1 rows at the first placement (335 nets with pins on
+both sides of the seam): bank 3's bus, and as many again between the per-bin band and the spine.
+The buffer 1 row therefore has two openings of 197.76 um.
+The one between banks 0 and 1 carries the per-bin band's own nets.
+The one between banks 1 and 2 carries buffer 1 bank 3's bus, and it stands over the west part of
+bank 3, beside the inner corner.
+The average row leaves each opening free above it, so that a net from the band or from bank 3
+reaches the spine straight through both rows, with no jog along the seam.
+Both openings take the two-bus width, because in the fourth global route below an 80 um opening
+for the band overflowed, and with both at 197.76 um the two rows routed clean.
+
+Pins and power
+~~~~~~~~~~~~~~
+
+The pins keep the mainline's edges, layers and track rules.
+The symbol pins lie on the west edge at the spine (Metal3, five tracks apart), the tap pins on both
+inner edges of the notch from 10.08 um beside the corner (Metal2 and Metal3), and the south pins
+in the gap of the south edge row (Metal2).
+
+The grid is the mainline's: Metal1 rails, TopMetal1 straps 8 um wide at a 50.4 um pitch, and
+Metal5 straps over the macros.
+The chip feeds each rail at five points on TopMetal1, three near the south edge at about a sixth,
+a half and five sixths of the width, and two on the westmost strap at 30% and 70% of the height.
+The integration notes list them.
+
+Spare cells and scan
+~~~~~~~~~~~~~~~~~~~~
+
+The spare groups keep the mainline's density per cell, 36 groups in 28,208 cells, which gives 74
+groups for 58,329 cells.
+Each group holds the mainline's cells and ties, 1,036 gates and ties and 148 flip-flops in all,
+and the placement stage builds each beside its unit as in the mainline.
+
+================================  ======  ==============  ==========================================
+Unit                              Groups  Clock           Reason
+================================  ======  ==============  ==========================================
+Per-bin unit (``u_bin``)          10      ``clk``         as in the mainline
+Butterfly lanes (``u_lane``)      28      ``clk``         four times the mainline's seven
+Crossbar (``u_xbar``)             17      ``clk``         about 12,000 cells, now a large unit
+Sequencer                         4       ``clk``         as in the mainline
+Register file and AXI slave       4       ``s_axi_aclk``  as in the mainline
+Tap output                        4       ``clk``         as in the mainline
+Capture unit                      4       ``clk``         as in the mainline
+Address generator                 3       ``clk``         as in the mainline
+================================  ======  ==============  ==========================================
+
+Scan keeps eight chains, seven on ``clk`` with 924 or 925 flip-flops each and one on
+``s_axi_aclk`` with 204, for 6,674 flip-flops.
+
+Clock tree
+~~~~~~~~~~
+
+The mainline's skew is already 0.537 ns at the slow corner, and the derivative's die is larger.
+The first tree, built with the mainline's settings (the tree builder held to 0.35 ns), measured
+0.556 ns at the slow corner, 0.329 ns typical and 0.259 ns fast over every sink with the 13 SRAMs,
+on extracted parasitics.
+Its earliest sinks were SRAM clock pins, which the tree reached about 0.35 ns before the mean
+register.
+``u_buf1_bank0.u_sram/A_CLK`` arrived at 1.780 ns, against a mean of 2.190 ns and a latest register
+at 2.335 ns.
+
+The clock stage therefore puts ``sg13g2_buf_2`` buffers in front of every SRAM clock pin that the
+tree reaches more than 0.10 ns before the mean register arrival, until the pin is within that
+bound.
+The read paths out of the macros have nanoseconds to spare, so the later macro clock costs
+nothing there.
+The bound is ``macro_clock_lag`` in ``flow/l4/settings.tcl``, and the mainline sets none, so its
+tree does not change.
+On the derivative 12 of the 13 SRAMs took two or three buffers, 35 in all, and buffer 1 bank 3
+took none.
+
+``make CONFIG=l4 skew`` on the repaired layout, with extracted parasitics, reads the same in both
+modes:
+
+======  ============================  ==========================
+Corner  ``clk``, every sink           ``clk`` and ``s_axi_aclk``
+======  ============================  ==========================
+slow    0.235 ns (2.121 to 2.356 ns)  0.321 ns
+typ     0.176 ns                      0.261 ns
+fast    0.169 ns                      0.211 ns
+======  ============================  ==========================
+
+That is well within the 0.45 ns that the first tree aims at, and the bound stays 0.6 ns.
+
+First global routes
+~~~~~~~~~~~~~~~~~~~
+
+The placement stage's global route (``make CONFIG=l4 place``) judged each layout of the
+derivative.
+It keeps 35% of Metal2, 50% of Metal3 and 85% of Metal4 and Metal5, so its overflow, counted in
+tracks over that reduced capacity, points at short channels before any detailed routing.
+Seven layouts were routed in turn:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Change
+     - Overflow
+     - Where it stood
+   * - 1
+     - first floorplan: an upper band of 384 um between the two buffer 0 rows, and a 108.96 um
+       channel for bank 3 beside the inner corner
+     - 14,507 tracks on 8,649 edges, tightest area 136%
+     - The upper band drew about half the logic, at 60% density, which then reached the spine
+       through the 198 um channel and a 20 um gap at the notch.
+   * - 2
+     - upper band cut to 98 um, buffer 0's lower row moved up beside it, so that the spine takes
+       the west arm's height
+     - 66 tracks
+     - at the mouth of bank 3's channel at the inner corner
+   * - 3
+     - bank 3's channel moved west off the corner, with bank 3 moved west under it
+     - 512 tracks
+     - all in that channel, which now carried the per-bin band's nets as well
+   * - 4
+     - openings aligned through both lower rows: an 80 um opening for the band and the 108.96 um
+       channel at the corner
+     - 279 tracks
+     - in the 80 um opening
+   * - 5
+     - both lower openings 197.76 um
+     - 480 tracks
+     - The lower rows were clean. The rest lay in the west arm, at the 20 um gap beside the notch
+       and in the arm's channel.
+   * - 6
+     - west arm with an 80 um gap between its banks and the 197.76 um channel moved to the notch
+       side
+     - 1,436 tracks
+     - in the 80 um gap, because the upper band's nets head for the middle of the spine, where
+       the crossbar and the lanes sit (x from about 800 to 1,300 um)
+   * - 7, kept
+     - the 197.76 um channel between the west arm's banks and an 80 um passage at the notch
+     - 149 tracks on 143 edges
+     - Every edge stays within its full capacity, the tightest area reads 102% at (864, 950) um in
+       the west arm's spine, and no part of the die is above 100%.
+
+Two more runs on layout 7 did no better: a placement density of 0.50 instead of 0.60 gave 721
+tracks, and routability-driven placement changed nothing.
+On the kept layout the routing stage's global route, which keeps 90% of Metal2 and Metal3 and all
+of Metal4 and Metal5, had no overflow in either pass, and detailed routing ended with no violations
+and no antenna violations.

@@ -5,6 +5,7 @@ Integration notes
 It is an L-shaped layout whose northeast notch belongs to the equalizer, with its signal pins on
 the edges that face the data flow and its supply fed from the chip's TopMetal2.
 This page lists what the top level must provide and what it gets.
+The four-lane derivative, a second configuration of the block, is covered in the last section.
 
 Clocks
 ------
@@ -337,3 +338,113 @@ Every whole sign-off run proves them equal to the files that ``make final`` has 
 the layout, so the committed copies always describe the signed-off layout.
 The hand-off timing reports rest on the layout tool's extraction, which is slightly more
 pessimistic than the sign-off run's own, by under 1% of the period on the worst setup path.
+
+Four-lane derivative
+--------------------
+
+The four-lane derivative is a second configuration of ``chest`` for a demodulator that needs its
+taps sooner (specification, Four-lane derivative).
+It has the mainline's top module, ports, clocks, resets, modes, port budgets, constraints and
+register map, so the sections above hold for it except where this section says otherwise.
+Its design description, ``design_l4.json``, sets ``CHEST_LANES`` to 4 for the RTL and for the
+testbench alike, and ``ID`` reads 0x0002_0004, where the mainline reads 0x0002_0001.
+You build every target of the derivative with ``CONFIG=l4`` on the make command line, which takes
+that design description, the sign-off configuration ``signoff/chest_l4.toml`` and the build folder
+``build/l4/``.
+The mainline keeps release 1.3's layout and views.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 3,119.52 x 1,527.12 um.
+The notch runs from (1,871.52, 763.56) to the northeast corner, 1,248.00 x 763.56 um, which is
+40% of the width and half the height, as in the mainline.
+The abstract's ``SIZE`` is that bounding box, and its ``OVERLAP`` polygon leaves the notch out.
+The abstract is built by the rules of Abstract, so its obstructions cover the L and nothing
+else, nothing lies in the notch or on TopVia2 and TopMetal2, and every signal pin ends on its edge.
+
+The pins keep the mainline's edges, layers and order rules (floorplan document, Pins): the symbol
+pins on the west edge at the spine, the tap pins on both inner edges of the notch from the inner
+corner, and the AXI, ``irq``, clock, reset and scan pins in the gap of the south edge row.
+The positions differ from the mainline's, so take them from ``doc/l4/pin_order.csv``, which
+``make CONFIG=l4 pin-order`` writes from the derivative's routed layout.
+
+Power
+~~~~~
+
+The chip feeds each rail from its TopMetal2 at five points of the derivative's TopMetal1 straps,
+three along the south edge and two along the west edge.
+The abstract's supply pins are 8 x 8 um squares centred on them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - South edge (x, y in um)
+     - West edge (x, y in um)
+   * - ``VDD``
+     - (546.60, 8.56), (1,554.60, 8.56), (2,613.00, 8.56)
+     - (42.60, 458.14), (42.60, 1,068.98)
+   * - ``VSS``
+     - (521.40, 8.56), (1,579.80, 8.56), (2,587.80, 8.15)
+     - (17.40, 458.14), (17.40, 1,068.98)
+
+The chip's fill must cover the derivative as Metal fill describes.
+The setup margin for fill given there was measured on the mainline only, so time the derivative
+again with the chip's fill in place.
+
+Spare cells and scan
+~~~~~~~~~~~~~~~~~~~~
+
+The derivative holds 74 spare groups, each with the cells and ties of Spare cells, at the
+mainline's density per cell (floorplan document, Four-lane derivative).
+
+=================================  ======  ==============  =====================================
+Unit                               Groups  Clock           Names
+=================================  ======  ==============  =====================================
+Per-bin unit                       10      ``clk``         ``spare_bin_0`` to ``spare_bin_9``
+Butterfly lanes                    28      ``clk``         ``spare_lane_0`` to ``spare_lane_27``
+Crossbar                           17      ``clk``         ``spare_xbar_0`` to ``spare_xbar_16``
+Sequencer                          4       ``clk``         ``spare_sequencer_0`` to ``_3``
+Register file and AXI slave        4       ``s_axi_aclk``  ``spare_axi_0`` to ``spare_axi_3``
+Tap output                         4       ``clk``         ``spare_tap_0`` to ``spare_tap_3``
+Capture unit                       4       ``clk``         ``spare_capture_0`` to ``_3``
+Address generator                  3       ``clk``         ``spare_agu_0`` to ``spare_agu_2``
+=================================  ======  ==============  =====================================
+
+``doc/l4/spares.csv`` gives each group's centre, clock net and cells from the derivative's routed
+layout, and ``make CONFIG=l4 spare-list`` writes it.
+Every spare is unused.
+
+The eight chains hold 6,674 flip-flops: chains 0 and 3 hold 925, chains 1, 2, 4, 5 and 6 hold
+924, and chain 7 on ``s_axi_aclk`` holds 204.
+Generate scan patterns from the derivative's own netlist (``build/l4/final/chest.v``).
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+The derivative's hand-off files are those of Hand-off files, built from its own layout under
+``build/l4/final/``.
+Its committed views stand under ``views/l4/``: the LEF abstract (``chest.lef``), the Liberty
+views of each corner (``chest_slow.lib``, ``chest_typ.lib``, ``chest_fast.lib``), the
+stand-alone constraints of each mode and corner (``chest_func_slow.sdc`` to
+``chest_shift_fast.sdc``) and the pin order (``chest_pins.csv``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make CONFIG=l4 final``
+     - clock tree, routing, repair, GDS, parasitics and views under ``build/l4/final/``
+   * - ``make CONFIG=l4 update-views``
+     - copies the views just built into ``views/l4/``
+   * - ``make CONFIG=l4 handoff``
+     - after a whole sign-off run, the hand-off folder with timing reports and the drop map,
+       checked
+   * - ``make CONFIG=l4 signoff``
+     - all of it from a clean checkout, with the sign-off run and the own checks
+
+Take all of ``views/l4/`` together, since the Liberty views and constraints belong to the same
+layout as the abstract.
+The derivative's sign-off figures are in its run record, ``runs/11_four_lanes.rst``.

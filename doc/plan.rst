@@ -275,8 +275,9 @@ Butterfly lanes
 ~~~~~~~~~~~~~~~
 
 The parameter ``LANES`` sets the number of butterflies that run in each cycle.
-It is 1 in this block: ``LANES = 1`` synthesizes to 29,130 cells and ``LANES = 2`` to 37,303, and
-the first lies nearer the planned 31,000 while its latency stays within the bound.
+It is 1 in the mainline: ``LANES = 1`` synthesizes to 29,130 cells and ``LANES = 2`` to 37,303,
+and the first lies nearer the planned 31,000 while its latency stays within the bound.
+The four-lane derivative sets it to 4 (Four-lane derivative).
 
 With ``LANES = 1`` one butterfly runs per cycle, so a stage takes 512 cycles plus the pipeline
 depth.
@@ -289,7 +290,8 @@ An assertion in ``chest_xbar`` fails if any bank is addressed twice in one cycle
 Every lane write belongs to a group whose operands were read after the last core reset.
 The stage and buffer of the lane writes are taken as each result reaches the last pipeline
 stage, and they change only while results are in flight.
-``LANES = 4`` needs banks of two points a word (256x64 macros) and is not built.
+``LANES = 4`` needs banks of two points a word (256x64 macros), so it has a word mapping and a
+grouping of its own, which the section Four-lane derivative gives.
 
 Reference multiply
 ~~~~~~~~~~~~~~~~~~
@@ -467,6 +469,7 @@ the previous tap output starts, 1,030 cycles before its last tap, and symbol 831
 cycles later.
 The testbench checks this figure exactly in every estimate that it runs with ``tap_ready`` high.
 At ``LANES = 2`` the transforms halve, to about 15,200 cycles in all.
+The four-lane derivative's exact latency is given in Four-lane derivative, Schedule and latency.
 
 Scan and clock gating
 ---------------------
@@ -799,7 +802,112 @@ at either lane count.
 Both transform lengths are odd and differ by 3,840 cycles a transform, so every pass after FWD1
 starts at the same ``s_axi_aclk`` phase in both configurations.
 
-Size: see the run record of the first four-lane synthesis.
+Size
+~~~~
+
+The derivative's first synthesis (``make CONFIG=l4 synth``) gives 58,329 cells, 6,674 of them
+registers, 8% more than the estimate of about 54,000.
+Cells and macros take 1,996,010 um2, of which the 13 macros take 1,178,946 um2.
+The synthesis estimate of the layout meets 8.51 ns at the slow corner with 0.02 ns to spare.
+By ideal clocks before any repair, the worst path runs from ``u_sequencer.bin_mode`` to
+``u_bin.third_high`` at -1.52 ns, the same kind of path as the mainline's -1.24 ns, and placement
+closes it.
+At ``LANES = 1`` the netlist is byte for byte release 1.3's, apart from the synthesis tool's stamp
+line, so the mainline does not move.
+
+Each unit was also synthesized alone at ``LANES = 4`` with the same script and settings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Estimate
+   * - butterfly lanes (``chest_lane``)
+     - 4 x 5,193 = 20,772
+     - about 6,700 a lane with its twiddle table
+   * - twiddle tables (``chest_twiddle``)
+     - 4 x 1,161 = 4,644
+     -
+   * - crossbar (``chest_xbar``)
+     - 12,454
+     - a crossbar for eight points and 64-bit words
+   * - per-bin unit with its four average memories
+     - 13,323
+     -
+   * - bank wrappers with their macros
+     - 8 x 167 = 1,336
+     - 64-bit pin and read registers
+   * - tap output
+     - 1,347
+     -
+   * - register file (``chest_regs``)
+     - 930
+     -
+   * - address generator
+     - 848
+     -
+   * - sequencer
+     - 700
+     -
+   * - capture unit
+     - 499
+     -
+   * - reference port
+     - 329
+     -
+   * - AXI slave
+     - 167
+     -
+   * - sum of the units
+     - 57,349
+     -
+   * - whole block, flat
+     - 58,329
+     - about 54,000
+
+The flat netlist holds 980 cells more than the sum, from the top level and from optimization
+across the units.
+A lane with its twiddle table takes 6,354 cells, fewer than planned.
+The difference lies in the crossbar, which at eight points of 64-bit words is far larger than the
+mainline's and is the unit furthest from its estimate.
+The planned size of the derivative is therefore corrected to about 58,000 cells, and the floorplan
+document derives the derivative's outline from this synthesis.
+
+Clock gates
+~~~~~~~~~~~
+
+The derivative has 56 clock gates under the rules of Register clock gates, the half-word gates of
+One-point accesses included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gates
+     - Registers
+   * - butterfly lanes
+     - 4
+     - one a lane, as in the mainline
+   * - capture unit, tap output, per-bin unit
+     - 3
+     - one a unit, as in the mainline
+   * - bank wrappers
+     - 40
+     - in each of the 8: address (7 flip-flops, with address bit 7 tied low), write data low
+       and high, read data low and high (32 flip-flops each)
+   * - sequencer
+     - 3
+     - settings, schedule, status
+   * - reference port
+     - 3
+     - pins, read word, host data
+   * - address generator
+     - 2
+     - bins, pipeline
+   * - crossbar
+     - 1
+     - per-bin stream
 
 RTL freeze
 ----------
