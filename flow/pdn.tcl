@@ -47,7 +47,14 @@ if {$loose} { error "pdn: $loose supply pins are not connected" }
 
 # Feed points of the chip's TopMetal2
 # Three points a rail on the south edge and two on the west edge, each on the
-# rail's own TopMetal1 strap, which sign-off takes as the sources.
+# rail's own TopMetal1 strap, which sign-off takes as the sources. A
+# configuration's settings may place them at other shares of the edges.
+if {![info exists south_feed_shares]} {
+  set south_feed_shares {0.17 0.5 0.83}
+}
+if {![info exists west_feed_shares]} {
+  set west_feed_shares {0.3 0.7}
+}
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set width [expr {double([$die xMax]) / $dbu}]
@@ -66,7 +73,7 @@ foreach net_name {VDD VSS} {
   }
   set straps [lsort -real -index 0 $straps]
   set points {}
-  foreach share {0.17 0.5 0.83} {
+  foreach share $south_feed_shares {
     set target [expr {$share * $width}]
     set best [lindex [lsort -real -index 0 [lmap strap $straps {
       if {[lindex $strap 1] > 10.0} continue
@@ -74,7 +81,7 @@ foreach net_name {VDD VSS} {
     }]] 0]
     lappend points [list [lindex $best 1] [expr {[lindex $best 2] + 5.0}]]
   }
-  foreach share {0.3 0.7} {
+  foreach share $west_feed_shares {
     set y [expr {$share * $height}]
     set west [lindex [lmap strap $straps {
       if {[lindex $strap 1] > $y || [lindex $strap 2] < $y} continue

@@ -87,6 +87,6 @@ committed = "views/l4/chest_pins.csv"
 built = "build/l4/final/chest_pins.csv"
 
 [power]
-sources.VDD = [["TopMetal1", 546.60, 8.56], ["TopMetal1", 1554.60, 8.56], ["TopMetal1", 2613.00, 8.56], ["TopMetal1", 42.60, 458.14], ["TopMetal1", 42.60, 1068.98]]
-sources.VSS = [["TopMetal1", 521.40, 8.56], ["TopMetal1", 1579.80, 8.56], ["TopMetal1", 2587.80, 8.15], ["TopMetal1", 17.40, 458.14], ["TopMetal1", 17.40, 1068.98]]
+sources.VDD = [["TopMetal1", 395.40, 8.56], ["TopMetal1", 1151.40, 8.56], ["TopMetal1", 1957.80, 8.56], ["TopMetal1", 2713.80, 8.56], ["TopMetal1", 42.60, 1068.98]]
+sources.VSS = [["TopMetal1", 370.20, 8.56], ["TopMetal1", 1176.60, 8.56], ["TopMetal1", 1932.60, 8.56], ["TopMetal1", 2739.00, 8.15], ["TopMetal1", 17.40, 1068.98]]
 

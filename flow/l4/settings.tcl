@@ -19,3 +19,10 @@ set spare_plan {
 # register, the widest step of the skew at the slow corner, so the clock stage
 # brings each up to within 0.1 ns of that mean.
 set macro_clock_lag 0.10
+
+# Feed points
+# The south arm runs 3.1 mm east and carries most of the current, and the west
+# edge's two points fed one strap, so four points go along the south edge and
+# one stays on the west edge.
+set south_feed_shares {0.12 0.37 0.62 0.87}
+set west_feed_shares {0.7}
