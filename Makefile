@@ -11,6 +11,7 @@ SIGNOFF_CONFIG := signoff/chest.toml
 BUILD_DIR := build
 FLOORPLAN_SCRIPT := flow/floorplan.tcl
 FLOW_SETTINGS :=
+RELEASE_CHECKS := equivalence-release
 DOC_DIR := doc
 VIEWS_DIR := views
 POWER_BASE := runs/power_base_1.1.tsv
@@ -20,6 +21,7 @@ SIGNOFF_CONFIG := signoff/chest_l4.toml
 BUILD_DIR := build/l4
 FLOORPLAN_SCRIPT := flow/l4/floorplan.tcl
 FLOW_SETTINGS := flow/l4/settings.tcl
+RELEASE_CHECKS :=
 DOC_DIR := doc/l4
 VIEWS_DIR := views/l4
 POWER_BASE := none
@@ -113,6 +115,20 @@ check-floorplan-fault: $(PLACED)
 equivalence: $(NETLIST) $(PLACED_NETLIST)
 	$(call equivalence,synth,$(NETLIST))
 	$(call equivalence,place,$(PLACED_NETLIST))
+
+# Equivalence of the mainline's RTL with release 1.3's synthesized netlist
+# Release 1.3 is unpacked from its commit and synthesized in a folder of its own, and the
+# configuration's RTL, with its define, is proved equal to that netlist.
+RELEASE_BASE ?= 00e264e
+RELEASE_BASE_DIR := $(BUILD_DIR)/release-base
+.PHONY: equivalence-release
+equivalence-release:
+	rm -rf $(RELEASE_BASE_DIR) && mkdir -p $(RELEASE_BASE_DIR)/tree
+	git archive $(RELEASE_BASE) | tar -x -C $(RELEASE_BASE_DIR)/tree
+	$(MAKE) --no-print-directory -C $(RELEASE_BASE_DIR)/tree synth BUILD_DIR=build THREADS=$(THREADS)
+	python3 tools/equivalence.py --name release --work $(BUILD_DIR)/equivalence/release \
+	  --netlist $(RELEASE_BASE_DIR)/tree/build/synth/chest.synth.v --stages $(RELEASE_BASE_DIR)/tree/build/synth/stages \
+	  --rtl "$(RTL_FILES)" --defines "$(DEFINES)" --macros "$(MACROS)" --threads $(THREADS)
 
 # Constraints and taps on the placed layout
 early: $(PLACED)

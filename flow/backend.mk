@@ -248,6 +248,6 @@ signoff-config: final
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || echo "sign-off run" >> $(BUILD_DIR)/signoff.failed
 	$(MAKE) -k skew clock-slew topmetal check-spares equivalence-final handoff chip-trial chip-trial-bad \
 	  scan-shift xcheck rules reset-query reset-query-fault power-groups power-groups-fault gate-check gate-check-fault sram-branch-paths \
-	  TRIAL_ABSTRACT=$(FINAL_DIR)/chest.lef || echo "own checks" >> $(BUILD_DIR)/signoff.failed
+	  $(RELEASE_CHECKS) TRIAL_ABSTRACT=$(FINAL_DIR)/chest.lef || echo "own checks" >> $(BUILD_DIR)/signoff.failed
 	@if [ -e $(BUILD_DIR)/signoff.failed ]; then echo "signoff: $(CONFIG) failed:" $$(cat $(BUILD_DIR)/signoff.failed); false; fi
 	@echo "signoff: $(CONFIG): the sign-off run and every own check passed"
