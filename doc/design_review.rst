@@ -259,9 +259,9 @@ findings R24 to R26.
        make variable that reaches the RTL and the testbench alike, and make stops if the design
        description's RTL and bench defines differ. Every testbench run prints the ``ID`` that it
        reads, and a rule run of the derivative fails unless that is 0x0002_0004.
-     - ``make CONFIG=l4 rules``, where each of the eleven runs passes only with ID 0x0002_0004 in
-       its log, and ``make CONFIG=l4 rules-define-fault``, where the ``start_irq`` run compiled
-       without the define must fail on its ``ID``
+     - ``make CONFIG=l4 rules``: all eleven runs pass, each with ID 0x0002_0004 in its log.
+       ``make CONFIG=l4 rules-define-fault``: the ``start_irq`` run compiled without the define
+       reads ID 0x0002_0001 and fails, as it must. Both run in CI
    * - R26
      - At the mainline's proportions a box of 4.8 mm2 is about 2,510 by 1,915 um, so the west arm
        is about 1,505 um wide, where two 256x64 banks with their channel need 1,649 um. Only three

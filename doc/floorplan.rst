@@ -431,9 +431,18 @@ in the gap of the south edge row (Metal2).
 
 The grid is the mainline's: Metal1 rails, TopMetal1 straps 8 um wide at a 50.4 um pitch, and
 Metal5 straps over the macros.
-The chip feeds each rail at five points on TopMetal1, three near the south edge at about a sixth,
-a half and five sixths of the width, and two on the westmost strap at 30% and 70% of the height.
+The chip feeds each rail at five points on TopMetal1, four near the south edge at 12, 37, 62 and
+87% of the width and one on the westmost strap at 70% of the height.
 The integration notes list them.
+The mainline's three south points and two west points, both of which feed the westmost strap,
+left the south arm's east end, where the lanes sit under the notch, at 12.10 mV (``VDD``) and
+11.97 mV (``VSS``) at 1.25 times the derivative's window power, above the drop map's hot-spot
+level of 12 mV (half the limit).
+Moving the third south point east only moved the spot (12.2 mV beside buffer 1 bank 2), and
+moving all three east raised the west arm to 20.5 mV, because current spreads between the
+TopMetal1 straps only through the Metal1 rails and the Metal5 straps over the macros.
+With the fourth south point the drop is 7.93 mV (``VDD``) and 8.33 mV (``VSS``), with no hot spot.
+The grid and the layout are the same in both cases; only the points move.
 
 Spare cells and scan
 ~~~~~~~~~~~~~~~~~~~~

@@ -373,7 +373,7 @@ Power
 ~~~~~
 
 The chip feeds each rail from its TopMetal2 at five points of the derivative's TopMetal1 straps,
-three along the south edge and two along the west edge.
+four along the south edge and one on the west edge, unlike the mainline's three and two.
 The abstract's supply pins are 8 x 8 um squares centred on them:
 
 .. list-table::
@@ -383,11 +383,11 @@ The abstract's supply pins are 8 x 8 um squares centred on them:
      - South edge (x, y in um)
      - West edge (x, y in um)
    * - ``VDD``
-     - (546.60, 8.56), (1,554.60, 8.56), (2,613.00, 8.56)
-     - (42.60, 458.14), (42.60, 1,068.98)
+     - (395.40, 8.56), (1,151.40, 8.56), (1,957.80, 8.56), (2,713.80, 8.56)
+     - (42.60, 1,068.98)
    * - ``VSS``
-     - (521.40, 8.56), (1,579.80, 8.56), (2,587.80, 8.15)
-     - (17.40, 458.14), (17.40, 1,068.98)
+     - (370.20, 8.56), (1,176.60, 8.56), (1,932.60, 8.56), (2,739.00, 8.15)
+     - (17.40, 1,068.98)
 
 The chip's fill must cover the derivative as Metal fill describes.
 The setup margin for fill given there was measured on the mainline only, so time the derivative
