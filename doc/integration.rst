@@ -244,6 +244,10 @@ check-spares`` checks that every group is still whole, tied and clocked in the f
 Releases
 --------
 
+Release 1.4 adds the four-lane derivative (Four-lane derivative, below) and leaves the mainline
+as release 1.3 built it: the one-lane netlist, layout, pins and views are release 1.3's, and
+``ID`` still reads 0x0002_0001 on the mainline and 0x0002_0004 on the derivative.
+
 Release 1.3 is a new layout of the whole block with revision 1.2's function, which draws less
 power at the same clock.
 Registers that load rarely sit behind clock gates, so the power in the power-virus window falls
@@ -280,6 +284,9 @@ Hand-off files
 the post-route repair, and checks it.
 Run it after a whole sign-off run, because the drop map comes from that run; ``make signoff``
 does both.
+The files of release 1.4 come from the ``make signoff`` run of a clean clone of commit e2c5d66
+(``runs/11_four_lanes.rst``), the mainline's under ``build/`` and the derivative's under
+``build/l4/``.
 The files of release 1.3 come from the ``make signoff`` run of a clean clone of commit 00e264e
 (``runs/10_power.rst``), those of release 1.1 from commit f6b08fd (``runs/07_release_1_1.rst``)
 and those of release 1.0 from commit 1bd8003 (``runs/06_release.rst``).

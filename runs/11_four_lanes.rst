@@ -278,7 +278,14 @@ abstract (199 nets, 0 markers) and its covered-pin fault, the scan shift of all 
 the four-state run, the rule runs, the reset query and its fault, the power table and its
 faults, the gate check (56 gates, 6,083 gated flip-flops) and its faults, and the SRAM branch
 paths (+0.929 ns setup, +0.281 ns hold).
-The release's clean run is recorded in ``runs/README.rst``.
+A clean clone of commit e2c5d66 then ran ``make signoff`` for both configurations: SIGNOFF PASS
+on ``signoff/chest.toml`` and on ``signoff/chest_l4.toml`` (31 passed each, ``record`` within
+2%), and every own check of each, ``make equivalence-release`` included, in 68.2 minutes.
+There the mainline's synthesized netlist and repaired DEF had the same MD5 sums as release
+1.3's (c49d3079 and 15e5dc5f), and the derivative's repaired DEF the same as the recorded build's
+(6bd52f36).
+``signoff run --release`` passed on both with nothing pending (9.1 and 16.2 minutes), and
+``--record`` renewed the mainline's rows in the same clone.
 
 ``doc/l4/layout.png`` is the routed layout and ``doc/l4/ir_map.png`` the drop map.
 

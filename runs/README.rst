@@ -248,3 +248,57 @@ Runs
      - 0 gcells
      - 0 router, 0 KLayout markers (main and extra rules)
      - 1,425,224 (595,814 cells)
+   * - ``11_four_lanes``, derivative, first floorplan
+     - before 52c3406 (working build)
+     - placement and global route
+     - 0 (worst slack +0.920)
+     - 0
+     - not repaired yet
+     - 14,507 tracks (placement estimate)
+     - not routed
+     - 1,996,010 (synthesized)
+   * - ``11_four_lanes``, derivative, floorplan kept
+     - 52c3406
+     - repair stage
+     - 0 (worst slack +0.829, slow, placement estimate at the stage)
+     - 0
+     - +0.153 (fast)
+     - 149 tracks at placement, within raw capacity; 0 in the routing stage
+     - 0 router violations
+     - 1,996,010 (synthesized)
+   * - ``11_four_lanes``, derivative, first whole sign-off run
+     - 387522c
+     - sign-off: FAIL on ``rebuilt`` (no views committed) and ``record`` (no rows), 29 passed, 36.3 minutes
+     - +0.789 (slow, extracted)
+     - 0
+     - +0.149 (fast)
+     - 0 gcells
+     - 0 router, 0 KLayout markers (main and extra rules)
+     - 1,058,900 cells (sign-off ``cell_area_um2``)
+   * - ``11_four_lanes``, derivative, ``signoff run --record``
+     - 86839c8 (working build)
+     - whole sign-off: SIGNOFF PASS, 16 figures written, 37.3 minutes
+     - +0.789 (slow, extracted)
+     - 0
+     - +0.149 (fast)
+     - 0 gcells
+     - 0 router, 0 KLayout markers (main and extra rules)
+     - 1,058,900 cells (sign-off ``cell_area_um2``)
+   * - ``11_four_lanes``, release 1.4, ``make signoff`` from a clean clone
+     - e2c5d66
+     - both configurations, sign-off and own checks: SIGNOFF PASS (31 each), record within 2%, 68.2 minutes; the mainline's netlist and repaired DEF equal release 1.3's, the derivative's DEF equals the recorded build's
+     - +0.987 mainline, +0.789 derivative (slow, extracted)
+     - 0
+     - +0.144 mainline, +0.149 derivative (fast)
+     - 0 gcells
+     - 0 router, 0 KLayout markers (main and extra rules)
+     - 595,814 mainline, 1,058,900 derivative (cells)
+   * - ``11_four_lanes``, release 1.4, ``signoff run --release`` on both
+     - e2c5d66
+     - release bars: SIGNOFF PASS on both, nothing pending, 9.1 and 16.2 minutes
+     - +0.987 mainline, +0.789 derivative
+     - 0
+     - +0.144, +0.149
+     - 0 gcells
+     - 0 router, 0 KLayout markers
+     - as above

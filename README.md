@@ -10,6 +10,12 @@ The block has about 28,000 synthesized cells, 13 SRAM macros and two related clo
 Clock gates stop the units and the register groups that are idle, so the block draws 23.97 mW in
 its power-virus window at 117.5 MHz.
 
+The same RTL builds a second configuration, the four-lane derivative (`LANES = 4`, about 58,000
+cells with eight 256x64 working banks), which hands over its taps 10,045 cycles after the last
+field-sync symbol where the one-lane mainline takes 25,405.
+`make CONFIG=l4 ...` builds it from `design_l4.json` into `build/l4`, with its own outline,
+sign-off configuration (`signoff/chest_l4.toml`) and hand-off views (`views/l4/`).
+
 ![Routed layout](doc/layout.png)
 
 The picture shows the routed layout after the post-route repair, without the supply wires: the
@@ -17,26 +23,29 @@ L-shaped outline with the equalizer's notch in the northeast, the five macro row
 spine at the notch's south edge.
 `doc/ir_map.png` is the static drop map of both rails at 1.25 times the power-virus power, drawn
 by `make ir-map`, and `doc/spares.png` shows the 36 spare groups over the placed cells.
+`doc/l4/` holds the derivative's picture, drop map, spare list and pin order.
 
 ## Status
 
-Release 1.3 is commit 00e264e: a new layout of the whole block with revision 1.2's function
-(the capture-start interrupt), which draws 23.97 mW in the power-virus window where release 1.1
-drew 29.15 mW, at the same clock and margins (`runs/10_power.rst`).
-Revision 1.2's patch is applied to the RTL and testbench, and 33 clock gates stop the bank
-wrappers' address, write data and read data registers and rarely loaded groups of the sequencer,
-reference port, crossbar and address generator.
-The outline, notch, macro rows, power grid and feed points, spare groups, chains and every pin
-are release 1.1's, and the pin order file equals release 1.1's.
-From a clean clone of that commit, `make signoff` gave SIGNOFF PASS on `signoff/chest.toml` (31
-passed), with the kit's extra DRC rules and the power goal of 25.5 mW, and every own check
-passed, in 21.1 minutes; `signoff run signoff/chest.toml --release` then passed with nothing
-pending, and `--record` wrote the same figures again (`runs/10_power.rst`).
-The commits after 00e264e change only documents and run records.
-The figures below come from release 1.3's sign-off run unless the row names another.
+Release 1.4 is commit e2c5d66: it adds the four-lane derivative and keeps the mainline as
+release 1.3 built it (`runs/11_four_lanes.rst`).
+At `LANES = 1` the synthesized netlist is byte-identical to release 1.3's, and
+`make equivalence-release` proves the mainline's RTL equal to release 1.3's netlist.
+The testbench now takes `LANES` from the design description and prints the `ID` that it reads;
+its bench data and checkers stay locked.
+From a clean clone of e2c5d66, `make signoff` gave SIGNOFF PASS on `signoff/chest.toml` (31
+passed, with the power goal of 25.5 mW) and on `signoff/chest_l4.toml` (31 passed, with its
+outline and exact latency as goals), and every own check of each passed, in 68.2 minutes.
+The mainline's synthesized netlist and repaired DEF there are identical to release 1.3's.
+`signoff run --release` then passed on both with nothing pending (31 each; 9.1 and 16.2
+minutes), and `--record` wrote the derivative's figures into `runs/signoff.csv` beside the
+mainline's, whose figures it renewed in the same clean clone.
+The mainline's figures below come from that run; the derivative's from its recorded sign-off run
+(`runs/11_four_lanes.rst`) unless a row names another.
 
 | Release | Commit | What changed | Record |
 | --- | --- | --- | --- |
+| 1.4 | e2c5d66 | the four-lane derivative: 256x64 banks, its own outline, views and sign-off; the mainline unchanged | `runs/11_four_lanes.rst` |
 | 1.3 | 00e264e | revision 1.2's function in the RTL, 33 register clock gates, a new layout at 23.97 mW against 29.15 | `runs/10_power.rst` |
 | 1.2 | fe4ced4 | capture-start interrupt, wired from 29 spare cells and one spare tie on Metal1 to Metal5 and Via1 to Via4 | `runs/09_start_irq.rst` |
 | 1.1 | f6b08fd | 36 spare cell groups, pins on their edges and on tracks, chip-level trial of the abstract, latency stated and checked exactly | `runs/07_release_1_1.rst` |
@@ -44,11 +53,13 @@ The figures below come from release 1.3's sign-off run unless the row names anot
 
 Each release builds from its own commit: check it out in a clean clone and run `make signoff`.
 At fe4ced4 that builds release 1.1 and then revision 1.2 on top of it.
-Sign-off's lock check now fails at commits 1bd8003, f6b08fd and fe4ced4 on `tb/chest_tb.sv`
-(seen with `--only lock` in a clone of each, on every configuration there), because the locked
-testbench is now revision 1.2's; their records were made against the lock of their time, which
-held the limits alone.
-`views/` holds release 1.3's hand-off views.
+Sign-off's lock check now fails at commits 1bd8003, f6b08fd, fe4ced4 and 00e264e, which lack
+the derivative's limits (`signoff/chest_l4.limits.toml`); at the first three it also failed on
+`tb/chest_tb.sv`, locked at release 1.3 and no longer locked (seen with `--only lock` in a clone
+of each). Their records were made against the lock of their time.
+`views/` holds the mainline's hand-off views, and `views/l4/` the derivative's.
+
+Targets of the mainline (`LANES = 1`, `signoff/chest.toml`):
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -68,13 +79,43 @@ held the limits alone.
 | Abstract at chip level | a chip router connects every pin without crossing the L | 199 nets, 0 markers, no chip shape over the L | `make chip-trial` |
 | DRC (main and extra rules), LVS, antennas, routing, parasitics | clean | clean | sign-off `drc`, `lvs`, `antenna`, `routing`, `parasitics` |
 | Equivalence | netlists equal to the RTL | synthesized, placed and final netlists equal to the RTL, `x` not relaxed | sign-off `equiv`, `rtl`; `make equivalence`, `make equivalence-final` |
-| Testbench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; 99.82% and 98.91%; 28 of 30 and 15 of 20 | sign-off `bench`, `coverage`, `mutants` |
+| Testbench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; 99.83% and 98.93%; 28 of 30 and 15 of 20 | sign-off `bench`, `coverage`, `mutants` |
 | Internal rules of the seven mutants that sign-off's bench misses | every rule holds, every mutant caught | 11 runs pass; 8 of 8 mutants caught | `make rules`, `make rules-faults` |
 | Scan chains | eight, every chain shifts | 4 x 613, 3 x 612 and 204 flip-flops, all shift | `make scan-shift` |
 | Nothing on TopMetal2 or in the notch | none | none, in the GDS and in the LEF abstract | `make topmetal`, `make check-abstract` |
 | Hand-off constraints | port slack equal to the sign-off constraints' within 10 ps | within 10 ps | `make sdc-compare` |
 
+Targets of the four-lane derivative (`LANES = 4`, `signoff/chest_l4.toml`), from its recorded
+sign-off run and own checks at commit e2c5d66's layout:
+
+| Target | Specification | Measured | Run |
+| --- | --- | --- | --- |
+| Latency, last sync symbol to last tap | at most 28,000 cycles; exactly 10,045 in the workload run | 10,045 cycles, checked exactly in 3 of 3 estimates | testbench, sign-off `goals` |
+| Core clock, setup | as the mainline; +0.55 ns after the repair stage | +0.789 ns slack (func, slow, extracted) | sign-off `slack` |
+| Hold, both modes | +0.10 ns after the repair stage | +0.149 ns slack (fast, both modes) | sign-off `slack` |
+| Clock skew, every sink with the SRAMs | at most 0.6 ns; first tree 0.45 ns at slow | 0.321 ns slow, 0.261 typical, 0.211 fast, both modes | `make CONFIG=l4 skew` |
+| Static IR drop at 1.25 times its own power-virus power | under 24 mV per rail | VDD 7.93 mV, VSS 8.33 mV at 1.25 times 63.35 mW | `make CONFIG=l4 ir-map` |
+| Power in the power-virus window | reported, no goal | 63.35 mW: clock 8.94, flip-flops 21.87, logic 13.42, macros 19.12 | sign-off `power`; `make CONFIG=l4 power-groups` |
+| Size | about 54,000 cells, at most 108,000 | 58,316 synthesized cells (sign-off), 58,329 at the first synthesis | sign-off `size` |
+| Outline | frozen at RTL freeze, 53% over the L | 3,119.52 x 1,527.12 um, 52.8% | sign-off `goals`; `make CONFIG=l4 check-floorplan` |
+| First global route | no overflow before detailed routing | none in the routing stage; 149 tracks within raw capacity at placement | `runs/11_four_lanes.rst` |
+| Clock gates | as the mainline, one gate per half word in the bank wrappers | 56 gates, 6,083 gated flip-flops | `make CONFIG=l4 gate-check`, `gate-check-fault` |
+| Scan | eight chains, full scan | 7 chains of 924 or 925 and one of 204 flip-flops, all shift | `make CONFIG=l4 scan-shift` |
+| Spares | the mainline's density per cell | 74 groups | `make CONFIG=l4 check-floorplan`, `check-spares` |
+| DRC (main and extra rules), LVS, antennas, routing | clean | clean | sign-off `drc`, `lvs`, `antenna`, `routing` |
+| Equivalence | netlists equal to the RTL | synthesized, placed and final netlists equal | sign-off `equiv`, `rtl`; `make CONFIG=l4 equivalence-final` |
+| Testbench, coverage, mutants | all runs pass; 90%; 26 of 30 and 14 of 20 | 12 of 12; 99.83% and 98.93%; 30 of 30 and 15 of 20 | sign-off `bench`, `coverage`, `mutants` |
+| Rule runs at four lanes | `ID` 0x0002_0004 in every run, fail without the define | 11 runs pass; the define fault fails as it must; 8 of 8 rule faults caught | `make CONFIG=l4 rules`, `rules-define-fault`, `rules-faults` |
+| Abstract at chip level | every pin connected without crossing the L | 199 nets, 0 markers | `make CONFIG=l4 chip-trial` |
+
 ## What is open
+
+- The derivative's configuration has no power goal: release 1.3's 25.5 mW goal is the one-lane
+  design's, and four lanes draw 63.35 mW in their shorter window. Its drop is signed off at 1.25
+  times that power.
+- Sign-off's `rtl` check leaves 1,017 of 23,520 compare points of the derivative to random
+  simulation; the project's equivalence job proves them all.
+- `LANES = 2` is neither built nor checked.
 
 - Seven mutants survive sign-off's mutant check. Each breaks an internal rule that the
   specification states, and `make rules-faults` shows an assertion of `make rules` catching
@@ -101,8 +142,8 @@ held the limits alone.
 - The chip trial's layout was not run through the kit's DRC deck.
 - Sign-off's `rtl` check leaves 413 of 15,950 compare points to 20,000 random cycles; the
   project's equivalence job proves them all.
-- `LANES = 4` is not built, and the per-bin unit is larger than planned (13,364 cells with its
-  macros against 8,000).
+- The per-bin unit is larger than planned (13,364 cells with its macros against 8,000), and the
+  derivative's crossbar (12,454 cells) makes it 8% larger than its plan of 54,000 cells.
 
 ## Using the repository
 
@@ -112,14 +153,18 @@ installed sign-off command `signoff`, which is the project's sign-off.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model tests, testbench with coverage and mutants, the rule assertions, the layout through the repair stage with the floorplan check and its spare fault, equivalence, the early sign-off, the chip trial, the clock gate check and its faults, and the scan shift |
+| `make ci` | the test command: for the mainline, model tests, testbench with coverage and mutants, the rule assertions, the layout through the repair stage with the floorplan check and its spare fault, equivalence, the early sign-off, the chip trial, the clock gate check and its faults, and the scan shift; for the derivative, its lock, design and bench checks, rule runs and their define fault, and its flow through placement with the floorplan check, equivalence and early sign-off |
+| `make CONFIG=l4 TARGET` | any target below for the four-lane derivative (`design_l4.json`, `signoff/chest_l4.toml`, `build/l4`, `doc/l4`, `views/l4`) |
 | `make cases` | writes the test cases from the reference model |
 | `make function` | testbench, coverage and mutants through `signoff` |
 | `make synth`, `make place` | synthesis and the flow through placement |
 | `make rules`, `make rules-faults` | the internal rule assertions over eleven testbench runs, and each surviving mutant caught by its assertion |
 | `make eco`, `make eco-plant` | the post-route repair, and the same stage on a planted hold miss |
 | `make final` | clock tree, routing, repair, GDS, SPEF, Liberty, LEF abstract and constraints under `build/final/` |
-| `make signoff` | everything from a clean checkout, the whole sign-off run, the hand-off folder and the project's own checks |
+| `make signoff` | everything from a clean checkout for the mainline and then the derivative: each one's whole sign-off run, hand-off folder and own checks (`make signoff-config` does one configuration) |
+| `make equivalence-release` | the mainline's RTL proved equal to release 1.3's netlist, synthesized from commit 00e264e |
+| `make rules-define-fault` | at `CONFIG=l4`: one rule run compiled without the lanes define, which must fail on the `ID` it reads |
+| `make bench` | lock, design and testbench checks through `signoff` |
 | `make handoff` | after a sign-off run: the hand-off folder with timing reports and the drop map, checked |
 | `make power-groups`, `make power-groups-fault` | after a sign-off run: power by register group, clock tree, gates and macro against release 1.1's run, and the same on broken copies, which must fail |
 | `make gate-check`, `make gate-check-fault` | every clock gate's test input on `scan_en`, no bare gate, macro controls on the free-running clock; and two planted faults, which must fail |
@@ -130,7 +175,8 @@ installed sign-off command `signoff`, which is the project's sign-off.
 | `make check-spares`, `make spare-list`, `make spare-map` | the spare groups checked on the final layout, listed in `doc/spares.csv` and drawn in `doc/spares.png` |
 | `make chip-trial`, `make chip-trial-bad` | the abstract routed at chip level, and the same on a copy with a covered pin, which must fail |
 | `make equivalence-final` | the repaired netlist proved equal to the RTL |
-| `make update-views` | copies the views just built into `views/` |
+| `make update-views` | copies the views just built into `views/` (`views/l4/` for the derivative) |
+| `make ir-map`, `make ir-picture` | after a sign-off run: the drop at 1.25 times the window power with its hot spots, and the map copied into `doc/` |
 
 `build/` holds every result and is not committed.
 `views/` holds the committed hand-off views (LEF abstract, Liberty, stand-alone constraints and
@@ -138,7 +184,8 @@ pin order), which every whole sign-off run proves equal to the ones built from t
 
 ## Documents
 
-- `doc/plan.rst`: the specification, with the arithmetic, schedule, resets and verification.
+- `doc/plan.rst`: the specification, with the arithmetic, schedule, resets and verification, and
+  the four-lane derivative's mapping, latency and size.
 - `doc/interface.rst`: ports, streams, registers and what happens where requests meet.
 - `doc/floorplan.rst`: the outline, macro rows, pins, power grid, spare cells and margins.
 - `doc/integration.rst`: what the chip must provide, the abstract, the spares, the hand-off files
