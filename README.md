@@ -53,10 +53,11 @@ The mainline's figures below come from that run; the derivative's from its recor
 
 Each release builds from its own commit: check it out in a clean clone and run `make signoff`.
 At fe4ced4 that builds release 1.1 and then revision 1.2 on top of it.
-Sign-off's lock check now fails at commits 1bd8003, f6b08fd, fe4ced4 and 00e264e, which lack
-the derivative's limits (`signoff/chest_l4.limits.toml`); at the first three it also failed on
-`tb/chest_tb.sv`, locked at release 1.3 and no longer locked (seen with `--only lock` in a clone
-of each). Their records were made against the lock of their time.
+Sign-off's lock check now fails at commits 1bd8003, f6b08fd, fe4ced4 and 00e264e on
+`signoff/chest_l4.limits.toml`, the derivative's limits, which they lack (seen with `--only
+lock` in a clone of each beside the lock, on `signoff/chest.toml`, with that file the only one
+named). The testbench is no longer locked, so its release 1.3 version no longer fails the
+first three. Their records were made against the lock of their time.
 `views/` holds the mainline's hand-off views, and `views/l4/` the derivative's.
 
 Targets of the mainline (`LANES = 1`, `signoff/chest.toml`):
