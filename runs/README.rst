@@ -302,3 +302,12 @@ Runs
      - 0 gcells
      - 0 router, 0 KLayout markers
      - as above
+   * - ``11_four_lanes``, release 1.4, mainline ``signoff run --record`` in the clean clone
+     - e2c5d66
+     - whole sign-off: SIGNOFF PASS, 16 figures written, only the window's two times moved (by 51 ns, the testbench's ID read), 19.5 minutes
+     - +0.987 (slow, extracted)
+     - 0
+     - +0.144 (fast)
+     - 0 gcells
+     - 0 router, 0 KLayout markers (main and extra rules)
+     - 595,814 (cells)

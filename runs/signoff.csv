@@ -1,7 +1,7 @@
 name,figure,value
 chest,bench_latency_cycles,25405
-chest,bench_virus_end_ns,731890
-chest,bench_virus_start_ns,294026
+chest,bench_virus_end_ns,731941
+chest,bench_virus_start_ns,294077
 chest,cell_area_um2,595814
 chest,core_area_um2,3.02332e+06
 chest,die_area_um2,3.05302e+06
