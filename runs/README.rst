@@ -311,3 +311,12 @@ Runs
      - 0 gcells
      - 0 router, 0 KLayout markers (main and extra rules)
      - 595,814 (cells)
+   * - CI, ``.ci/run`` in a clean clone with an empty ``HOME``
+     - bae24ac
+     - ``make ci`` for both configurations: passed in 7.5 minutes
+     - as release 1.4
+     - 0
+     - not timed
+     - 0 gcells at placement
+     - not run
+     - as release 1.4
