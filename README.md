@@ -117,6 +117,10 @@ sign-off run and own checks at commit e2c5d66's layout:
 - Sign-off's `rtl` check leaves 1,017 of 23,520 compare points of the derivative to random
   simulation; the project's equivalence job proves them all.
 - `LANES = 2` is neither built nor checked.
+- The plan puts each bank's read register within 100 um of its pins, and no check held the
+  layouts to it. Measured on the repaired layouts, the farthest load of a bank's `A_DOUT` pins
+  lies 116 to 208 um from its pin in the derivative and 72 to 183 um in the mainline; the read
+  paths keep their setup margin (`runs/11_four_lanes.rst`).
 
 - Seven mutants survive sign-off's mutant check. Each breaks an internal rule that the
   specification states, and `make rules-faults` shows an assertion of `make rules` catching
