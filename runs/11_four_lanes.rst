@@ -299,7 +299,7 @@ Failed or unchecked
 - The chip trial's layout was not run through the kit's DRC deck, as for the mainline.
 - ``LANES = 2`` is neither built nor checked.
 - The plan puts each bank's read register within 100 um of its pins, and nothing checks it.
-  Measured afterwards on the repaired layouts (a laypnr session over each ``A_DOUT`` net), the
+  Measured afterwards on the repaired layouts (a session of the layout tool over each ``A_DOUT`` net), the
   farthest load of a bank's read data pins lies 116 to 208 um from its pin in the derivative
   (buffer 1 bank 0 farthest) and 72 to 183 um in the mainline, whose layout is release 1.3's.
   The placer keeps the 64 read registers of a 784 um pin edge in a cluster rather than along the
