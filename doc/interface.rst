@@ -164,8 +164,8 @@ Register map
    * - 0x000
      - ``ID``
      - RO
-     - 0x0002_0001
-     - [31:16] version 2, [15:0] ``LANES`` (1)
+     - 0x0003_0001
+     - [31:16] version 3, [15:0] ``LANES`` (1 in the mainline, 4 in the four-lane derivative)
    * - 0x004
      - ``CTRL``
      - RW
@@ -248,10 +248,32 @@ Register map
      - 0
      - [15:0] latency of the last estimate in ``clk`` cycles, saturating at 0xFFFF, cleared by
        the core reset
+   * - 0x040
+     - ``MBIST_CTRL``
+     - RW
+     - 0x1FFF_0000
+     - [0] ``START``: write 1 to start a memory test, reads 0;
+       [28:16] ``MEMORIES``: one bit for each memory to test (Memory test)
+   * - 0x044
+     - ``MBIST_STATUS``
+     - RO
+     - 0
+     - [0] ``BUSY``: a memory test is running;
+       [1] ``DONE``: the last memory test ended;
+       [2] ``PASS``: the last memory test ended with no failure;
+       [3] ``REFUSED``: the last start was refused;
+       [28:16] ``FAIL``: one bit for each memory that failed in the last test
+   * - 0x048
+     - ``MBIST_FAIL``
+     - RO
+     - 0
+     - the first failure of the last memory test: [8:0] ``ADDRESS``, [15:12] ``MEMORY``,
+       [19:16] ``ELEMENT``, [29:24] ``BIT`` (the lowest failing bit of the word), [31] ``VALID``
 
-The map is that of releases 1.2 and 1.3 (version 2).
-Releases 1.0 and 1.1 read version 1 in ``ID[31:16]``, and there bit 4 of ``IRQ_STATUS`` and of
-``IRQ_ENABLE`` reads 0 and ignores writes.
+The map is that of release 1.5 (version 3).
+Releases 1.2 to 1.4 read version 2 in ``ID[31:16]`` and have no memory test registers.
+Releases 1.0 and 1.1 read version 1, and there bit 4 of ``IRQ_STATUS`` and of ``IRQ_ENABLE``
+reads 0 and ignores writes.
 
 ``IRQ_STATUS`` bits are set by the event and cleared by writing 1.
 When an event and a clearing write meet in one cycle, the bit stays set.
@@ -286,6 +308,38 @@ the write completes (channel estimator specification, Reference multiply).
 The reference memory keeps its contents through both resets; its contents after power-up are
 undefined.
 
+Memory test
+~~~~~~~~~~~
+
+The memory test writes and reads every word of the selected memories and reports each memory
+that fails.
+Memories are numbered 0 to 3 for buffer 0's banks, 4 to 7 for buffer 1's banks, 8 for the
+reference and 9 to 12 for the average's banks.
+The algorithm, the groups and the run time are in the channel estimator specification (Memory
+test).
+
+To run it:
+
+1. Clear ``CTRL.ENABLE`` and wait for ``STATUS.BUSY`` to read 0.
+2. Write ``MBIST_CTRL`` with ``START`` set and the memories to test in ``MEMORIES``
+   (0x1FFF_0001 tests all 13).
+3. Poll ``MBIST_STATUS`` until ``DONE`` reads 1, which takes about 261 us in the mainline and
+   157 us in the four-lane derivative.
+4. Read ``PASS``, ``FAIL`` and ``MBIST_FAIL``.
+5. Load the reference again, then set ``CTRL.ENABLE``.
+
+A start is refused while ``CTRL.ENABLE`` is set, while ``STATUS.BUSY`` is set, while a test runs,
+and while the core's internal reset is set.
+A refused start sets ``REFUSED`` and changes nothing else.
+A start that is taken clears ``DONE``, ``PASS``, ``REFUSED``, ``FAIL``, ``MBIST_FAIL`` and
+``STATUS.AVG_FULL``.
+While a test runs, field syncs are ignored and ``REF_DATA`` accesses answer SLVERR with no
+effect.
+A test overwrites the memories that it tests, so the reference must be loaded again and the next
+estimate starts a new field average.
+The core reset stops a test and clears ``MBIST_STATUS`` and ``MBIST_FAIL``.
+The AXI reset leaves a running test alone and returns ``MBIST_CTRL`` to its reset value.
+
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
@@ -317,6 +371,16 @@ Where requests meet
        completes there
    * - core reset during the tap stream
      - ``tap_valid`` falls; the estimate is lost; the next estimate starts from a new field sync
+   * - ``MBIST_CTRL.START`` while ``CTRL.ENABLE`` or ``STATUS.BUSY`` is set, a test runs or the
+       core is in reset
+     - the start is refused and ``MBIST_STATUS.REFUSED`` is set
+   * - a field sync or a ``REF_DATA`` access while a memory test runs
+     - the field sync is ignored; the access answers SLVERR with no effect
+   * - ``CTRL.ENABLE`` set while a memory test runs
+     - the test completes; field syncs are accepted once it has ended
+   * - core reset during a memory test
+     - the test stops; ``MBIST_STATUS`` and ``MBIST_FAIL`` read 0; the tested memories hold
+       undefined words
 
 Firmware sequence
 ~~~~~~~~~~~~~~~~~

@@ -604,6 +604,201 @@ which release 1.1 loaded in the first cycle after reset.
 The settings, the bank address and data pins and the reference pins load while reset is set,
 which nothing reads before the next capture or access loads them again.
 
+Memory test
+-----------
+
+Since release 1.5 a memory built-in self-test (``chest_mbist``, in the ``clk`` domain) tests the
+13 macros through their functional ports, at 117.5 MHz in the functional mode.
+Firmware starts it through ``MBIST_CTRL`` and reads the result from ``MBIST_STATUS`` and
+``MBIST_FAIL`` (interface specification, Memory test).
+The macros' own BIST ports stay tied off.
+They have a clock pin of their own (``A_BIST_CLK``), which would add 13 clock sinks beside the
+macro clock pins that already set the skew, and a test through them would reach neither the pin
+registers nor the read registers.
+
+Memories and groups
+~~~~~~~~~~~~~~~~~~~
+
+The controller numbers the memories as follows, and ``MBIST_CTRL.MEMORIES``,
+``MBIST_STATUS.FAIL`` and ``MBIST_FAIL.MEMORY`` use the same numbers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Number
+     - Memory
+     - Words tested (mainline, derivative)
+     - Halves of the masked write
+   * - 0 to 3
+     - buffer 0, banks 0 to 3
+     - 256, 128
+     - none in the mainline (mask tied high); bits 31:0 and 63:32 in the derivative
+   * - 4 to 7
+     - buffer 1, banks 0 to 3
+     - 256, 128
+     - as buffer 0
+   * - 8
+     - reference
+     - 512, 512
+     - even bytes and odd bytes
+   * - 9 to 12
+     - average, banks 0 to 3
+     - 256, 256
+     - none (mask tied high)
+
+Every word that the function can address is tested, so the derivative's banks are tested at
+addresses 0 to 127, where address bit 7 is tied low.
+
+The memories run in groups, one group after the other, because all 13 at once would draw about
+57 mW of macro power in the mainline and 82 mW in the derivative, more than the power-virus power
+of either configuration (design review, R28).
+A group sweeps the addresses of its deepest member, and a shallower member takes part only at its
+own addresses.
+A group's power is counted as if all its members were accessed in every cycle: the access energy
+from the typical Liberty (30 pJ for a 256x32, 43 pJ for a 256x48, 57 pJ for a 256x64 and 75 pJ
+for the 512x64) times 117.5 MHz, plus the clock tree, flip-flops and logic from a power run of the
+group's window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Group
+     - Memories
+     - Cycles
+     - Macro power
+   * - mainline
+     - 0
+     - 0 to 3
+     - 6,144
+     - 14.1 mW
+   * - mainline
+     - 1
+     - 4 to 7
+     - 6,144
+     - 14.1 mW
+   * - mainline
+     - 2
+     - 8 and 9
+     - 12,288
+     - 13.9 mW
+   * - mainline
+     - 3
+     - 10 to 12
+     - 6,144
+     - 15.2 mW
+   * - derivative
+     - 0
+     - 0 to 3
+     - 3,072
+     - 26.8 mW
+   * - derivative
+     - 1
+     - 4 to 7
+     - 3,072
+     - 26.8 mW
+   * - derivative
+     - 2
+     - 8 to 12
+     - 12,288
+     - 29.0 mW
+
+A group whose memories are all cleared in ``MBIST_CTRL.MEMORIES`` is skipped, and a cleared
+memory in a running group is not accessed.
+The whole test takes 30,720 cycles of memory operations in the mainline (261 us) and 18,432 in the
+derivative (157 us), plus a few cycles a group.
+The testbench measures the exact figures.
+
+Algorithm
+~~~~~~~~~
+
+Each group runs March C- (ten operations a word) with a solid background and then with a
+checkerboard, and ends with one element that tests the write mask.
+Word ``D`` is the background at address ``a``: all zeros for the solid background, and bit ``j``
+equal to ``j[0] XOR a[0]`` for the checkerboard.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Order
+     - Operations at each address
+   * - 0 and 6
+     - up
+     - write ``D``
+   * - 1 and 7
+     - up
+     - read ``D``, write ``~D``
+   * - 2 and 8
+     - up
+     - read ``~D``, write ``D``
+   * - 3 and 9
+     - down
+     - read ``D``, write ``~D``
+   * - 4 and 10
+     - down
+     - read ``~D``, write ``D``
+   * - 5 and 11
+     - up
+     - read ``D``
+   * - 12
+     - up
+     - write ``~D`` through the first half of the mask, read, write ``~D`` through the second
+       half, read ``~D``
+
+Elements 0 to 5 use the solid background and 6 to 12 the checkerboard.
+Every operation takes one cycle, so a group of depth ``N`` takes ``24 N`` cycles.
+In element 12 the first read expects ``~D`` in the first half and ``D`` in the second, so a mask
+bit stuck at 1 fails it (design review, R29).
+A memory whose mask is tied high writes the whole word, and its first read expects ``~D``.
+
+Controller and wrappers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The controller broadcasts one request to every memory: a select for each memory, read, write, the
+address, the background, the polarity and the mask halves.
+Each wrapper multiplexes this request in front of its own request inputs (read, write of each
+half, address, write data, byte or half mask) while the test runs, so the clock gates, the mask
+registers, the pin registers and the read flags follow the test as they follow the function
+(design review, R27).
+The average memories' pin registers live in the per-bin unit, and its clock gate is open while
+the test runs.
+Each wrapper forms its expected word from a compare strobe and the expected background, polarity
+and address parity, which the controller sends three cycles after the read, the read latency of
+every memory kind.
+It compares the word in its read register with the expected word, so a read register that does
+not load fails.
+It registers the result and the lowest failing bit, and the controller sets the memory's sticky
+fail bit one cycle later and keeps the first failure: memory, address, element and lowest
+failing bit.
+When two memories fail in the same cycle, the lower number is kept.
+
+Control
+~~~~~~~
+
+A write of 1 to ``MBIST_CTRL.START`` asks for a run of the memories set in
+``MBIST_CTRL.MEMORIES`` of the same write.
+The run starts when ``CTRL.ENABLE`` is clear, ``STATUS.BUSY`` is clear, no run is going on and
+the core's internal reset is clear.
+Otherwise the start is refused: ``MBIST_STATUS.REFUSED`` is set and nothing else changes.
+A run that starts clears the fail bits, ``DONE``, ``PASS``, ``REFUSED``, ``MBIST_FAIL`` and
+``STATUS.AVG_FULL``, and sets ``BUSY``.
+When it ends, ``BUSY`` clears, ``DONE`` is set and ``PASS`` is set if no fail bit is.
+
+While a run goes on, field syncs are ignored as if ``CTRL.ENABLE`` were clear, and ``REF_DATA``
+accesses answer SLVERR with no effect.
+A run overwrites every memory that it tests.
+The next estimate therefore starts a new field average, and firmware must load the reference
+again before it sets ``CTRL.ENABLE``.
+The core's internal reset stops a run and clears ``MBIST_STATUS`` and ``MBIST_FAIL``.
+The AXI reset does not stop a run, and ``MBIST_CTRL.MEMORIES`` returns to its reset value.
+
+The controller's registers sit behind a clock gate that opens while a run goes on and for the
+start request, so an idle test draws no flip-flop power.
+With the test idle the block behaves exactly as release 1.4: the taps, the latencies (25,405
+cycles at one lane and 10,045 at four in the workload run) and every register other than ``ID``
+and the three new ones.
+
 Four-lane derivative
 --------------------
 
