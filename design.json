@@ -4,6 +4,7 @@
     "rtl/chest_sync.sv",
     "rtl/chest_reset_sync.sv",
     "rtl/chest_clock_gate.sv",
+    "rtl/chest_mbist_check.sv",
     "rtl/chest_bank_ram.sv",
     "rtl/chest_twiddle.sv",
     "rtl/chest_lane.sv",
@@ -20,6 +21,7 @@
     "rtl/chest_regs.sv",
     "rtl/chest_axi_slave.sv",
     "rtl/chest_sequencer.sv",
+    "rtl/chest_mbist.sv",
     "rtl/chest.sv"
   ],
   "inc": [],

@@ -330,15 +330,18 @@ To run it:
 
 A start is refused while ``CTRL.ENABLE`` is set, while ``STATUS.BUSY`` is set, while a test runs,
 and while the core's internal reset is set.
-A refused start sets ``REFUSED`` and changes nothing else.
+A refused start sets ``REFUSED`` and changes nothing else, but ``MEMORIES`` takes the written
+value either way.
 A start that is taken clears ``DONE``, ``PASS``, ``REFUSED``, ``FAIL``, ``MBIST_FAIL`` and
 ``STATUS.AVG_FULL``.
 While a test runs, field syncs are ignored and ``REF_DATA`` accesses answer SLVERR with no
 effect.
 A test overwrites the memories that it tests, so the reference must be loaded again and the next
 estimate starts a new field average.
-The core reset stops a test and clears ``MBIST_STATUS`` and ``MBIST_FAIL``.
-The AXI reset leaves a running test alone and returns ``MBIST_CTRL`` to its reset value.
+The core reset stops a test and clears ``MBIST_FAIL`` and every field of ``MBIST_STATUS`` but
+``REFUSED``, so that a start refused during the core reset shows.
+The AXI reset leaves a running test alone, returns ``MBIST_CTRL`` to its reset value and clears
+``REFUSED``.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -379,8 +382,8 @@ Where requests meet
    * - ``CTRL.ENABLE`` set while a memory test runs
      - the test completes; field syncs are accepted once it has ended
    * - core reset during a memory test
-     - the test stops; ``MBIST_STATUS`` and ``MBIST_FAIL`` read 0; the tested memories hold
-       undefined words
+     - the test stops; ``MBIST_FAIL`` and every field of ``MBIST_STATUS`` but ``REFUSED`` read 0;
+       the tested memories hold undefined words
 
 Firmware sequence
 ~~~~~~~~~~~~~~~~~

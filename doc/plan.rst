@@ -705,9 +705,12 @@ group's window.
 
 A group whose memories are all cleared in ``MBIST_CTRL.MEMORIES`` is skipped, and a cleared
 memory in a running group is not accessed.
-The whole test takes 30,720 cycles of memory operations in the mainline (261 us) and 18,432 in the
-derivative (157 us), plus a few cycles a group.
-The testbench measures the exact figures.
+The whole test takes 30,720 cycles of memory operations in the mainline and 18,432 in the
+derivative, with no cycle between groups.
+Counted from the ``s_axi_aclk`` edge at which the starting write's ``bvalid`` rises, ``DONE`` is
+set after the run's cycles of memory operations and 7 more: 30,727 ``clk`` cycles (261.5 us) in the
+mainline and 18,439 (156.9 us) in the derivative when all 13 memories are tested.
+A start with no memory selected sets ``DONE`` and ``PASS`` 2 cycles after that edge.
 
 Algorithm
 ~~~~~~~~~
@@ -748,15 +751,17 @@ equal to ``j[0] XOR a[0]`` for the checkerboard.
 
 Elements 0 to 5 use the solid background and 6 to 12 the checkerboard.
 Every operation takes one cycle, so a group of depth ``N`` takes ``24 N`` cycles.
-In element 12 the first read expects ``~D`` in the first half and ``D`` in the second, so a mask
-bit stuck at 1 fails it (design review, R29).
+In element 12 the first read expects ``~D`` in the first half and ``D`` in the second.
+Each write of the element drives the masked half's data with the complement of what that half
+holds, ``~D`` in the first write and ``D`` in the second, so a mask bit stuck at 1 fails the first
+read in the second half and the second read in the first half (design review, R29).
 A memory whose mask is tied high writes the whole word, and its first read expects ``~D``.
 
 Controller and wrappers
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The controller broadcasts one request to every memory: a select for each memory, read, write, the
-address, the background, the polarity and the mask halves.
+address, the background, the polarity of each half and the mask halves.
 Each wrapper multiplexes this request in front of its own request inputs (read, write of each
 half, address, write data, byte or half mask) while the test runs, so the clock gates, the mask
 registers, the pin registers and the read flags follow the test as they follow the function
@@ -780,7 +785,8 @@ A write of 1 to ``MBIST_CTRL.START`` asks for a run of the memories set in
 ``MBIST_CTRL.MEMORIES`` of the same write.
 The run starts when ``CTRL.ENABLE`` is clear, ``STATUS.BUSY`` is clear, no run is going on and
 the core's internal reset is clear.
-Otherwise the start is refused: ``MBIST_STATUS.REFUSED`` is set and nothing else changes.
+Otherwise the start is refused: ``MBIST_STATUS.REFUSED`` is set and nothing else changes but
+``MBIST_CTRL.MEMORIES``, which takes the written value either way.
 A run that starts clears the fail bits, ``DONE``, ``PASS``, ``REFUSED``, ``MBIST_FAIL`` and
 ``STATUS.AVG_FULL``, and sets ``BUSY``.
 When it ends, ``BUSY`` clears, ``DONE`` is set and ``PASS`` is set if no fail bit is.
@@ -790,7 +796,10 @@ accesses answer SLVERR with no effect.
 A run overwrites every memory that it tests.
 The next estimate therefore starts a new field average, and firmware must load the reference
 again before it sets ``CTRL.ENABLE``.
-The core's internal reset stops a run and clears ``MBIST_STATUS`` and ``MBIST_FAIL``.
+The core's internal reset stops a run and clears ``MBIST_FAIL`` and every field of
+``MBIST_STATUS`` but ``REFUSED``.
+``REFUSED`` is held on the AXI side, so that a start refused during the core reset shows, and the
+AXI reset clears it.
 The AXI reset does not stop a run, and ``MBIST_CTRL.MEMORIES`` returns to its reset value.
 
 The controller's registers sit behind a clock gate that opens while a run goes on and for the

@@ -111,6 +111,19 @@ module chest #(
   logic        host_acknowledge;
   logic [31:0] host_rdata;
 
+  // Memory test control and status
+  logic [12:0] set_mbist_memories;
+  logic        mbist_start;
+  logic        mbist_active;
+  logic        mbist_done;
+  logic        mbist_pass;
+  logic [12:0] mbist_failed;
+  logic        mbist_first_valid;
+  logic [3:0]  mbist_first_memory;
+  logic [8:0]  mbist_first_address;
+  logic [3:0]  mbist_first_element;
+  logic [5:0]  mbist_first_bit;
+
   chest_axi_slave u_axi_slave (
     .s_axi_aclk    (s_axi_aclk),
     .axi_reset     (axi_reset),
@@ -144,47 +157,106 @@ module chest #(
   chest_regs #(
     .LANES (LANES)
   ) u_regs (
-    .s_axi_aclk       (s_axi_aclk),
-    .axi_reset        (axi_reset),
-    .access_valid     (access_valid),
-    .access_write     (access_write),
-    .access_word      (access_word),
-    .access_wdata     (access_wdata),
-    .access_wstrb     (access_wstrb),
-    .reply_valid      (reply_valid),
-    .reply_code       (reply_code),
-    .reply_rdata      (reply_rdata),
-    .set_enable       (set_enable),
-    .set_mask0_start  (set_mask0_start),
-    .set_mask0_end    (set_mask0_end),
-    .set_mask1_start  (set_mask1_start),
-    .set_mask1_end    (set_mask1_end),
-    .set_win_start    (set_win_start),
-    .set_win_log2     (set_win_log2),
-    .set_threshold    (set_threshold),
-    .set_avg_shift    (set_avg_shift),
-    .set_sigma2       (set_sigma2),
-    .set_ref_shift    (set_ref_shift),
-    .core_reset       (reset),
-    .status_busy      (status_busy),
-    .status_avg_full  (status_avg_full),
-    .status_fields    (status_fields),
-    .status_drops     (status_drops),
-    .status_restarts  (status_restarts),
-    .status_latency   (status_latency),
-    .event_done       (event_done),
-    .event_overrun    (event_overrun),
-    .event_restart    (event_restart),
-    .event_overflow   (event_overflow),
-    .event_start      (event_start),
-    .host_request     (host_request),
-    .host_write       (host_write),
-    .host_index       (host_index),
-    .host_wdata       (host_wdata),
-    .host_wstrb       (host_wstrb),
-    .host_acknowledge (host_acknowledge),
-    .host_rdata       (host_rdata),
-    .irq              (irq)
+    .s_axi_aclk          (s_axi_aclk),
+    .axi_reset           (axi_reset),
+    .access_valid        (access_valid),
+    .access_write        (access_write),
+    .access_word         (access_word),
+    .access_wdata        (access_wdata),
+    .access_wstrb        (access_wstrb),
+    .reply_valid         (reply_valid),
+    .reply_code          (reply_code),
+    .reply_rdata         (reply_rdata),
+    .set_enable          (set_enable),
+    .set_mask0_start     (set_mask0_start),
+    .set_mask0_end       (set_mask0_end),
+    .set_mask1_start     (set_mask1_start),
+    .set_mask1_end       (set_mask1_end),
+    .set_win_start       (set_win_start),
+    .set_win_log2        (set_win_log2),
+    .set_threshold       (set_threshold),
+    .set_avg_shift       (set_avg_shift),
+    .set_sigma2          (set_sigma2),
+    .set_ref_shift       (set_ref_shift),
+    .core_reset          (reset),
+    .status_busy         (status_busy),
+    .status_avg_full     (status_avg_full),
+    .status_fields       (status_fields),
+    .status_drops        (status_drops),
+    .status_restarts     (status_restarts),
+    .status_latency      (status_latency),
+    .event_done          (event_done),
+    .event_overrun       (event_overrun),
+    .event_restart       (event_restart),
+    .event_overflow      (event_overflow),
+    .event_start         (event_start),
+    .host_request        (host_request),
+    .host_write          (host_write),
+    .host_index          (host_index),
+    .host_wdata          (host_wdata),
+    .host_wstrb          (host_wstrb),
+    .host_acknowledge    (host_acknowledge),
+    .host_rdata          (host_rdata),
+    .set_mbist_memories  (set_mbist_memories),
+    .mbist_start         (mbist_start),
+    .mbist_busy          (mbist_active),
+    .mbist_done          (mbist_done),
+    .mbist_pass          (mbist_pass),
+    .mbist_failed        (mbist_failed),
+    .mbist_first_valid   (mbist_first_valid),
+    .mbist_first_memory  (mbist_first_memory),
+    .mbist_first_address (mbist_first_address),
+    .mbist_first_element (mbist_first_element),
+    .mbist_first_bit     (mbist_first_bit),
+    .irq                 (irq)
+  );
+
+  // Memory test controller
+  // Memories 0 to 3 are buffer 0's banks, 4 to 7 buffer 1's, 8 the reference and 9 to 12 the
+  // average banks.
+  logic [12:0]      mbist_select;
+  logic             mbist_read;
+  logic [1:0]       mbist_write;
+  logic [8:0]       mbist_address;
+  logic             mbist_checkerboard;
+  logic [1:0]       mbist_invert;
+  logic [12:0]      mbist_compare;
+  logic             mbist_expect_checkerboard;
+  logic             mbist_expect_parity;
+  logic [1:0]       mbist_expect_invert;
+  logic [12:0]      mbist_fail;
+  logic [12:0][5:0] mbist_fail_bit;
+
+  chest_mbist #(
+    .LANES (LANES)
+  ) u_mbist (
+    .clk                 (clk),
+    .reset               (reset),
+    .axi_reset           (axi_reset),
+    .scan_en             (scan_en),
+    .start               (mbist_start),
+    .start_memories      (set_mbist_memories),
+    .active              (mbist_active),
+    .select              (mbist_select),
+    .read                (mbist_read),
+    .write               (mbist_write),
+    .address             (mbist_address),
+    .checkerboard        (mbist_checkerboard),
+    .invert              (mbist_invert),
+    .compare             (mbist_compare),
+    .expect_checkerboard (mbist_expect_checkerboard),
+    .expect_parity       (mbist_expect_parity),
+    .expect_invert       (mbist_expect_invert),
+    .memory_fail         (mbist_fail),
+    .memory_fail_bit     (mbist_fail_bit),
+    .done                (mbist_done),
+    .pass                (mbist_pass),
+    .failed              (mbist_failed),
+    .first_valid         (mbist_first_valid),
+    .first_memory        (mbist_first_memory),
+    .first_address       (mbist_first_address),
+    .first_element       (mbist_first_element),
+    .first_bit           (mbist_first_bit)
   );
 
   // Sequencer
@@ -232,6 +304,7 @@ module chest #(
     .axi_reset       (axi_reset),
     .scan_en         (scan_en),
     .set_enable      (set_enable),
+    .mbist_active    (mbist_active),
     .set_mask0_start (set_mask0_start),
     .set_mask0_end   (set_mask0_end),
     .set_mask1_start (set_mask1_start),
@@ -412,52 +485,79 @@ module chest #(
   logic [8:0]  ref_word;
   logic [63:0] ref_rdata;
 
+  // Run the per-bin unit's clock through a memory test, which uses the average banks
   chest_clock_gate u_bin_clock_gate (
     .clk       (clk),
-    .enable    (bin_enable || reset),
+    .enable    (bin_enable || mbist_active || reset),
     .scan_en   (scan_en),
     .gated_clk (bin_clk)
   );
 
   chest_bin u_bin (
-    .clk        (bin_clk),
-    .reset      (reset),
-    .mode       (bin_mode),
-    .pass_start (pass_start),
-    .in_valid   (bin_valid),
-    .in_index   (bin_index),
-    .in_data    (bin_data),
-    .out_valid  (bin_result_valid),
-    .out_index  (bin_result_index),
-    .out_data   (bin_result_data),
-    .busy       (bin_busy),
-    .ref_shift  (ref_shift),
-    .win_log2   (win_log2),
-    .threshold  (threshold),
-    .avg_shift  (avg_shift),
-    .sigma2     (sigma2),
-    .ref_read   (ref_read),
-    .ref_word   (ref_word),
-    .ref_rdata  (ref_rdata),
-    .saturated  (bin_saturated),
-    .avg_full   (status_avg_full)
+    .clk                       (bin_clk),
+    .reset                     (reset),
+    .mode                      (bin_mode),
+    .pass_start                (pass_start),
+    .in_valid                  (bin_valid),
+    .in_index                  (bin_index),
+    .in_data                   (bin_data),
+    .out_valid                 (bin_result_valid),
+    .out_index                 (bin_result_index),
+    .out_data                  (bin_result_data),
+    .busy                      (bin_busy),
+    .ref_shift                 (ref_shift),
+    .win_log2                  (win_log2),
+    .threshold                 (threshold),
+    .avg_shift                 (avg_shift),
+    .sigma2                    (sigma2),
+    .ref_read                  (ref_read),
+    .ref_word                  (ref_word),
+    .ref_rdata                 (ref_rdata),
+    .saturated                 (bin_saturated),
+    .avg_full                  (status_avg_full),
+    .mbist_active              (mbist_active),
+    .mbist_select              (mbist_select[12:9]),
+    .mbist_read                (mbist_read),
+    .mbist_write               (|mbist_write),
+    .mbist_address             (mbist_address[7:0]),
+    .mbist_checkerboard        (mbist_checkerboard),
+    .mbist_invert              (mbist_invert[1]),
+    .mbist_compare             (mbist_compare[12:9]),
+    .mbist_expect_checkerboard (mbist_expect_checkerboard),
+    .mbist_expect_parity       (mbist_expect_parity),
+    .mbist_expect_invert       (mbist_expect_invert[0]),
+    .mbist_fail                (mbist_fail[12:9]),
+    .mbist_fail_bit            (mbist_fail_bit[12:9])
   );
 
   chest_ref_port u_ref_port (
-    .clk              (clk),
-    .reset            (reset),
-    .scan_en          (scan_en),
-    .bin_read         (ref_read),
-    .bin_word         (ref_word),
-    .bin_rdata        (ref_rdata),
-    .host_reset       (axi_reset),
-    .host_request     (host_request),
-    .host_write       (host_write),
-    .host_index       (host_index),
-    .host_wdata       (host_wdata),
-    .host_wstrb       (host_wstrb),
-    .host_acknowledge (host_acknowledge),
-    .host_rdata       (host_rdata)
+    .clk                       (clk),
+    .reset                     (reset),
+    .scan_en                   (scan_en),
+    .bin_read                  (ref_read),
+    .bin_word                  (ref_word),
+    .bin_rdata                 (ref_rdata),
+    .host_reset                (axi_reset),
+    .host_request              (host_request),
+    .host_write                (host_write),
+    .host_index                (host_index),
+    .host_wdata                (host_wdata),
+    .host_wstrb                (host_wstrb),
+    .host_acknowledge          (host_acknowledge),
+    .host_rdata                (host_rdata),
+    .mbist_active              (mbist_active),
+    .mbist_select              (mbist_select[8]),
+    .mbist_read                (mbist_read),
+    .mbist_write               (mbist_write),
+    .mbist_address             (mbist_address),
+    .mbist_checkerboard        (mbist_checkerboard),
+    .mbist_invert              (mbist_invert),
+    .mbist_compare             (mbist_compare[8]),
+    .mbist_expect_checkerboard (mbist_expect_checkerboard),
+    .mbist_expect_parity       (mbist_expect_parity),
+    .mbist_expect_invert       (mbist_expect_invert),
+    .mbist_fail                (mbist_fail[8]),
+    .mbist_fail_bit            (mbist_fail_bit[8])
   );
 
   // Tap output
@@ -533,92 +633,207 @@ module chest #(
     .bank_read_data   (bank_read_data)
   );
 
+  // Take a test write by halves where a word holds two points, else as one
+  // A memory without a mask writes with the second half's polarity and expects the first half's,
+  // both ~D throughout element 12.
+  logic [WORD_POINTS-1:0] bank_test_write;
+  logic [WORD_POINTS-1:0] bank_test_invert;
+  logic [WORD_POINTS-1:0] bank_test_expect;
+
+  assign bank_test_write = WORD_POINTS == 2 ? WORD_POINTS'(mbist_write) : WORD_POINTS'(|mbist_write);
+  assign bank_test_invert = WORD_POINTS == 2 ? WORD_POINTS'(mbist_invert) : WORD_POINTS'(mbist_invert[1]);
+  assign bank_test_expect = WORD_POINTS'(mbist_expect_invert);
+
   chest_bank_ram u_buf0_bank0 (
-    .clk        (clk),
-    .reset      (reset),
-    .scan_en    (scan_en),
-    .read       (bank_read[WORD_POINTS*0 +: WORD_POINTS]),
-    .write      (bank_write[WORD_POINTS*0 +: WORD_POINTS]),
-    .address    (bank_address[0]),
-    .write_data (bank_write_data[0]),
-    .read_data  (bank_read_data[0])
+    .clk                       (clk),
+    .reset                     (reset),
+    .scan_en                   (scan_en),
+    .read                      (bank_read[WORD_POINTS*0 +: WORD_POINTS]),
+    .write                     (bank_write[WORD_POINTS*0 +: WORD_POINTS]),
+    .address                   (bank_address[0]),
+    .write_data                (bank_write_data[0]),
+    .read_data                 (bank_read_data[0]),
+    .mbist_active              (mbist_active),
+    .mbist_select              (mbist_select[0]),
+    .mbist_read                (mbist_read),
+    .mbist_write               (bank_test_write),
+    .mbist_address             (mbist_address[ADDRESS_BITS-1:0]),
+    .mbist_checkerboard        (mbist_checkerboard),
+    .mbist_invert              (bank_test_invert),
+    .mbist_compare             (mbist_compare[0]),
+    .mbist_expect_checkerboard (mbist_expect_checkerboard),
+    .mbist_expect_parity       (mbist_expect_parity),
+    .mbist_expect_invert       (bank_test_expect),
+    .mbist_fail                (mbist_fail[0]),
+    .mbist_fail_bit            (mbist_fail_bit[0])
   );
 
   chest_bank_ram u_buf0_bank1 (
-    .clk        (clk),
-    .reset      (reset),
-    .scan_en    (scan_en),
-    .read       (bank_read[WORD_POINTS*1 +: WORD_POINTS]),
-    .write      (bank_write[WORD_POINTS*1 +: WORD_POINTS]),
-    .address    (bank_address[1]),
-    .write_data (bank_write_data[1]),
-    .read_data  (bank_read_data[1])
+    .clk                       (clk),
+    .reset                     (reset),
+    .scan_en                   (scan_en),
+    .read                      (bank_read[WORD_POINTS*1 +: WORD_POINTS]),
+    .write                     (bank_write[WORD_POINTS*1 +: WORD_POINTS]),
+    .address                   (bank_address[1]),
+    .write_data                (bank_write_data[1]),
+    .read_data                 (bank_read_data[1]),
+    .mbist_active              (mbist_active),
+    .mbist_select              (mbist_select[1]),
+    .mbist_read                (mbist_read),
+    .mbist_write               (bank_test_write),
+    .mbist_address             (mbist_address[ADDRESS_BITS-1:0]),
+    .mbist_checkerboard        (mbist_checkerboard),
+    .mbist_invert              (bank_test_invert),
+    .mbist_compare             (mbist_compare[1]),
+    .mbist_expect_checkerboard (mbist_expect_checkerboard),
+    .mbist_expect_parity       (mbist_expect_parity),
+    .mbist_expect_invert       (bank_test_expect),
+    .mbist_fail                (mbist_fail[1]),
+    .mbist_fail_bit            (mbist_fail_bit[1])
   );
 
   chest_bank_ram u_buf0_bank2 (
-    .clk        (clk),
-    .reset      (reset),
-    .scan_en    (scan_en),
-    .read       (bank_read[WORD_POINTS*2 +: WORD_POINTS]),
-    .write      (bank_write[WORD_POINTS*2 +: WORD_POINTS]),
-    .address    (bank_address[2]),
-    .write_data (bank_write_data[2]),
-    .read_data  (bank_read_data[2])
+    .clk                       (clk),
+    .reset                     (reset),
+    .scan_en                   (scan_en),
+    .read                      (bank_read[WORD_POINTS*2 +: WORD_POINTS]),
+    .write                     (bank_write[WORD_POINTS*2 +: WORD_POINTS]),
+    .address                   (bank_address[2]),
+    .write_data                (bank_write_data[2]),
+    .read_data                 (bank_read_data[2]),
+    .mbist_active              (mbist_active),
+    .mbist_select              (mbist_select[2]),
+    .mbist_read                (mbist_read),
+    .mbist_write               (bank_test_write),
+    .mbist_address             (mbist_address[ADDRESS_BITS-1:0]),
+    .mbist_checkerboard        (mbist_checkerboard),
+    .mbist_invert              (bank_test_invert),
+    .mbist_compare             (mbist_compare[2]),
+    .mbist_expect_checkerboard (mbist_expect_checkerboard),
+    .mbist_expect_parity       (mbist_expect_parity),
+    .mbist_expect_invert       (bank_test_expect),
+    .mbist_fail                (mbist_fail[2]),
+    .mbist_fail_bit            (mbist_fail_bit[2])
   );
 
   chest_bank_ram u_buf0_bank3 (
-    .clk        (clk),
-    .reset      (reset),
-    .scan_en    (scan_en),
-    .read       (bank_read[WORD_POINTS*3 +: WORD_POINTS]),
-    .write      (bank_write[WORD_POINTS*3 +: WORD_POINTS]),
-    .address    (bank_address[3]),
-    .write_data (bank_write_data[3]),
-    .read_data  (bank_read_data[3])
+    .clk                       (clk),
+    .reset                     (reset),
+    .scan_en                   (scan_en),
+    .read                      (bank_read[WORD_POINTS*3 +: WORD_POINTS]),
+    .write                     (bank_write[WORD_POINTS*3 +: WORD_POINTS]),
+    .address                   (bank_address[3]),
+    .write_data                (bank_write_data[3]),
+    .read_data                 (bank_read_data[3]),
+    .mbist_active              (mbist_active),
+    .mbist_select              (mbist_select[3]),
+    .mbist_read                (mbist_read),
+    .mbist_write               (bank_test_write),
+    .mbist_address             (mbist_address[ADDRESS_BITS-1:0]),
+    .mbist_checkerboard        (mbist_checkerboard),
+    .mbist_invert              (bank_test_invert),
+    .mbist_compare             (mbist_compare[3]),
+    .mbist_expect_checkerboard (mbist_expect_checkerboard),
+    .mbist_expect_parity       (mbist_expect_parity),
+    .mbist_expect_invert       (bank_test_expect),
+    .mbist_fail                (mbist_fail[3]),
+    .mbist_fail_bit            (mbist_fail_bit[3])
   );
 
   chest_bank_ram u_buf1_bank0 (
-    .clk        (clk),
-    .reset      (reset),
-    .scan_en    (scan_en),
-    .read       (bank_read[WORD_POINTS*4 +: WORD_POINTS]),
-    .write      (bank_write[WORD_POINTS*4 +: WORD_POINTS]),
-    .address    (bank_address[4]),
-    .write_data (bank_write_data[4]),
-    .read_data  (bank_read_data[4])
+    .clk                       (clk),
+    .reset                     (reset),
+    .scan_en                   (scan_en),
+    .read                      (bank_read[WORD_POINTS*4 +: WORD_POINTS]),
+    .write                     (bank_write[WORD_POINTS*4 +: WORD_POINTS]),
+    .address                   (bank_address[4]),
+    .write_data                (bank_write_data[4]),
+    .read_data                 (bank_read_data[4]),
+    .mbist_active              (mbist_active),
+    .mbist_select              (mbist_select[4]),
+    .mbist_read                (mbist_read),
+    .mbist_write               (bank_test_write),
+    .mbist_address             (mbist_address[ADDRESS_BITS-1:0]),
+    .mbist_checkerboard        (mbist_checkerboard),
+    .mbist_invert              (bank_test_invert),
+    .mbist_compare             (mbist_compare[4]),
+    .mbist_expect_checkerboard (mbist_expect_checkerboard),
+    .mbist_expect_parity       (mbist_expect_parity),
+    .mbist_expect_invert       (bank_test_expect),
+    .mbist_fail                (mbist_fail[4]),
+    .mbist_fail_bit            (mbist_fail_bit[4])
   );
 
   chest_bank_ram u_buf1_bank1 (
-    .clk        (clk),
-    .reset      (reset),
-    .scan_en    (scan_en),
-    .read       (bank_read[WORD_POINTS*5 +: WORD_POINTS]),
-    .write      (bank_write[WORD_POINTS*5 +: WORD_POINTS]),
-    .address    (bank_address[5]),
-    .write_data (bank_write_data[5]),
-    .read_data  (bank_read_data[5])
+    .clk                       (clk),
+    .reset                     (reset),
+    .scan_en                   (scan_en),
+    .read                      (bank_read[WORD_POINTS*5 +: WORD_POINTS]),
+    .write                     (bank_write[WORD_POINTS*5 +: WORD_POINTS]),
+    .address                   (bank_address[5]),
+    .write_data                (bank_write_data[5]),
+    .read_data                 (bank_read_data[5]),
+    .mbist_active              (mbist_active),
+    .mbist_select              (mbist_select[5]),
+    .mbist_read                (mbist_read),
+    .mbist_write               (bank_test_write),
+    .mbist_address             (mbist_address[ADDRESS_BITS-1:0]),
+    .mbist_checkerboard        (mbist_checkerboard),
+    .mbist_invert              (bank_test_invert),
+    .mbist_compare             (mbist_compare[5]),
+    .mbist_expect_checkerboard (mbist_expect_checkerboard),
+    .mbist_expect_parity       (mbist_expect_parity),
+    .mbist_expect_invert       (bank_test_expect),
+    .mbist_fail                (mbist_fail[5]),
+    .mbist_fail_bit            (mbist_fail_bit[5])
   );
 
   chest_bank_ram u_buf1_bank2 (
-    .clk        (clk),
-    .reset      (reset),
-    .scan_en    (scan_en),
-    .read       (bank_read[WORD_POINTS*6 +: WORD_POINTS]),
-    .write      (bank_write[WORD_POINTS*6 +: WORD_POINTS]),
-    .address    (bank_address[6]),
-    .write_data (bank_write_data[6]),
-    .read_data  (bank_read_data[6])
+    .clk                       (clk),
+    .reset                     (reset),
+    .scan_en                   (scan_en),
+    .read                      (bank_read[WORD_POINTS*6 +: WORD_POINTS]),
+    .write                     (bank_write[WORD_POINTS*6 +: WORD_POINTS]),
+    .address                   (bank_address[6]),
+    .write_data                (bank_write_data[6]),
+    .read_data                 (bank_read_data[6]),
+    .mbist_active              (mbist_active),
+    .mbist_select              (mbist_select[6]),
+    .mbist_read                (mbist_read),
+    .mbist_write               (bank_test_write),
+    .mbist_address             (mbist_address[ADDRESS_BITS-1:0]),
+    .mbist_checkerboard        (mbist_checkerboard),
+    .mbist_invert              (bank_test_invert),
+    .mbist_compare             (mbist_compare[6]),
+    .mbist_expect_checkerboard (mbist_expect_checkerboard),
+    .mbist_expect_parity       (mbist_expect_parity),
+    .mbist_expect_invert       (bank_test_expect),
+    .mbist_fail                (mbist_fail[6]),
+    .mbist_fail_bit            (mbist_fail_bit[6])
   );
 
   chest_bank_ram u_buf1_bank3 (
-    .clk        (clk),
-    .reset      (reset),
-    .scan_en    (scan_en),
-    .read       (bank_read[WORD_POINTS*7 +: WORD_POINTS]),
-    .write      (bank_write[WORD_POINTS*7 +: WORD_POINTS]),
-    .address    (bank_address[7]),
-    .write_data (bank_write_data[7]),
-    .read_data  (bank_read_data[7])
+    .clk                       (clk),
+    .reset                     (reset),
+    .scan_en                   (scan_en),
+    .read                      (bank_read[WORD_POINTS*7 +: WORD_POINTS]),
+    .write                     (bank_write[WORD_POINTS*7 +: WORD_POINTS]),
+    .address                   (bank_address[7]),
+    .write_data                (bank_write_data[7]),
+    .read_data                 (bank_read_data[7]),
+    .mbist_active              (mbist_active),
+    .mbist_select              (mbist_select[7]),
+    .mbist_read                (mbist_read),
+    .mbist_write               (bank_test_write),
+    .mbist_address             (mbist_address[ADDRESS_BITS-1:0]),
+    .mbist_checkerboard        (mbist_checkerboard),
+    .mbist_invert              (bank_test_invert),
+    .mbist_compare             (mbist_compare[7]),
+    .mbist_expect_checkerboard (mbist_expect_checkerboard),
+    .mbist_expect_parity       (mbist_expect_parity),
+    .mbist_expect_invert       (bank_test_expect),
+    .mbist_fail                (mbist_fail[7]),
+    .mbist_fail_bit            (mbist_fail_bit[7])
   );
 
   // Scan chains are stitched after placement

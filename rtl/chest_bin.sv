@@ -21,7 +21,20 @@ module chest_bin (
   output logic [8:0]  ref_word,
   input  logic [63:0] ref_rdata,
   output logic        saturated,
-  output logic        avg_full
+  output logic        avg_full,
+  input  logic        mbist_active,
+  input  logic [3:0]  mbist_select,
+  input  logic        mbist_read,
+  input  logic        mbist_write,
+  input  logic [7:0]  mbist_address,
+  input  logic        mbist_checkerboard,
+  input  logic        mbist_invert,
+  input  logic [3:0]  mbist_compare,
+  input  logic        mbist_expect_checkerboard,
+  input  logic        mbist_expect_parity,
+  input  logic        mbist_expect_invert,
+  output logic [3:0]  mbist_fail,
+  output logic [3:0][5:0] mbist_fail_bit
 );
 
   localparam logic [1:0] REFMUL = 2'd0;
@@ -129,6 +142,8 @@ module chest_bin (
     end else if (pass_start && fold_mode) begin
       avg_full <= 1'b1;
       fold_read <= avg_full && avg_shift != 3'd0;
+    end else if (mbist_active) begin
+      avg_full <= 1'b0;
     end
 
   assign fold_shift = fold_read ? avg_shift : 3'd0;
@@ -150,11 +165,27 @@ module chest_bin (
       write_bank[bank] = valid[4] && fold_mode && index[4][1:0] == 2'(bank);
     end
 
+  // Take the memory test's requests in place of the fold's while it runs
+  logic [3:0]  test_read;
+  logic [3:0]  test_write;
+  logic [47:0] test_data;
+
+  assign test_read = mbist_select & {4{mbist_read}};
+  assign test_write = mbist_select & {4{mbist_write}};
+
+  always_comb
+    for (int position = 0; position < 48; position++)
+      test_data[position] = (mbist_checkerboard & (position[0] ^ mbist_address[0])) ^ mbist_invert;
+
   always_ff @(posedge clk)
     if (reset) begin
       avg_select <= '0;
       avg_read <= '0;
       avg_write <= '0;
+    end else if (mbist_active) begin
+      avg_select <= test_read | test_write;
+      avg_read <= test_read;
+      avg_write <= test_write;
     end else begin
       avg_select <= read_bank | write_bank;
       avg_read <= read_bank;
@@ -163,7 +194,9 @@ module chest_bin (
 
   always_ff @(posedge clk)
     for (int bank = 0; bank < 4; bank++)
-      if (read_bank[bank])
+      if (mbist_active)
+        avg_address[bank] <= mbist_address;
+      else if (read_bank[bank])
         avg_address[bank] <= index[1][9:2];
       else if (write_bank[bank])
         avg_address[bank] <= index[4][9:2];
@@ -184,53 +217,71 @@ module chest_bin (
   bank_conflict: assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) (avg_read & avg_write) == 4'b0000);
 
   // Place the average banks
-  logic [47:0] avg_dout [4];
   logic [47:0] avg_data [4];
 
   chest_avg_ram u_avg_bank0 (
-    .clk        (clk),
-    .select     (avg_select[0]),
-    .write      (avg_write[0]),
-    .read       (avg_read[0]),
-    .address    (avg_address[0]),
-    .write_data (blended),
-    .read_data  (avg_dout[0])
+    .clk                       (clk),
+    .select                    (avg_select[0]),
+    .write                     (avg_write[0]),
+    .read                      (avg_read[0]),
+    .address                   (avg_address[0]),
+    .write_data                (blended),
+    .read_data                 (avg_data[0]),
+    .mbist_compare             (mbist_compare[0]),
+    .mbist_expect_checkerboard (mbist_expect_checkerboard),
+    .mbist_expect_parity       (mbist_expect_parity),
+    .mbist_expect_invert       (mbist_expect_invert),
+    .mbist_fail                (mbist_fail[0]),
+    .mbist_fail_bit            (mbist_fail_bit[0])
   );
 
   chest_avg_ram u_avg_bank1 (
-    .clk        (clk),
-    .select     (avg_select[1]),
-    .write      (avg_write[1]),
-    .read       (avg_read[1]),
-    .address    (avg_address[1]),
-    .write_data (blended),
-    .read_data  (avg_dout[1])
+    .clk                       (clk),
+    .select                    (avg_select[1]),
+    .write                     (avg_write[1]),
+    .read                      (avg_read[1]),
+    .address                   (avg_address[1]),
+    .write_data                (blended),
+    .read_data                 (avg_data[1]),
+    .mbist_compare             (mbist_compare[1]),
+    .mbist_expect_checkerboard (mbist_expect_checkerboard),
+    .mbist_expect_parity       (mbist_expect_parity),
+    .mbist_expect_invert       (mbist_expect_invert),
+    .mbist_fail                (mbist_fail[1]),
+    .mbist_fail_bit            (mbist_fail_bit[1])
   );
 
   chest_avg_ram u_avg_bank2 (
-    .clk        (clk),
-    .select     (avg_select[2]),
-    .write      (avg_write[2]),
-    .read       (avg_read[2]),
-    .address    (avg_address[2]),
-    .write_data (blended),
-    .read_data  (avg_dout[2])
+    .clk                       (clk),
+    .select                    (avg_select[2]),
+    .write                     (avg_write[2]),
+    .read                      (avg_read[2]),
+    .address                   (avg_address[2]),
+    .write_data                (blended),
+    .read_data                 (avg_data[2]),
+    .mbist_compare             (mbist_compare[2]),
+    .mbist_expect_checkerboard (mbist_expect_checkerboard),
+    .mbist_expect_parity       (mbist_expect_parity),
+    .mbist_expect_invert       (mbist_expect_invert),
+    .mbist_fail                (mbist_fail[2]),
+    .mbist_fail_bit            (mbist_fail_bit[2])
   );
 
   chest_avg_ram u_avg_bank3 (
-    .clk        (clk),
-    .select     (avg_select[3]),
-    .write      (avg_write[3]),
-    .read       (avg_read[3]),
-    .address    (avg_address[3]),
-    .write_data (blended),
-    .read_data  (avg_dout[3])
+    .clk                       (clk),
+    .select                    (avg_select[3]),
+    .write                     (avg_write[3]),
+    .read                      (avg_read[3]),
+    .address                   (avg_address[3]),
+    .write_data                (blended),
+    .read_data                 (avg_data[3]),
+    .mbist_compare             (mbist_compare[3]),
+    .mbist_expect_checkerboard (mbist_expect_checkerboard),
+    .mbist_expect_parity       (mbist_expect_parity),
+    .mbist_expect_invert       (mbist_expect_invert),
+    .mbist_fail                (mbist_fail[3]),
+    .mbist_fail_bit            (mbist_fail_bit[3])
   );
-
-  // Register the bank outputs
-  always_ff @(posedge clk)
-    for (int bank = 0; bank < 4; bank++)
-      avg_data[bank] <= avg_dout[bank];
 
   // Blend the field into the average
   logic [47:0] average;
@@ -244,7 +295,9 @@ module chest_bin (
   end
 
   always_ff @(posedge clk)
-    if (valid[4] && fold_mode)
+    if (mbist_active)
+      blended <= test_data;
+    else if (valid[4] && fold_mode)
       blended <= {blend(average[47:24], data[4][31:16], fold_shift), blend(average[23:0], data[4][15:0], fold_shift)};
 
   // Scale the average

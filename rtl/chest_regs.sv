@@ -42,25 +42,39 @@ module chest_regs #(
   output logic [3:0]  host_wstrb,
   input  logic        host_acknowledge,
   input  logic [31:0] host_rdata,
+  output logic [12:0] set_mbist_memories,
+  output logic        mbist_start,
+  input  logic        mbist_busy,
+  input  logic        mbist_done,
+  input  logic        mbist_pass,
+  input  logic [12:0] mbist_failed,
+  input  logic        mbist_first_valid,
+  input  logic [3:0]  mbist_first_memory,
+  input  logic [8:0]  mbist_first_address,
+  input  logic [3:0]  mbist_first_element,
+  input  logic [5:0]  mbist_first_bit,
   output logic        irq
 );
 
   // Register map
-  localparam logic [11:0] ID         = 12'h000;
-  localparam logic [11:0] CTRL       = 12'h004;
-  localparam logic [11:0] STATUS     = 12'h008;
-  localparam logic [11:0] IRQ_STATUS = 12'h00C;
-  localparam logic [11:0] IRQ_ENABLE = 12'h010;
-  localparam logic [11:0] COUNTS     = 12'h014;
-  localparam logic [11:0] MASK0      = 12'h018;
-  localparam logic [11:0] MASK1      = 12'h01C;
-  localparam logic [11:0] NOISE      = 12'h020;
-  localparam logic [11:0] AVG        = 12'h024;
-  localparam logic [11:0] SIGMA2     = 12'h028;
-  localparam logic [11:0] SCALE      = 12'h02C;
-  localparam logic [11:0] REF_INDEX  = 12'h030;
-  localparam logic [11:0] REF_DATA   = 12'h034;
-  localparam logic [11:0] LATENCY    = 12'h038;
+  localparam logic [11:0] ID           = 12'h000;
+  localparam logic [11:0] CTRL         = 12'h004;
+  localparam logic [11:0] STATUS       = 12'h008;
+  localparam logic [11:0] IRQ_STATUS   = 12'h00C;
+  localparam logic [11:0] IRQ_ENABLE   = 12'h010;
+  localparam logic [11:0] COUNTS       = 12'h014;
+  localparam logic [11:0] MASK0        = 12'h018;
+  localparam logic [11:0] MASK1        = 12'h01C;
+  localparam logic [11:0] NOISE        = 12'h020;
+  localparam logic [11:0] AVG          = 12'h024;
+  localparam logic [11:0] SIGMA2       = 12'h028;
+  localparam logic [11:0] SCALE        = 12'h02C;
+  localparam logic [11:0] REF_INDEX    = 12'h030;
+  localparam logic [11:0] REF_DATA     = 12'h034;
+  localparam logic [11:0] LATENCY      = 12'h038;
+  localparam logic [11:0] MBIST_CTRL   = 12'h040;
+  localparam logic [11:0] MBIST_STATUS = 12'h044;
+  localparam logic [11:0] MBIST_FAIL   = 12'h048;
 
   localparam logic [1:0] OKAY   = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -81,6 +95,9 @@ module chest_regs #(
   logic        reference_reply;
   logic        write_enable;
   logic [4:0]  irq_clear;
+  logic        mbist_refused;
+  logic        mbist_request;
+  logic        mbist_refuse;
 
   // Read the addressed register
   // Core status reads as its reset value while the core reset is seen, because
@@ -89,7 +106,7 @@ module chest_regs #(
 
   always_comb begin
     case (access_word)
-      ID[11:2]:         register_value = {16'd2, 16'(LANES)};
+      ID[11:2]:         register_value = {16'd3, 16'(LANES)};
       CTRL[11:2]:       register_value = {31'd0, set_enable};
       STATUS[11:2]:     register_value = {status_fields & {16{core_up}}, 13'd0,
                                           status_avg_full & core_up, core_reset,
@@ -105,16 +122,25 @@ module chest_regs #(
       SCALE[11:2]:      register_value = {28'd0, set_ref_shift};
       REF_INDEX[11:2]:  register_value = {22'd0, host_index};
       LATENCY[11:2]:    register_value = {16'd0, status_latency & {16{core_up}}};
+      MBIST_CTRL[11:2]: register_value = {3'd0, set_mbist_memories, 16'd0};
+      MBIST_STATUS[11:2]: register_value = {3'd0, mbist_failed & {13{core_up}}, 12'd0, mbist_refused,
+                                            mbist_pass & core_up, mbist_done & core_up,
+                                            mbist_busy & core_up};
+      MBIST_FAIL[11:2]: register_value = {mbist_first_valid, 1'b0, mbist_first_bit, 4'd0, mbist_first_element,
+                                          mbist_first_memory, 3'd0, mbist_first_address} & {32{core_up}};
       default:          register_value = 32'd0;
     endcase
   end
 
   // Classify the access
-  assign mapped = access_word <= LATENCY[11:2];
+  assign mapped = (access_word <= LATENCY[11:2])
+                | ((access_word >= MBIST_CTRL[11:2]) & (access_word <= MBIST_FAIL[11:2]));
   assign read_only = (access_word == ID[11:2])
                    | (access_word == STATUS[11:2])
                    | (access_word == COUNTS[11:2])
-                   | (access_word == LATENCY[11:2]);
+                   | (access_word == LATENCY[11:2])
+                   | (access_word == MBIST_STATUS[11:2])
+                   | (access_word == MBIST_FAIL[11:2]);
   assign reference = access_word == REF_DATA[11:2];
   assign write_enable = access_valid & access_write & mapped & !read_only;
 
@@ -142,6 +168,7 @@ module chest_regs #(
       set_avg_shift <= 3'd2;
       set_sigma2 <= 32'h0002_0000;
       set_ref_shift <= 4'd10;
+      set_mbist_memories <= 13'h1FFF;
     end else if (write_enable) begin
       case (access_word)
         CTRL[11:2]: begin
@@ -172,6 +199,9 @@ module chest_regs #(
         SCALE[11:2]: begin
           set_ref_shift <= merged[3:0];
         end
+        MBIST_CTRL[11:2]: begin
+          set_mbist_memories <= merged[28:16];
+        end
         default: begin
         end
       endcase
@@ -194,8 +224,27 @@ module chest_regs #(
     end
   end
 
+  // Take or refuse a memory test start
+  // The refusal is kept on this side, so a start refused during the core reset shows. The
+  // start pulse lasts one s_axi_aclk cycle, and the test is active at its second clk edge.
+  assign mbist_request = write_enable & (access_word == MBIST_CTRL[11:2]) & merged[0];
+  assign mbist_refuse = set_enable | (status_busy & core_up) | mbist_busy | core_reset;
+
+  always_ff @(posedge s_axi_aclk) begin
+    if (axi_reset) begin
+      mbist_start <= 1'b0;
+      mbist_refused <= 1'b0;
+    end else begin
+      mbist_start <= mbist_request & !mbist_refuse;
+      if (mbist_request) begin
+        mbist_refused <= mbist_refuse;
+      end
+    end
+  end
+
   // Start a reference access
-  assign reference_start = access_valid & reference & core_up;
+  // A memory test owns the reference memory while it runs.
+  assign reference_start = access_valid & reference & core_up & !mbist_busy;
 
   always_ff @(posedge s_axi_aclk) begin
     if (reference_start) begin

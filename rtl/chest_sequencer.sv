@@ -6,6 +6,7 @@ module chest_sequencer (
   input  logic        axi_reset,
   input  logic        scan_en,
   input  logic        set_enable,
+  input  logic        mbist_active,
   input  logic [9:0]  set_mask0_start,
   input  logic [9:0]  set_mask0_end,
   input  logic [9:0]  set_mask1_start,
@@ -140,7 +141,8 @@ module chest_sequencer (
   logic drop;
   logic restart;
 
-  assign sync_seen = field_sync && set_enable && !axi_reset && !reset;
+  // Ignore field syncs while a memory test runs, as while ENABLE is clear
+  assign sync_seen = field_sync && set_enable && !mbist_active && !axi_reset && !reset;
   assign restart = sync_seen && capturing;
   assign drop = sync_seen && !capturing && (capture_busy || pending || !(pass == IDLE || pass == TAPS));
   assign capture_start = sync_seen && !drop;

@@ -109,7 +109,8 @@ module chest_bin_rules (
   input logic        ref_read,
   input logic [41:0] total,
   input logic        fold_read,
-  input logic [3:0]  avg_read
+  input logic [3:0]  avg_read,
+  input logic        mbist_active
 );
 
   localparam logic [1:0] REFMUL = 2'd0;
@@ -135,8 +136,9 @@ module chest_bin_rules (
     total != $past(total) |-> $past(mode == WINDOW))
     else $error("the noise floor sum changed outside the window pass");
 
+  // Leave the memory test's reads alone, since the test reads every average bank at once
   average_read_in_fold: assert property (@(posedge clk) disable iff (!armed || reset !== 1'b0)
-    avg_read != 4'b0000 |-> mode == FOLD && fold_read && $onehot(avg_read))
+    avg_read != 4'b0000 && !mbist_active |-> mode == FOLD && fold_read && $onehot(avg_read))
     else $error("an average bank is read outside a fold that blends into the average");
 
 endmodule
@@ -220,14 +222,15 @@ bind chest_agu chest_agu_rules #(.DEPTH(DEPTH)) u_agu_rules (
 );
 
 bind chest_bin chest_bin_rules u_bin_rules (
-  .clk       (clk),
-  .reset     (reset),
-  .mode      (mode),
-  .in_valid  (in_valid),
-  .ref_read  (ref_read),
-  .total     (total),
-  .fold_read (fold_read),
-  .avg_read  (avg_read)
+  .clk          (clk),
+  .reset        (reset),
+  .mode         (mode),
+  .in_valid     (in_valid),
+  .ref_read     (ref_read),
+  .total        (total),
+  .fold_read    (fold_read),
+  .avg_read     (avg_read),
+  .mbist_active (mbist_active)
 );
 
 bind chest_ref_port chest_ref_port_rules u_ref_port_rules (
