@@ -10,8 +10,8 @@ DESIGN := design.json
 SIGNOFF_CONFIG := signoff/chest.toml
 BUILD_DIR := build
 FLOORPLAN_SCRIPT := flow/floorplan.tcl
-FLOW_SETTINGS :=
-RELEASE_CHECKS := equivalence-release
+FLOW_SETTINGS := flow/settings.tcl
+RELEASE_CHECKS :=
 DOC_DIR := doc
 VIEWS_DIR := views
 POWER_BASE := runs/power_base_1.1.tsv
@@ -89,7 +89,7 @@ $(GRID): flow/pdn.tcl $(FLOORPLAN)
 	@grep '^pdn:' $(BUILD_DIR)/pdn/pdn.log
 
 place: $(PLACED)
-$(PLACED) $(PLACED_NETLIST) &: flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(GRID)
+$(PLACED) $(PLACED_NETLIST) &: flow/place.tcl flow/read_registers.tcl flow/scan_stitch.tcl flow/spares.tcl $(GRID)
 	$(call layout_stage,place,flow/place.tcl,placement power_grid clocked)
 	@grep '^place:' $(BUILD_DIR)/place/place.log
 
@@ -118,7 +118,8 @@ equivalence: $(NETLIST) $(PLACED_NETLIST)
 
 # Equivalence of the mainline's RTL with release 1.3's synthesized netlist
 # Release 1.3 is unpacked from its commit and synthesized in a folder of its own, and the
-# configuration's RTL, with its define, is proved equal to that netlist.
+# configuration's RTL, with its define, is proved equal to that netlist. Release 1.5 adds the
+# memory test's registers, so the proof fails from then on and make signoff no longer runs it.
 RELEASE_BASE ?= 00e264e
 RELEASE_BASE_DIR := $(BUILD_DIR)/release-base
 .PHONY: equivalence-release
@@ -174,8 +175,8 @@ rules_plusargs_workload := +test=workload +activity=full
 rules_plusargs_overflow := +test=workload +cases=$(RULES_CASES)
 RULES_FAULTS := $(patsubst tests/faults/%.patch,%,$(sort $(wildcard tests/faults/*.patch)))
 
-# ID that every run must read, version 2 and the lanes of the configuration
-RULES_ID := $(shell printf '0x0002%04x' $(LANES))
+# ID that every run must read, version 3 and the lanes of the configuration
+RULES_ID := $(shell printf '0x0003%04x' $(LANES))
 
 # Run two at a time, since every run of the simulator takes two threads
 RULES_JOBS := 2
@@ -269,6 +270,9 @@ include flow/power.mk
 
 # Clock gates, gated subtrees and macro control registers in the netlist
 include flow/gates.mk
+
+# Floorplan headroom, read registers beside their SRAMs and the first clock tree
+include flow/release15.mk
 
 
 # Pin order of the routed layout, for the hand-off

@@ -34,42 +34,50 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Width from the widest macro row
+# Frozen outline
+# The configuration's settings give the die and the notch, and the rows fill
+# the core between margins of ten sites and one row.
+foreach name {die_size notch_origin utilization_ceiling} {
+  if {![info exists $name]} {
+    error "floorplan: the flow settings do not set $name"
+  }
+}
+lassign $die_size die_width die_height
+lassign $notch_origin notch_x notch_y
 set channel 80.0
 set row_end_space 20.0
+set least_band 100.0
 set core_margin_x [expr {10 * $site_width}]
 set core_margin_y $row_height
-set widest_row [expr {3 * $average_width + 2 * $channel}]
-set core_width [expr {ceil(($widest_row + 2 * $row_end_space) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $core_margin_x}]
+set core_width [expr {$die_width - 2 * $core_margin_x}]
+set core_height [expr {$die_height - 2 * $core_margin_y}]
+set rows [expr {round($core_height / $row_height)}]
+set waist_rows [expr {round(($notch_y - $core_margin_y) / $row_height)}]
+if {abs($rows * $row_height - $core_height) > 0.001 || abs($core_margin_y + $waist_rows * $row_height - $notch_y) > 0.001} {
+  error "floorplan: the core or the waist does not end on a row boundary"
+}
 
-# Notch of 40% of the width and half the height
-set notch_width [expr {round(0.4 * $die_width / $site_width) * $site_width}]
-set notch_x [expr {$die_width - $notch_width}]
-
-# Height of release 1.1's outline
-# The chip keeps release 1.1's abstract, so the height is fixed at its 402 rows,
-# and the netlist must still fit the L at the target utilization.
-set utilization 0.53
-set target_area [expr {($cell_area + $macro_area) / $utilization}]
-set least_band 100.0
+# Check the macro rows against the frozen outline
+set widest_row [expr {3 * $average_width + 2 * $channel + 2 * $row_end_space}]
 set lower_macros [expr {$reference_height + 2 * $bank_height}]
 set upper_macros [expr {2 * $bank_height}]
-set rows 402
-set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2 * $core_margin_y}]
-set waist_rows [expr {$rows / 2}]
-set notch_y [expr {$core_margin_y + $waist_rows * $row_height}]
+set upper_space [expr {$core_height - $waist_rows * $row_height - $upper_macros}]
+if {$widest_row > $core_width || $upper_space < 2 * $least_band} {
+  error [format "floorplan: the average row needs %.2f um of the core's %.2f um, and the upper bands have %.2f um" \
+    $widest_row $core_width $upper_space]
+}
+
+# Utilization over the L, against the ceiling
 set notch_area [expr {($die_width - $core_margin_x - $notch_x) * ($die_height - $core_margin_y - $notch_y)}]
 set l_area [expr {$core_width * $core_height - $notch_area}]
-set upper_space [expr {$core_height - $waist_rows * $row_height - $upper_macros}]
-if {$l_area < $target_area || $upper_space < 2 * $least_band} {
-  error [format "floorplan: the netlist needs %.0f um2 at %.0f%% utilization, and the L holds %.0f um2" \
-    $target_area [expr {100 * $utilization}] $l_area]
+set utilization [expr {($cell_area + $macro_area) / $l_area}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, L %.0f um2, utilization %.1f%%, ceiling %.1f%%" \
+  $cell_area $macro_area $l_area [expr {100 * $utilization}] [expr {100 * $utilization_ceiling}]]
+if {$utilization > $utilization_ceiling} {
+  error [format "floorplan: utilization over the L is %.1f%%, above the ceiling of %.1f%%" \
+    [expr {100 * $utilization}] [expr {100 * $utilization_ceiling}]]
 }
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, L %.0f um2, utilization %.1f%%" \
-  $cell_area $macro_area $l_area [expr {100.0 * ($cell_area + $macro_area) / $l_area}]]
-puts [format "floorplan: die %.2f x %.2f um, notch from (%.2f, %.2f)" $die_width $die_height $notch_x $notch_y]
+puts [format "floorplan: die %.2f x %.2f um, %d rows, notch from (%.2f, %.2f)" $die_width $die_height $rows $notch_x $notch_y]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \

@@ -3,6 +3,9 @@
 source [file join [file dirname [info script]] common.tcl]
 read_stage pdn chest.pdn
 
+# Read registers beside their SRAMs, fixed before the cells spread
+source [file join [file dirname [info script]] read_registers.tcl]
+
 # Global placement
 # The placer takes the gated clock nets, of 8 to 101 registers, for signal nets
 # and pulls each group onto its gate, away from the macro pins and the logic

@@ -14,6 +14,8 @@ CHANNEL_UM = 80.0
 CHAIN_COUNT = 8
 ASYNCHRONOUS_INPUTS = {"rst_n", "s_axi_aresetn"}
 PIN_EDGE_UM = 0.005
+OUTLINE_UM = 0.005
+ROW_HEIGHT_UM = 3.78
 NOTCH_PIN_REACH_UM = 100.0
 MACRO_COUNT = 13
 SPARE_CELLS = {
@@ -66,6 +68,10 @@ class Layout:
             self.pins[name] = (net, shapes)
             direction = re.search(r"\+ DIRECTION (\w+)", statement)
             self.pin_direction[name] = direction.group(1) if direction else None
+        self.rows = []
+        for x, y, count, step in re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \w+ DO (\d+) BY 1 STEP (\d+) 0", text, re.M):
+            x, y = int(x) / self.dbu, int(y) / self.dbu
+            self.rows.append((x, y, x + int(count) * int(step) / self.dbu, y + ROW_HEIGHT_UM))
         self.blockages = []
         for statement in self.statements(self.section(text, "BLOCKAGES")):
             kind = statement.split()[1]
@@ -202,6 +208,26 @@ def read_spare_plan(paths):
     return plan
 
 
+def read_settings(paths, names):
+    """Values of one-line Tcl settings, as {name: [words]}, from the last file that sets each."""
+    settings = {}
+    for path in paths:
+        for line in open(path):
+            found = re.match(r"\s*set (\w+) (.*?)\s*$", line)
+            if found and found.group(1) in names:
+                value = found.group(2)
+                if value.startswith("{") and value.endswith("}"):
+                    value = value[1:-1]
+                try:
+                    settings[found.group(1)] = [float(word) for word in value.split()]
+                except ValueError:
+                    sys.exit(f"check_floorplan: FAIL, {path} sets {found.group(1)} to {value}, not numbers")
+    missing = [name for name in names if name not in settings]
+    if missing:
+        sys.exit(f"check_floorplan: FAIL, no {', '.join(missing)} in {' '.join(paths)}")
+    return settings
+
+
 def read_used_spares(path):
     """Spare instances that a change wires into the logic, from the first field of each line."""
     names = []
@@ -247,10 +273,9 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--spare-plan", nargs="+", required=True, metavar="TCL",
-                        help="flow scripts and settings that set spare_plan; the last one that sets it counts")
-    parser.add_argument("--utilization", type=float, default=53.0)
-    parser.add_argument("--tolerance", type=float, default=1.0)
+    parser.add_argument("--flow-settings", "--spare-plan", dest="settings", nargs="+", required=True, metavar="TCL",
+                        help="flow scripts and settings files; the last one that sets spare_plan, die_size, "
+                             "notch_origin or utilization_ceiling counts")
     parser.add_argument("--spares-only", action="store_true",
                         help="check only the spare cell groups, as on the final layout")
     parser.add_argument("--used-spares", metavar="FILE",
@@ -273,7 +298,7 @@ def main():
             faults.append(f"{args.used_spares} lists {name} twice")
         print(f"check_floorplan: {len(used)} spare cells in use from {args.used_spares}", flush=True)
 
-    plan = read_spare_plan(args.spare_plan)
+    plan = read_spare_plan(args.settings)
     config = tomllib.load(open(args.config, "rb"))
     masters = {macro["name"] for macro in config.get("macro", [])}
     if not masters:
@@ -345,10 +370,27 @@ def main():
     for layer in sorted(SUPPLY_LAYERS | {"TopMetal2"}):
         if layer not in obstructed:
             faults.append(f"the notch has no routing obstruction on {layer}")
-    print(f"check_floorplan: die {width:.2f} x {height:.2f} um, notch from ({notch[0]:.2f}, {notch[1]:.2f})")
+    print(f"check_floorplan: die {width:.2f} x {height:.2f} um, notch from ({notch[0]:.2f}, {notch[1]:.2f})", flush=True)
+
+    # Outline frozen in the flow settings
+    settings = read_settings(args.settings, ("die_size", "notch_origin", "utilization_ceiling"))
+    frozen_die, frozen_notch = settings["die_size"], settings["notch_origin"]
+    if (x0, y0) != (0.0, 0.0) or max(abs(width - frozen_die[0]), abs(height - frozen_die[1])) > OUTLINE_UM:
+        faults.append(f"the die is {width:.2f} x {height:.2f} um from ({x0:.2f}, {y0:.2f}), "
+                      f"not the frozen {frozen_die[0]:.2f} x {frozen_die[1]:.2f} um from (0, 0)")
+    if max(abs(notch[0] - frozen_notch[0]), abs(notch[1] - frozen_notch[1])) > OUTLINE_UM:
+        faults.append(f"the notch starts at ({notch[0]:.2f}, {notch[1]:.2f}), "
+                      f"not at the frozen ({frozen_notch[0]:.2f}, {frozen_notch[1]:.2f})")
 
     # Utilization over the L from the synthesized cells and the macros
-    l_area = width * height - (notch[2] - notch[0]) * (notch[3] - notch[1])
+    # The L is the core that the rows span, less its part under the notch, as the
+    # floorplan stage counts it.
+    if not layout.rows:
+        sys.exit(f"check_floorplan: FAIL, {args.layout} has no rows")
+    core = [min(row[0] for row in layout.rows), min(row[1] for row in layout.rows),
+            max(row[2] for row in layout.rows), max(row[3] for row in layout.rows)]
+    l_area = (core[2] - core[0]) * (core[3] - core[1]) - \
+        max(0.0, core[2] - notch[0]) * max(0.0, core[3] - notch[1])
     synthesized = open(args.netlist).read()
     cell_area = macro_area = 0.0
     for master in re.findall(r"^\s*(\w+)\s+\S+\s*\(", synthesized, re.M):
@@ -359,14 +401,15 @@ def main():
             else:
                 cell_area += area
     utilization = 100.0 * (cell_area + macro_area) / l_area
+    ceiling = 100.0 * settings["utilization_ceiling"][0]
     placed = sum(library.size[master][0] * library.size[master][1]
                  for master, *_ in layout.components.values()
                  if master in library.size and not master.startswith(("sg13g2_fill", "sg13g2_decap")))
-    print(f"check_floorplan: utilization over the L {utilization:.1f}% synthesized, "
-          f"{100.0 * placed / l_area:.1f}% placed")
-    if abs(utilization - args.utilization) > args.tolerance:
-        faults.append(f"utilization over the L is {utilization:.1f}%, not {args.utilization}% "
-                      f"within {args.tolerance}")
+    print(f"check_floorplan: L {l_area:.0f} um2, cells {cell_area:.0f} um2, macros {macro_area:.0f} um2")
+    print(f"check_floorplan: utilization over the L {utilization:.1f}% synthesized (ceiling {ceiling:.1f}%), "
+          f"{100.0 * placed / l_area:.1f}% placed", flush=True)
+    if utilization > ceiling:
+        faults.append(f"utilization over the L is {utilization:.1f}%, above the ceiling of {ceiling:.1f}%")
 
     # Nothing in the notch
     for name, (master, status, x, y, orient) in layout.components.items():

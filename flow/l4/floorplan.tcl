@@ -35,7 +35,8 @@ foreach inst [$block getInsts] {
 }
 
 # Count the nets between one bank wrapper's registers and the rest of the block
-# These are the bus that a bank far from the spine carries through a channel.
+# These are the bus that a bank far from the spine carries through a channel,
+# reported beside the channels' frozen widths.
 proc bank_bus_nets {prefix} {
   set nets {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -59,59 +60,57 @@ proc bank_bus_nets {prefix} {
 }
 set bus_nets [bank_bus_nets u_buf1_bank3]
 
-# Crossing channels from the bus and the vertical tracks
-# Metal2 and Metal4 carry the bus through a channel on tracks 0.48 um apart. The
-# router keeps 35% of Metal2 and 85% of Metal4, and the bus gets half as many
-# tracks again for the local nets and detours, inside a halo on each side.
+# Crossing channels
+# The floorplan document sizes them for the 148 nets of one bank's bus, and they
+# stay at that width with the outline.
 set channel 80.0
 set halo 10.0
 set row_end_space 20.0
-set tracks_per_um [expr {(0.35 + 0.85) / 0.48}]
-proc crossing_channel {banks} {
-  set width [expr {1.5 * $banks * $::bus_nets / $::tracks_per_um + 2 * $::halo}]
-  expr {max($::channel, ceil($width / $::site_width) * $::site_width)}
-}
-set single_crossing [crossing_channel 1]
-set double_crossing [crossing_channel 2]
+set single_crossing 108.96
+set double_crossing 197.76
 puts [format "floorplan: %d bus nets a bank, crossing channels of %.2f um for one bank and %.2f um for two" \
   $bus_nets $single_crossing $double_crossing]
 
-# Width from the west arm
-# Two banks face the spine from the west arm, and the two banks of the top edge
-# send their buses down the channel between them, toward the crossbar in the
-# middle of the spine. A passage as wide as a channel between the rows and the
-# notch takes the upper band's nets to the inner corner.
+# Frozen outline
+# The configuration's settings give the die and the notch, and the rows fill
+# the core between margins of ten sites and one row.
+foreach name {die_size notch_origin utilization_ceiling} {
+  if {![info exists $name]} {
+    error "floorplan: the flow settings do not set $name"
+  }
+}
+lassign $die_size die_width die_height
+lassign $notch_origin notch_x notch_y
 set core_margin_x [expr {10 * $site_width}]
 set core_margin_y $row_height
+set core_width [expr {$die_width - 2 * $core_margin_x}]
+set core_height [expr {$die_height - 2 * $core_margin_y}]
+set rows [expr {round($core_height / $row_height)}]
+set waist_rows [expr {round(($notch_y - $core_margin_y) / $row_height)}]
+if {abs($rows * $row_height - $core_height) > 0.001 || abs($core_margin_y + $waist_rows * $row_height - $notch_y) > 0.001} {
+  error "floorplan: the core or the waist does not end on a row boundary"
+}
+
+# Check the macro rows against the frozen outline
+# The west arm holds two banks with the channel between them and a passage at
+# the notch, and the south edge row holds three macros and the pin gap.
 set west_row [expr {$row_end_space + 2 * $bank_width + $double_crossing + $channel}]
 set south_row [expr {2 * $bank_width + $average_width + 280.0 + 3 * $channel + 2 * $row_end_space}]
-set west_width [expr {ceil(($west_row + $core_margin_x) / $site_width) * $site_width}]
-set die_width [expr {ceil($west_width / 0.6 / $site_width) * $site_width}]
-set core_width [expr {$die_width - 2 * $core_margin_x}]
-if {$core_width < $south_row} {
-  error [format "floorplan: the south edge row needs %.2f um and the core is %.2f um wide" $south_row $core_width]
+if {$west_row > $notch_x - $core_margin_x + 0.001 || $south_row > $core_width + 0.001} {
+  error [format "floorplan: the west arm needs %.2f um of %.2f um and the south edge row %.2f um of %.2f um" \
+    $west_row [expr {$notch_x - $core_margin_x}] $south_row $core_width]
 }
 
-# Notch of 40% of the width and half the height
-set notch_width [expr {$die_width - $west_width}]
-set notch_x $west_width
-
-# Height from the area at the target utilization
-set utilization 0.53
-set target_area [expr {($cell_area + $macro_area) / $utilization}]
-set rows 2
-while 1 {
-  set core_height [expr {$rows * $row_height}]
-  set die_height [expr {$core_height + 2 * $core_margin_y}]
-  set waist_rows [expr {$rows / 2}]
-  set notch_y [expr {$core_margin_y + $waist_rows * $row_height}]
-  set notch_area [expr {($die_width - $core_margin_x - $notch_x) * ($die_height - $core_margin_y - $notch_y)}]
-  set l_area [expr {$core_width * $core_height - $notch_area}]
-  if {$l_area >= $target_area} break
-  incr rows 2
+# Utilization over the L, against the ceiling
+set notch_area [expr {($die_width - $core_margin_x - $notch_x) * ($die_height - $core_margin_y - $notch_y)}]
+set l_area [expr {$core_width * $core_height - $notch_area}]
+set utilization [expr {($cell_area + $macro_area) / $l_area}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, L %.0f um2, utilization %.1f%%, ceiling %.1f%%" \
+  $cell_area $macro_area $l_area [expr {100 * $utilization}] [expr {100 * $utilization_ceiling}]]
+if {$utilization > $utilization_ceiling} {
+  error [format "floorplan: utilization over the L is %.1f%%, above the ceiling of %.1f%%" \
+    [expr {100 * $utilization}] [expr {100 * $utilization_ceiling}]]
 }
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, L %.0f um2, utilization %.1f%%" \
-  $cell_area $macro_area $l_area [expr {100.0 * ($cell_area + $macro_area) / $l_area}]]
 puts [format "floorplan: die %.2f x %.2f um, %d rows, notch from (%.2f, %.2f)" $die_width $die_height $rows $notch_x $notch_y]
 
 initialize_floorplan -site CoreSite \

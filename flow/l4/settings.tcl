@@ -1,5 +1,17 @@
 # Flow settings of the four-lane derivative
 
+# Frozen outline
+# Die size and the notch's southwest corner in um, as the floorplan document
+# derives them. The outline is a goal of the derivative's sign-off.
+set die_size {3119.52 1527.12}
+set notch_origin {1871.52 763.56}
+
+# Utilization ceiling over the L
+# Release 1.4 fills 52.8% of the L, and the memory test is to bring it to about
+# 54%, some 45,000 um2 more. The ceiling of 56% takes test logic of up to 2.7
+# times that estimate, with the cell rows still under 42% full.
+set utilization_ceiling 0.56
+
 # Spare groups at the mainline's density per cell
 # The four lanes take four times the lane groups, and the crossbar, at 12,000
 # cells, takes groups of its own.
