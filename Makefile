@@ -274,6 +274,9 @@ include flow/gates.mk
 # Floorplan headroom, read registers beside their SRAMs and the first clock tree
 include flow/release15.mk
 
+# Gate-level validation of the stuck-at patterns
+include atpg/validate.mk
+
 
 # Pin order of the routed layout, for the hand-off
 pin-order: $(DOC_DIR)/pin_order.csv
