@@ -304,3 +304,7 @@ Failed or unchecked
   (buffer 1 bank 0 farthest) and 72 to 183 um in the mainline, whose layout is release 1.3's.
   The placer keeps the 64 read registers of a 784 um pin edge in a cluster rather than along the
   edge; the macro read paths still meet setup with the block's margin. No fix was made.
+  These distances are wrong: they are those of the direct loads, which are repair buffers. Release
+  1.5's read register check, run on release 1.4's routed layouts, puts the registers themselves
+  264 to 1,598 um from their pins in the derivative and 70 to 1,404 um in the mainline (12 of 13
+  and 13 of 13 memories over 100 um); ``runs/12_production_test.rst`` has the fix.
