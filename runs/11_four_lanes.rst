@@ -306,5 +306,5 @@ Failed or unchecked
   edge; the macro read paths still meet setup with the block's margin. No fix was made.
   These distances are wrong: they are those of the direct loads, which are repair buffers. Release
   1.5's read register check, run on release 1.4's routed layouts, puts the registers themselves
-  264 to 1,598 um from their pins in the derivative and 70 to 1,404 um in the mainline (12 of 13
-  and 13 of 13 memories over 100 um); ``runs/12_production_test.rst`` has the fix.
+  264 to 1,598 um from their pins in the derivative and 70 to 1,404 um in the mainline (13 of 13
+  and 12 of 13 memories over 100 um); ``runs/12_production_test.rst`` has the fix.
