@@ -323,7 +323,7 @@ To run it:
 1. Clear ``CTRL.ENABLE`` and wait for ``STATUS.BUSY`` to read 0.
 2. Write ``MBIST_CTRL`` with ``START`` set and the memories to test in ``MEMORIES``
    (0x1FFF_0001 tests all 13).
-3. Poll ``MBIST_STATUS`` until ``DONE`` reads 1, which takes about 261 us in the mainline and
+3. Poll ``MBIST_STATUS`` until ``DONE`` reads 1, which takes about 523 us in the mainline and
    157 us in the four-lane derivative.
 4. Read ``PASS``, ``FAIL`` and ``MBIST_FAIL``.
 5. Load the reference again, then set ``CTRL.ENABLE``.

@@ -655,9 +655,9 @@ of either configuration (design review, R28).
 A group sweeps the addresses of its deepest member, and a shallower member takes part only at its
 own addresses.
 A group's power is counted as if all its members were accessed in every cycle: the access energy
-from the typical Liberty (30 pJ for a 256x32, 43 pJ for a 256x48, 57 pJ for a 256x64 and 75 pJ
-for the 512x64) times 117.5 MHz, plus the clock tree, flip-flops and logic from a power run of the
-group's window.
+from the typical Liberty (the mean of the clock pin's read and write energy: 29.7 pJ for a 256x32,
+43.1 pJ for a 256x48, 56.5 pJ for a 256x64 and 74.5 pJ for the 512x64) times 117.5 MHz, plus the
+clock tree, flip-flops and logic from a power run of the group's window.
 
 .. list-table::
    :header-rows: 1
@@ -669,46 +669,80 @@ group's window.
      - Macro power
    * - mainline
      - 0
-     - 0 to 3
+     - 0 and 1
      - 6,144
-     - 14.1 mW
+     - 7.0 mW
    * - mainline
      - 1
-     - 4 to 7
+     - 2 and 3
      - 6,144
-     - 14.1 mW
+     - 7.0 mW
    * - mainline
      - 2
-     - 8 and 9
-     - 12,288
-     - 13.9 mW
+     - 4 and 5
+     - 6,144
+     - 7.0 mW
    * - mainline
      - 3
-     - 10 to 12
+     - 6 and 7
      - 6,144
-     - 15.2 mW
+     - 7.0 mW
+   * - mainline
+     - 4
+     - 8
+     - 12,288
+     - 8.7 mW
+   * - mainline
+     - 5
+     - 9
+     - 6,144
+     - 5.1 mW
+   * - mainline
+     - 6
+     - 10
+     - 6,144
+     - 5.1 mW
+   * - mainline
+     - 7
+     - 11
+     - 6,144
+     - 5.1 mW
+   * - mainline
+     - 8
+     - 12
+     - 6,144
+     - 5.1 mW
    * - derivative
      - 0
      - 0 to 3
      - 3,072
-     - 26.8 mW
+     - 26.6 mW
    * - derivative
      - 1
      - 4 to 7
      - 3,072
-     - 26.8 mW
+     - 26.6 mW
    * - derivative
      - 2
      - 8 to 12
      - 12,288
      - 29.0 mW
 
+The groups are small in the mainline because the rest of the block draws about 13 mW while the
+test runs (clock tree and free-running flip-flops), against a virus power of about 24 mW.
+The per-bin unit stays stopped through the test, and the average banks, their pin registers and
+their read registers have a clock gate of their own, which opens only in the first cycle of a run
+(to clear ``AVG_FULL``) and while an average bank's group runs, until five cycles after its last
+request.
+With the per-bin unit's 2,100 flip-flops clocked, every group of four banks in the mainline drew
+over 30 mW.
+
 A group whose memories are all cleared in ``MBIST_CTRL.MEMORIES`` is skipped, and a cleared
 memory in a running group is not accessed.
-The whole test takes 30,720 cycles of memory operations in the mainline and 18,432 in the
+The whole test takes 61,440 cycles of memory operations in the mainline and 18,432 in the
 derivative, with no cycle between groups.
 Counted from the ``s_axi_aclk`` edge at which the starting write's ``bvalid`` rises, ``DONE`` is
-set after the run's cycles of memory operations and 7 more: 30,727 ``clk`` cycles (261.5 us) in the
+set after the run's cycles of memory operations and 7 more: 61,447 ``clk`` cycles (522.9 us) in the
 mainline and 18,439 (156.9 us) in the derivative when all 13 memories are tested.
 A start with no memory selected sets ``DONE`` and ``PASS`` 2 cycles after that edge.
 

@@ -115,6 +115,7 @@ module chest #(
   logic [12:0] set_mbist_memories;
   logic        mbist_start;
   logic        mbist_active;
+  logic        mbist_average;
   logic        mbist_done;
   logic        mbist_pass;
   logic [12:0] mbist_failed;
@@ -237,6 +238,7 @@ module chest #(
     .start               (mbist_start),
     .start_memories      (set_mbist_memories),
     .active              (mbist_active),
+    .average             (mbist_average),
     .select              (mbist_select),
     .read                (mbist_read),
     .write               (mbist_write),
@@ -485,16 +487,28 @@ module chest #(
   logic [8:0]  ref_word;
   logic [63:0] ref_rdata;
 
-  // Run the per-bin unit's clock through a memory test, which uses the average banks
   chest_clock_gate u_bin_clock_gate (
     .clk       (clk),
-    .enable    (bin_enable || mbist_active || reset),
+    .enable    (bin_enable || reset),
     .scan_en   (scan_en),
     .gated_clk (bin_clk)
   );
 
+  // Gate the average banks and their pin registers apart from the per-bin unit
+  // A memory test opens this gate alone, because the per-bin unit's 2,100 flip-flops
+  // would otherwise put every group of the test over the power-virus power.
+  logic average_clk;
+
+  chest_clock_gate u_average_clock_gate (
+    .clk       (clk),
+    .enable    (bin_enable || mbist_average || reset),
+    .scan_en   (scan_en),
+    .gated_clk (average_clk)
+  );
+
   chest_bin u_bin (
     .clk                       (bin_clk),
+    .average_clk               (average_clk),
     .reset                     (reset),
     .mode                      (bin_mode),
     .pass_start                (pass_start),

@@ -44,7 +44,7 @@ module chest_avg_ram (
   end
 
   // Compare the read register with the expected word
-  // The per-bin unit's clock runs in every cycle of a memory test, so the result registers
+  // The average banks' clock runs while the test reaches them, so the result registers
   // share it and need no gate of their own.
   chest_mbist_check #(
     .WIDTH (48)

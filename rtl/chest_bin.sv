@@ -2,6 +2,7 @@
 
 module chest_bin (
   input  logic        clk,
+  input  logic        average_clk,
   input  logic        reset,
   input  logic [1:0]  mode,
   input  logic        pass_start,
@@ -136,15 +137,21 @@ module chest_bin (
   logic [2:0] fold_shift;
 
   always_ff @(posedge clk)
-    if (reset) begin
-      avg_full <= 1'b0;
+    if (reset)
       fold_read <= 1'b0;
-    end else if (pass_start && fold_mode) begin
-      avg_full <= 1'b1;
+    else if (pass_start && fold_mode)
       fold_read <= avg_full && avg_shift != 3'd0;
-    end else if (mbist_active) begin
+
+  // Keep the average's state with the average banks
+  // Their clock runs whenever the per-bin unit's does, and in the first cycle of a memory
+  // test, which clears it.
+  always_ff @(posedge average_clk)
+    if (reset)
       avg_full <= 1'b0;
-    end
+    else if (pass_start && fold_mode)
+      avg_full <= 1'b1;
+    else if (mbist_active)
+      avg_full <= 1'b0;
 
   assign fold_shift = fold_read ? avg_shift : 3'd0;
 
@@ -177,7 +184,7 @@ module chest_bin (
     for (int position = 0; position < 48; position++)
       test_data[position] = (mbist_checkerboard & (position[0] ^ mbist_address[0])) ^ mbist_invert;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge average_clk)
     if (reset) begin
       avg_select <= '0;
       avg_read <= '0;
@@ -192,7 +199,7 @@ module chest_bin (
       avg_write <= write_bank;
     end
 
-  always_ff @(posedge clk)
+  always_ff @(posedge average_clk)
     for (int bank = 0; bank < 4; bank++)
       if (mbist_active)
         avg_address[bank] <= mbist_address;
@@ -220,7 +227,7 @@ module chest_bin (
   logic [47:0] avg_data [4];
 
   chest_avg_ram u_avg_bank0 (
-    .clk                       (clk),
+    .clk                       (average_clk),
     .select                    (avg_select[0]),
     .write                     (avg_write[0]),
     .read                      (avg_read[0]),
@@ -236,7 +243,7 @@ module chest_bin (
   );
 
   chest_avg_ram u_avg_bank1 (
-    .clk                       (clk),
+    .clk                       (average_clk),
     .select                    (avg_select[1]),
     .write                     (avg_write[1]),
     .read                      (avg_read[1]),
@@ -252,7 +259,7 @@ module chest_bin (
   );
 
   chest_avg_ram u_avg_bank2 (
-    .clk                       (clk),
+    .clk                       (average_clk),
     .select                    (avg_select[2]),
     .write                     (avg_write[2]),
     .read                      (avg_read[2]),
@@ -268,7 +275,7 @@ module chest_bin (
   );
 
   chest_avg_ram u_avg_bank3 (
-    .clk                       (clk),
+    .clk                       (average_clk),
     .select                    (avg_select[3]),
     .write                     (avg_write[3]),
     .read                      (avg_read[3]),
@@ -294,7 +301,7 @@ module chest_bin (
         average = average | avg_data[bank];
   end
 
-  always_ff @(posedge clk)
+  always_ff @(posedge average_clk)
     if (mbist_active)
       blended <= test_data;
     else if (valid[4] && fold_mode)

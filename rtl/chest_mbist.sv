@@ -10,6 +10,7 @@ module chest_mbist #(
   input  logic             start,
   input  logic [12:0]      start_memories,
   output logic             active,
+  output logic             average,
   output logic [12:0]      select,
   output logic             read,
   output logic [1:0]       write,
@@ -33,10 +34,15 @@ module chest_mbist #(
 );
 
   // Members and last address of each group
-  localparam logic [3:0][12:0] MEMBERS = LANES == 4 ? {13'h0000, 13'h1F00, 13'h00F0, 13'h000F}
-                                                    : {13'h1C00, 13'h0300, 13'h00F0, 13'h000F};
-  localparam logic [3:0][8:0]  LAST = LANES == 4 ? {9'd0, 9'd511, 9'd127, 9'd127}
-                                                 : {9'd255, 9'd511, 9'd255, 9'd255};
+  // The mainline's groups stay under its power-virus power with two banks, the reference
+  // or one average bank at a time; the derivative's draw against a larger virus power.
+  localparam int GROUPS = 9;
+  localparam logic [GROUPS-1:0][12:0] MEMBERS = LANES == 4
+    ? {13'h0000, 13'h0000, 13'h0000, 13'h0000, 13'h0000, 13'h0000, 13'h1F00, 13'h00F0, 13'h000F}
+    : {13'h1000, 13'h0800, 13'h0400, 13'h0200, 13'h0100, 13'h00C0, 13'h0030, 13'h000C, 13'h0003};
+  localparam logic [GROUPS-1:0][8:0] LAST = LANES == 4
+    ? {9'd0, 9'd0, 9'd0, 9'd0, 9'd0, 9'd0, 9'd511, 9'd127, 9'd127}
+    : {9'd255, 9'd255, 9'd255, 9'd255, 9'd511, 9'd255, 9'd255, 9'd255, 9'd255};
 
   // The average banks hold 256 words, so they sit out the upper half of a 512-word sweep.
   localparam logic [12:0] AVERAGE = 13'h1E00;
@@ -45,11 +51,12 @@ module chest_mbist #(
   localparam logic [3:0] FIRST_CHECKERBOARD = 4'd6;
 
   // Find the first group from a given one on with a memory to test
-  function automatic logic [2:0] next_group(input logic [12:0] memories, input logic [2:0] from);
-    next_group = 3'd4;
-    for (int group_index = 3; group_index >= 0; group_index--) begin
+  // Bit 4 of the result is set when no group is left.
+  function automatic logic [4:0] next_group(input logic [12:0] memories, input logic [4:0] from);
+    next_group = 5'h10;
+    for (int group_index = GROUPS - 1; group_index >= 0; group_index--) begin
       if (group_index >= from && |(MEMBERS[group_index] & memories)) begin
-        next_group = 3'(group_index);
+        next_group = 5'(group_index);
       end
     end
   endfunction
@@ -77,10 +84,10 @@ module chest_mbist #(
   // The start is high for one s_axi_aclk cycle, so it is seen on two clk edges and the
   // second finds the test active.
   logic       start_taken;
-  logic [2:0] start_group;
+  logic [4:0] start_group;
 
   assign start_taken = start && !axi_reset && !active;
-  assign start_group = next_group(start_memories, 3'd0);
+  assign start_group = next_group(start_memories, 5'd0);
 
   // Decode the operation of the element and step
   logic [3:0] element;
@@ -130,8 +137,8 @@ module chest_mbist #(
 
   // Step through the groups, elements, addresses and operations
   logic        issuing;
-  logic [1:0]  group;
-  logic [2:0]  following_group;
+  logic [3:0]  group;
+  logic [4:0]  following_group;
   logic [8:0]  word_address;
   logic [8:0]  last_address;
   logic        address_end;
@@ -139,7 +146,7 @@ module chest_mbist #(
 
   assign last_address = LAST[group];
   assign address_end = descending ? word_address == 9'd0 : word_address == last_address;
-  assign following_group = next_group(memories, 3'(group) + 3'd1);
+  assign following_group = next_group(memories, 5'(group) + 5'd1);
 
   always_ff @(posedge test_clk) begin
     if (reset) begin
@@ -150,8 +157,8 @@ module chest_mbist #(
       word_address <= '0;
       memories <= '0;
     end else if (start_taken) begin
-      issuing <= !start_group[2];
-      group <= start_group[1:0];
+      issuing <= !start_group[4];
+      group <= start_group[3:0];
       element <= '0;
       step <= '0;
       word_address <= '0;
@@ -169,18 +176,18 @@ module chest_mbist #(
         end else begin
           element <= '0;
           word_address <= '0;
-          group <= following_group[1:0];
-          issuing <= !following_group[2];
+          group <= following_group[3:0];
+          issuing <= !following_group[4];
         end
       end
     end
   end
 
   // Register the request broadcast to the memories
-  logic [12:0] test_members [4];
+  logic [12:0] test_members [GROUPS];
 
   always_comb begin
-    for (int group_index = 0; group_index < 4; group_index++) begin
+    for (int group_index = 0; group_index < GROUPS; group_index++) begin
       test_members[group_index] = memories & MEMBERS[group_index];
     end
   end
@@ -200,7 +207,7 @@ module chest_mbist #(
   // Carry each read to its compare three cycles later, the read latency of every memory,
   // and to its result one cycle after that
   logic       read_delay [1:2];
-  logic [1:0] group_delay [0:2];
+  logic [3:0] group_delay [0:2];
   logic       half_delay [0:2];
   logic [3:0] element_delay [0:4];
   logic [8:0] address_delay [1:4];
@@ -278,6 +285,26 @@ module chest_mbist #(
       active <= 1'b0;
     end
   end
+
+  // Open the average banks' clock for the start and while their group runs
+  // It stays on for five cycles after the group's last request, so that the banks' controls
+  // fall and the last compares are taken before it stops.
+  logic       average_request;
+  logic [4:0] average_recent;
+
+  assign average_request = issuing && (MEMBERS[group] & AVERAGE & memories) != 13'd0;
+
+  always_ff @(posedge test_clk) begin
+    if (reset || finishing) begin
+      average_recent <= '0;
+    end else if (start_taken) begin
+      average_recent <= 5'b00001;
+    end else begin
+      average_recent <= {average_recent[3:0], average_request};
+    end
+  end
+
+  assign average = |average_recent;
 
   // Keep the fail bits, the first failure and the result
   always_ff @(posedge test_clk) begin
