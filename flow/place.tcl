@@ -6,6 +6,19 @@ read_stage pdn chest.pdn
 # Read registers beside their SRAMs, fixed before the cells spread
 source [file join [file dirname [info script]] read_registers.tcl]
 
+# Keep the logic off the east edge of the south arm
+# The per-bin unit's multipliers pack against that edge, where the last gcells
+# hold only 22 vertical tracks, and the mainline's global routing overflowed
+# there in three layouts of release 1.5. The width comes from the flow settings.
+if {[info exists east_keepout] && $east_keepout > 0} {
+  set core [[ord::get_db_block] getCoreArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set east [expr {double([$core xMax]) / $dbu}]
+  create_blockage -region [list [expr {$east - $east_keepout}] [expr {double([$core yMin]) / $dbu}] \
+    $east [lindex $notch_origin 1]]
+  puts "place: no cells within $east_keepout um of the south arm's east edge"
+}
+
 # Global placement
 # The placer takes the gated clock nets, of 8 to 101 registers, for signal nets
 # and pulls each group onto its gate, away from the macro pins and the logic

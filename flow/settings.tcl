@@ -17,3 +17,7 @@ set utilization_ceiling 0.56
 # the earliest sinks at the slow corner, so the clock stage brings each up to
 # within 0.1 ns of that mean.
 set macro_clock_lag 0.10
+
+# Placement
+# Width of the strip along the south arm's east edge that takes no cells, in um
+set east_keepout 12.0
