@@ -277,6 +277,9 @@ include flow/release15.mk
 # Gate-level validation of the stuck-at patterns
 include atpg/validate.mk
 
+# Power of the memory test groups against the virus power
+include flow/mbist_power.mk
+
 
 # Pin order of the routed layout, for the hand-off
 pin-order: $(DOC_DIR)/pin_order.csv

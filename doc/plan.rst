@@ -728,7 +728,7 @@ clock tree, flip-flops and logic from a power run of the group's window.
      - 12,288
      - 29.0 mW
 
-The groups are small in the mainline because the rest of the block draws about 13 mW while the
+The groups are small in the mainline because the rest of the block draws 9 to 12 mW while the
 test runs (clock tree and free-running flip-flops), against a virus power of about 24 mW.
 The per-bin unit stays stopped through the test, and the average banks, their pin registers and
 their read registers have a clock gate of their own, which opens only in the first cycle of a run
