@@ -274,7 +274,8 @@ include flow/gates.mk
 # Floorplan headroom, read registers beside their SRAMs and the first clock tree
 include flow/release15.mk
 
-# Gate-level validation of the stuck-at patterns
+# Stuck-at test generation of the final netlist, and its gate-level validation
+include atpg/atpg.mk
 include atpg/validate.mk
 
 # Power of the memory test groups against the virus power
