@@ -43,5 +43,16 @@ gate_simulation = $(SIMULATOR) sim -f $(1) $(2) --top $(3) -nospecify --timescal
 rule_simulation = $(SIMULATOR) sim $(addprefix -v ,$(1)) $(addprefix -D ,$(6)) $(2) --top $(3) -nospecify \
   --timescale 1ns/1ps --seed 1 --threads 1 --build-threads 1 $(5) > $(4) 2>&1
 
+# Many runs of one build: $(call batch_simulation,LIBRARY,FILES,TOP,ROWS,LOG_DIR,DEFINES,JOBS)
+# Line N of ROWS holds one run's plusargs, and LOG_DIR/N.log receives its output. Every run
+# starts with its registers and memories at 0, as a part holds some value in each cell at power-up.
+batch_simulation = rm -rf $(5) $(5).batch && mkdir -p $(5) && \
+  { while sleep 60; do echo "  $$(ls $(5).batch/rows 2>/dev/null | wc -l) of $$(wc -l < $(4)) runs started"; done & \
+  watcher=$$!; \
+  $(SIMULATOR) batch --plain --x-initial 0 $(addprefix -v ,$(1)) $(addprefix -D ,$(6)) $(2) --top $(3) -nospecify \
+  --timescale 1ns/1ps --seed 1 --threads 1 --lanes $(4) --out $(5).batch -j $(7) > $(5).batch.log 2>&1 \
+  || tail -n 5 $(5).batch.log; kill $$watcher; } && \
+  for row in $(5).batch/rows/*; do cat $$row/stdout $$row/stderr > $(5)/$${row\#\#*/}.log; done
+
 # Assertions that failed in a simulation log, one name a line: $(call failed_assertions,LOG)
 failed_assertions = sed -n 's/^ *Time: [0-9]* *Scope: .*\.\([A-Za-z_][A-Za-z0-9_]*\)$$/\1/p' $(1) | sort -u
