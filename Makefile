@@ -11,7 +11,7 @@ SIGNOFF_CONFIG := signoff/chest.toml
 BUILD_DIR := build
 FLOORPLAN_SCRIPT := flow/floorplan.tcl
 FLOW_SETTINGS := flow/settings.tcl
-RELEASE_CHECKS :=
+RELEASE_CHECKS := skew-first-tree
 DOC_DIR := doc
 VIEWS_DIR := views
 POWER_BASE := runs/power_base_1.1.tsv
@@ -68,7 +68,7 @@ PLACED_NETLIST := $(BUILD_DIR)/place/chest.placed.v
 MACRO_LEFS := $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 
 .PHONY: synth floorplan pdn place picture check-floorplan check-floorplan-fault equivalence early ci-flow clean-flow \
-  cases model-test function bench ci ci-main ci-l4 pin-order spare-list spare-map
+  cases model-test function bench ci ci-main ci-l4 ci-test pin-order spare-list spare-map
 
 # Synthesis
 synth: $(NETLIST)
@@ -170,7 +170,7 @@ RULES_BENCH := $(BENCH_FILES) tb/chest_rules.sv
 RULES_DEFINES := $(DEFINES)
 RULES_LIBRARY = $(CELL_VERILOG)/sg13g2_stdcell.v
 RULES_MODELS = $(CELL_VERILOG)/sg13g2_udp.v $(SRAM_VERILOG)
-RULES_RUNS := workload multipath backpressure overrun axi refmul saturate reset_core reset_axi start_irq overflow
+RULES_RUNS := workload multipath backpressure overrun axi refmul saturate reset_core reset_axi start_irq overflow mbist
 rules_plusargs_workload := +test=workload +activity=full
 rules_plusargs_overflow := +test=workload +cases=$(RULES_CASES)
 RULES_FAULTS := $(patsubst tests/faults/%.patch,%,$(sort $(wildcard tests/faults/*.patch)))
@@ -258,9 +258,13 @@ ci:
 	$(MAKE) --no-print-directory ci-main CONFIG=main BUILD_DIR=$(MAIN_BUILD_DIR)
 	$(MAKE) --no-print-directory ci-l4 CONFIG=l4 BUILD_DIR=$(L4_BUILD_DIR)
 
-ci-main: model-test function rules ci-flow chip-trial gate-check gate-check-fault scan-shift
+ci-main: model-test function rules ci-flow chip-trial gate-check gate-check-fault scan-shift ci-test
 
-ci-l4: bench rules rules-define-fault ci-flow
+ci-l4: bench rules rules-define-fault ci-flow ci-test
+
+# Memory test and production test checks that CI runs in each configuration
+ci-test: atpg-test mbist-groups mbist-faults-ci read-registers read-registers-cone floorplan-headroom \
+  floorplan-ceiling-fault floorplan-outline-fault
 
 # Clock tree, routing, GDS, views and sign-off
 include flow/backend.mk
@@ -273,6 +277,9 @@ include flow/gates.mk
 
 # Floorplan headroom, read registers beside their SRAMs and the first clock tree
 include flow/release15.mk
+
+# Memory test runs with the macro probe, and planted macro faults
+include tb/mbist.mk
 
 # Stuck-at test generation of the final netlist, and its gate-level validation
 include atpg/atpg.mk

@@ -68,13 +68,13 @@
       "+test=backpressure",
       "+test=overrun",
       "+test=axi",
-      "+test=refmul",
-      "+test=saturate",
+      "+test=refmul,saturate",
       "+test=reset_core",
       "+test=reset_axi",
       "+test=start_irq",
       "+test=reset_both +sweep=ref_data +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=reset_both +sweep=status +verilator+rand+reset+2 +verilator+seed+4"
+      "+test=reset_both +sweep=status +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=mbist"
     ],
     "defines": {
       "CHEST_LANES": "1"

@@ -49,19 +49,30 @@ Since the notch takes 0.4 x 0.5 of the box, the L is about 0.8 W H, and the floo
 added rows in pairs until the L reached that area, which gave 402 rows.
 Adding pairs keeps the waist on a row boundary.
 The chip keeps release 1.1's abstract, so since release 1.3 the script fixes the height at those
-402 rows and fails if the netlist no longer fits the L at 53% or leaves a logic band under
-100 um.
+402 rows.
 
-=====================================  ===================  ===================
-Figure                                 RTL freeze           Release 1.3
-=====================================  ===================  ===================
-Synthesized cell area                  449,899 um2          445,326 um2
-Macro area (13 macros)                 829,410 um2          829,410 um2
-Die                                    1,999.20 x 1,527.12  1,999.20 x 1,527.12
-Notch                                  799.68 x 763.56 um   the same
-Area of the L                          2,419,383 um2        2,419,383 um2
-Utilization over the L                 52.9%                52.7%
-=====================================  ===================  ===================
+Since release 1.5 the outline is an input of the floorplan rather than a result: the flow
+settings (``flow/settings.tcl``) give the die and the notch's corner as derived above, and the
+script builds the same rows, macros, pins and blockages from them.
+The memory test adds about 37,000 um2 of cells, and at 53% the L would have to grow, which would
+move release 1.1's pins (design review, R30).
+The script and the floorplan check therefore report the utilization over the frozen L and fail
+above a ceiling of 56%, which still leaves the cell rows under 40% full and takes test logic of
+more than twice the planned 35,000 um2.
+``make floorplan-headroom`` lays out a copy of the netlist with 35,000 um2 more and requires the
+same outline, and ``make floorplan-ceiling-fault`` and ``make floorplan-outline-fault`` require
+the floorplan and its check to fail above the ceiling and on a die one site wider.
+
+=====================================  ===================  ===================  ===================
+Figure                                 RTL freeze           Release 1.3          Release 1.5
+=====================================  ===================  ===================  ===================
+Synthesized cell area                  449,899 um2          445,326 um2          486,700 um2
+Macro area (13 macros)                 829,410 um2          829,410 um2          829,410 um2
+Die                                    1,999.20 x 1,527.12  1,999.20 x 1,527.12  1,999.20 x 1,527.12
+Notch                                  799.68 x 763.56 um   the same             the same
+Area of the L                          2,419,383 um2        2,419,383 um2        2,419,383 um2
+Utilization over the L                 52.9%                52.7%                54.4%
+=====================================  ===================  ===================  ===================
 
 The lower half of the die, up to the waist, holds the reference row (191.34 um), the per-bin band,
 the average and buffer 1 rows (2 x 118.78 um) and the spine's lower half.
@@ -144,6 +155,17 @@ On release 1.3's layout every gate got a buffer of its own from the builder, and
 none bare.
 ``make skew`` lists each gated subtree with the arrival at the gate and the spread of its
 registers, at every corner and in both modes.
+
+Up to release 1.4 the mainline's earliest sinks were SRAM clock pins: the reference memory's
+arrived 0.43 ns before the mean register, and the skew over every sink was 0.537 ns at the slow
+corner.
+Since release 1.5 the mainline's clock stage balances the SRAM clock pins as the derivative's does
+(Four-lane derivative, Clock tree): it buffers every SRAM clock pin that the tree reaches more than
+0.10 ns before the mean register.
+``make skew-first-tree`` requires 0.45 ns at the slow corner over every sink on the extracted
+layout, and ``make signoff`` runs it on the mainline.
+The clock stage's own figure, on estimated wires, reads about 0.2 ns worse than the extracted one,
+so the extracted figure is the one judged.
 
 During global placement the registers behind the gates sit on the root clock net.
 The placer takes a net of 8 to 101 registers for a signal net and pulls the group onto its gate,
@@ -268,11 +290,43 @@ of capacitance that the stage does not add: in release 1.1 an ``sg13g2_a221oi_1`
 unit drives 63 fF with a 1.3 ns slew, and the stage read 0.953 ns on the path where sign-off read
 0.680 ns with the stage's earlier 0.70 ns margin (``runs/07_release_1_1.rst``).
 
+Read registers
+--------------
+
+Each memory's read registers and its memory test comparator must sit within 100 um of the
+memory's read data pins.
+Left to itself, the placer pulls a read register toward the logic that its output feeds, up to
+1.4 mm away in release 1.4, and buffers the read data over that distance.
+Since release 1.5 the placement stage (``flow/read_registers.tcl``) places every register on an
+``A_DOUT`` pin in the first two rows outside the macro's halo, in front of its pin, and fixes it
+there before global placement.
+The comparator's result registers go in the third row, and the comparator's other cells are kept
+in a region seven rows deep along the pins.
+The region acts as a fence, so it is no deeper than the comparator needs.
+
+``make read-registers-final`` measures the routed layout (``scripts/check_read_registers.py``):
+for each memory, the distance from each read register to its pin and from each comparator cell
+to the nearest read data pin, from cell centre to pin centre, and it fails over 100 um.
+Repeaters that the repair put on the comparator's broadcast inputs, and cells that two memories'
+comparators share, are listed but not judged.
+Run on release 1.4's routed layouts the check fails, as it must, with registers up to 1,404 um
+(mainline) and 1,598 um (derivative) from their pins.
+
+The south arm's east edge
+-------------------------
+
+The per-bin unit's multipliers pack against the die's east edge in the south arm, where the last
+gcells hold 22 vertical tracks, and the mainline's global routing overflowed there with the
+memory test's netlist (4 tracks in 3 gcells).
+The mainline's placement stage keeps cells out of a 12 um strip along that edge, from the core's
+bottom to the notch (``east_keepout`` in the flow settings), and the layout then routes with no
+overflow.
+
 Checks
 ------
 
-``scripts/check_floorplan.py`` holds the placed layout to these rules: utilization over the L of
-53% within 1%, nothing in the notch, macros in R0 or MX at least 80 um apart in a row, pins on
+``scripts/check_floorplan.py`` holds the placed layout to these rules: the frozen die and notch,
+utilization over the L under the ceiling, nothing in the notch, macros in R0 or MX at least 80 um apart in a row, pins on
 their edges, signals on Metal1 to Metal5 and supplies up to TopMetal1, nothing on TopMetal2, eight
 chains that end on gated ``scan_out`` pins, feed points on their rails' TopMetal1 wires, and the
 spare groups: 30 to 40 of them, at least two on ``s_axi_aclk``, each with its twelve cells, every
@@ -370,9 +424,12 @@ core's 3,109.92 um.
 The height follows from the area at 53% utilization, as in the mainline.
 At the first synthesis the cells and macros take 1,996,010 um2, so the L must hold at least
 1,996,010 / 0.53 = 3,766,057 um2.
-The script adds rows in pairs, which keeps the waist on a row boundary, until the L holds that
-area.
-It stops at 402 rows, the mainline's height.
+Adding rows in pairs, which keeps the waist on a row boundary, until the L holds that area stops
+at 402 rows, the mainline's height.
+Since release 1.5 the die and the notch are inputs from the derivative's flow settings, as in the
+mainline, and the channel widths are frozen at 108.96 and 197.76 um.
+With the memory test the cells take 877,208 um2 and the utilization over the L is 54.4%, under the
+same 56% ceiling.
 
 =====================================  ==============================================
 Figure                                 First synthesis
@@ -485,8 +542,8 @@ tree reaches more than 0.10 ns before the mean register arrival, until the pin i
 bound.
 The read paths out of the macros have nanoseconds to spare, so the later macro clock costs
 nothing there.
-The bound is ``macro_clock_lag`` in ``flow/l4/settings.tcl``, and the mainline sets none, so its
-tree does not change.
+The bound is ``macro_clock_lag`` in the flow settings.
+Up to release 1.4 the mainline set none; since release 1.5 it sets the same 0.10 ns (below).
 On the derivative 12 of the 13 SRAMs took two or three buffers, 35 in all, and buffer 1 bank 3
 took none.
 

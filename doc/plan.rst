@@ -739,6 +739,8 @@ over 30 mW.
 
 A group whose memories are all cleared in ``MBIST_CTRL.MEMORIES`` is skipped, and a cleared
 memory in a running group is not accessed.
+A running group sweeps the addresses of its deepest member whether that member is selected or
+not, so the derivative's group 2 takes 12,288 cycles even without the reference.
 The whole test takes 61,440 cycles of memory operations in the mainline and 18,432 in the
 derivative, with no cycle between groups.
 Counted from the ``s_axi_aclk`` edge at which the starting write's ``bvalid`` rises, ``DONE`` is
@@ -800,8 +802,8 @@ Each wrapper multiplexes this request in front of its own request inputs (read, 
 half, address, write data, byte or half mask) while the test runs, so the clock gates, the mask
 registers, the pin registers and the read flags follow the test as they follow the function
 (design review, R27).
-The average memories' pin registers live in the per-bin unit, and its clock gate is open while
-the test runs.
+The average memories' pin registers live in the per-bin unit but share the average banks' own
+clock gate, which the controller opens while an average bank's group runs (Memories and groups).
 Each wrapper forms its expected word from a compare strobe and the expected background, polarity
 and address parity, which the controller sends three cycles after the read, the read latency of
 every memory kind.
