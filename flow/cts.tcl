@@ -108,8 +108,13 @@ read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 
 # Repair on the tree
+# The tree builder moves each clock gate to its registers, which can leave the
+# gate's scan_en branch a millimetre long, so the test controls are freed while
+# repairing, as in placement, and held again after.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -skip_pin_swap
 detailed_placement
 

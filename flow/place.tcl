@@ -46,6 +46,31 @@ foreach entry $gated_clock_pins {
   $iterm connect $net
 }
 
+# Move each clock gate to the middle of its registers
+# With its registers on the root net the gate lies where its enable and scan_en
+# pull it, up to 2 mm from them, and the tree builder later moves it to them. Its
+# scan_en and enable wires were then buffered for the old place, and in the
+# derivative two scan_en branches reached 2.7 ns of slew. Moved here, they are
+# buffered for the gate's real place by the repair below.
+set moved_gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set x_sum 0
+  set y_sum 0
+  set count 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    incr x_sum $x
+    incr y_sum $y
+    incr count
+  }
+  if {$count == 0} continue
+  $inst setLocation [expr {$x_sum / $count}] [expr {$y_sum / $count}]
+  incr moved_gates
+}
+puts "place: $moved_gates clock gates moved to the middle of their registers"
+
 # Scan chains
 source [file join [file dirname [info script]] scan_stitch.tcl]
 

@@ -36,13 +36,15 @@ module chest_mbist #(
   // Members and last address of each group
   // The mainline's groups stay under its power-virus power with two banks, the reference
   // or one average bank at a time; the derivative's draw against a larger virus power.
-  localparam int GROUPS = 9;
+  // The tables hold an entry for each value of the 4-bit group counter, the unused ones
+  // empty, so that no read passes their end.
+  localparam int GROUPS = 16;
   localparam logic [GROUPS-1:0][12:0] MEMBERS = LANES == 4
-    ? {13'h0000, 13'h0000, 13'h0000, 13'h0000, 13'h0000, 13'h0000, 13'h1F00, 13'h00F0, 13'h000F}
-    : {13'h1000, 13'h0800, 13'h0400, 13'h0200, 13'h0100, 13'h00C0, 13'h0030, 13'h000C, 13'h0003};
+    ? {{13{13'h0000}}, 13'h1F00, 13'h00F0, 13'h000F}
+    : {{7{13'h0000}}, 13'h1000, 13'h0800, 13'h0400, 13'h0200, 13'h0100, 13'h00C0, 13'h0030, 13'h000C, 13'h0003};
   localparam logic [GROUPS-1:0][8:0] LAST = LANES == 4
-    ? {9'd0, 9'd0, 9'd0, 9'd0, 9'd0, 9'd0, 9'd511, 9'd127, 9'd127}
-    : {9'd255, 9'd255, 9'd255, 9'd255, 9'd511, 9'd255, 9'd255, 9'd255, 9'd255};
+    ? {{13{9'd0}}, 9'd511, 9'd127, 9'd127}
+    : {{7{9'd0}}, 9'd255, 9'd255, 9'd255, 9'd255, 9'd511, 9'd255, 9'd255, 9'd255, 9'd255};
 
   // The average banks hold 256 words, so they sit out the upper half of a 512-word sweep.
   localparam logic [12:0] AVERAGE = 13'h1E00;
@@ -276,13 +278,14 @@ module chest_mbist #(
   assign draining = read || read_delay[1] || read_delay[2] || compare != 13'd0 || checking;
   assign finishing = active && !issuing && !draining;
 
+  // Write the next state as one expression
+  // A start is taken only while no test runs, so it never meets the end of one, and
+  // the priority form of the same logic synthesized to a case with an open default.
   always_ff @(posedge test_clk) begin
     if (reset) begin
       active <= 1'b0;
-    end else if (start_taken) begin
-      active <= 1'b1;
-    end else if (finishing) begin
-      active <= 1'b0;
+    end else begin
+      active <= start_taken || (active && !finishing);
     end
   end
 
