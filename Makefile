@@ -263,7 +263,7 @@ ci-main: model-test function rules ci-flow chip-trial gate-check gate-check-faul
 ci-l4: bench rules rules-define-fault ci-flow ci-test
 
 # Memory test and production test checks that CI runs in each configuration
-ci-test: atpg-test mbist-groups mbist-faults-ci read-registers read-registers-cone floorplan-headroom \
+ci-test: atpg-test mbist-groups mbist-faults-ci mbist-mutants read-registers read-registers-cone floorplan-headroom \
   floorplan-ceiling-fault floorplan-outline-fault
 
 # Clock tree, routing, GDS, views and sign-off

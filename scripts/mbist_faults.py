@@ -34,15 +34,17 @@ MASKED_READ_REASON = ("a read drives A_BM low, so with A_WEN held high it writes
                       "returns the word")
 
 # Nets of the wrappers that R27 and R29 name: the read register's gated clock and the write mask
+# A mask net held at 1 first fails the mask element at word 0, in the lowest bit that it masks.
+# A read clock held at 0 leaves the register with its start value, so only the memory is checked.
 WRAPPER_FAULTS = [
-    ("chest_bank_ram", "read_clk", 0, ""),
-    ("chest_bank_ram", "read_low_clk", 0, ""),
-    ("chest_bank_ram", "read_high_clk", 0, ""),
-    ("chest_bank_ram", "mask_pin[0]", 1, ""),
-    ("chest_bank_ram", "mask_pin[1]", 1, ""),
-    ("chest_ref_port", "word_clk", 0, ""),
-    ("chest_ref_ram", "byte_enable[0]", 1, ""),
-    ("chest_ref_ram", "byte_enable[1]", 1, ""),
+    ("chest_bank_ram", "read_clk", 0, None),
+    ("chest_bank_ram", "read_low_clk", 0, None),
+    ("chest_bank_ram", "read_high_clk", 0, None),
+    ("chest_bank_ram", "mask_pin[0]", 1, 0),
+    ("chest_bank_ram", "mask_pin[1]", 1, 32),
+    ("chest_ref_port", "word_clk", 0, None),
+    ("chest_ref_ram", "byte_enable[0]", 1, 0),
+    ("chest_ref_ram", "byte_enable[1]", 1, 8),
 ]
 REQUIRED_WRAPPER_FAULTS = {"chest_bank_ram": "R27", "chest_ref_port": "R27", "chest_ref_ram": "R29"}
 
@@ -50,6 +52,16 @@ REQUIRED_WRAPPER_FAULTS = {"chest_bank_ram": "R27", "chest_ref_port": "R27", "ch
 STUCK_CELL = (37, 5, 1)
 COUPLING = ((12, 3), (45, 20))
 ALIASED_WORDS = (3, 10)
+
+# March elements that first read D and ~D of the solid background, and the mask element
+READ_SOLID = 1
+READ_SOLID_INVERTED = 2
+MASK_ELEMENT = 12
+
+# Faults for the failure report's mutants: data pin bits and the stuck cell on buffer 1's bank 2
+# and the reference, with bits that fall in different pairs of the lowest-bit tree
+MUTANT_MEMORIES = (6, 8)
+MUTANT_BITS = (0, 6, 12)
 
 
 def fail(message):
@@ -216,6 +228,56 @@ def memory_number(path):
     fail(f"no memory number for the macro instance {path}")
 
 
+def port_of(pin):
+    return pin.split("[")[0]
+
+
+def bit_of(pin):
+    return int(pin[pin.index("[") + 1:-1]) if "[" in pin else None
+
+
+def array_fault(memories, number, kind):
+    path, module = memories[number][:2]
+    return {"memory": number, "instance": path, "pin": kind, "value": 1, "kind": kind, "status": "run",
+            "reason": "", "module": module}
+
+
+def first_failure(fault):
+    """{field: value} of the first failure where the fault alone sets it, whatever the memory held at power-up."""
+    if fault["status"] != "run" or fault["reason"]:
+        return {}
+    kind, value = fault["kind"], fault["value"]
+    if kind == "pin":
+        port, bit = port_of(fault["pin"]), bit_of(fault["pin"])
+
+        # A data bit held at 1 fails the first read of D, and held at 0 the first read of ~D
+        if port in ("A_DIN", "A_DOUT"):
+            return {"element": READ_SOLID if value else READ_SOLID_INVERTED, "word": 0, "bit": bit}
+
+        # Either way word 2^k reads a word that the same element has already written with ~D
+        if port == "A_ADDR":
+            return {"element": READ_SOLID, "word": 1 << bit, "bit": 0}
+
+        # A mask bit held at 0 never writes its cell, so its power-up value decides between elements 1 and 2
+        if port == "A_BM":
+            return {"element": MASK_ELEMENT, "word": 0, "bit": bit} if value else {"word": 0, "bit": bit}
+        return {}
+    if kind == "cell":
+        word, bit, stuck = STUCK_CELL
+        return {"element": READ_SOLID if stuck else READ_SOLID_INVERTED, "word": word, "bit": bit}
+
+    # The aggressor rises as element 1 writes ~D, ahead of the victim's read in the same sweep
+    if kind == "coupling":
+        (aggressor_word, _), (victim_word, victim_bit) = COUPLING
+        return {"element": READ_SOLID, "word": victim_word, "bit": victim_bit} if aggressor_word < victim_word else {}
+    if kind == "address":
+        first, second = ALIASED_WORDS
+        return {"element": READ_SOLID, "word": second, "bit": 0} if first < second else {}
+    if kind == "wrapper" and fault.get("masked_bit") is not None and value == 1:
+        return {"element": MASK_ELEMENT, "word": 0, "bit": fault["masked_bit"]}
+    return {}
+
+
 def walk(modules, macros, top):
     """Every instance below top as (path, module, parent module, connections)."""
     known = set(modules) | set(macros)
@@ -281,15 +343,13 @@ def plan(args):
     kinds = {}
     for number in range(MEMORY_COUNT):
         kinds.setdefault(memories[number][1], number)
-    for module, number in kinds.items():
-        path = memories[number][0]
+    for number in kinds.values():
         for kind in ("cell", "coupling", "address"):
-            faults.append({"memory": number, "instance": path, "pin": kind, "value": 1, "kind": kind,
-                           "status": "run", "reason": "", "module": module})
+            faults.append(array_fault(memories, number, kind))
 
     # Force the wrapper nets of R27 and R29
     seen = set()
-    for wrapper, net, value, reason in WRAPPER_FAULTS:
+    for wrapper, net, value, masked_bit in WRAPPER_FAULTS:
         if wrapper not in modules or not re.search(rf"\b{re.escape(net.split('[')[0])}\b", modules[wrapper]):
             continue
         for path, module, parent, connections in tree:
@@ -299,26 +359,32 @@ def plan(args):
             if len(below) != 1:
                 fail(f"{path} holds {len(below)} macros, so its net {net} names no one memory")
             faults.append({"memory": below[0], "instance": path, "pin": net, "value": value, "kind": "wrapper",
-                           "net": net, "status": "run", "reason": reason})
+                           "net": net, "status": "run", "reason": "", "masked_bit": masked_bit})
             seen.add(wrapper)
     for wrapper, rule in REQUIRED_WRAPPER_FAULTS.items():
         if wrapper not in seen:
             fail(f"no net of {wrapper} for {rule} was found")
 
     # Choose the short set for CI: every array and wrapper fault, and a few pins of each kind
-    if args.subset:
+    if args.set == "ci":
         chosen = []
         for fault in faults:
             first = fault["memory"] in kinds.values()
-            port = fault["pin"].split("[")[0]
-            bit = fault["pin"][len(port):]
+            port = port_of(fault["pin"])
             if fault["kind"] != "pin":
                 chosen.append(fault)
             elif first and fault["status"] == "run" and (
                     port in ("A_CLK", "A_MEN", "A_WEN", "A_REN", "A_BIST_EN", "A_DLY")
-                    or (port in ("A_ADDR", "A_DIN", "A_DOUT", "A_BM") and bit in ("[0]", "[7]"))):
+                    or (port in ("A_ADDR", "A_DIN", "A_DOUT", "A_BM") and bit_of(fault["pin"]) in (0, 7))):
                 chosen.append(fault)
         faults = chosen
+
+    # Choose the set for the failure report's mutants
+    if args.set == "mutants":
+        faults = [fault for fault in faults
+                  if fault["kind"] == "pin" and fault["status"] == "run" and fault["memory"] in MUTANT_MEMORIES
+                  and port_of(fault["pin"]) in ("A_DIN", "A_DOUT") and bit_of(fault["pin"]) in MUTANT_BITS]
+        faults += [array_fault(memories, number, "cell") for number in MUTANT_MEMORIES]
 
     write_plan(args.out, faults, memories, design)
 
@@ -327,6 +393,7 @@ def write_plan(folder, faults, memories, design):
     os.makedirs(folder, exist_ok=True)
     for number, fault in enumerate(faults):
         fault["number"] = number
+        fault["expect"] = first_failure(fault)
     runs = [fault for fault in faults if fault["status"] == "run"]
 
     # List every fault
@@ -335,6 +402,8 @@ def write_plan(folder, faults, memories, design):
         for fault in faults:
             note = fault["status"] if fault["status"] == "tied" else f"run, expected undetectable: {fault['reason']}" \
                 if fault["reason"] else "run"
+            if fault["expect"]:
+                note += ", first failure at " + ", ".join(f"{field} {value}" for field, value in fault["expect"].items())
             listing.write(f"{fault['number']} {fault['memory']} {fault['kind']} {fault['instance']} {fault['pin']} "
                           f"{fault['value']} {note}\n")
 
@@ -342,7 +411,8 @@ def write_plan(folder, faults, memories, design):
     with open(os.path.join(folder, "rows.txt"), "w") as rows:
         for index, fault in enumerate(runs):
             clear = "reset" if index % 2 else "start"
-            rows.write(f"+test=mbist_fault +memory={fault['memory']} +fault={fault['number']} +clear={clear}\n")
+            expect = "".join(f" +expect_{field}={value}" for field, value in fault["expect"].items())
+            rows.write(f"+test=mbist_fault +memory={fault['memory']} +fault={fault['number']} +clear={clear}{expect}\n")
 
     # Write the module that connects the probe and plants the faults
     macro_paths = [f"chest_tb.dut.{memories[number][0]}" for number in reversed(range(MEMORY_COUNT))]
@@ -362,7 +432,9 @@ def write_plan(folder, faults, memories, design):
     with open(os.path.join(folder, "chest_mbist_nets.sv"), "w") as module:
         module.write("\n".join(lines))
     undetectable = sum(1 for fault in runs if fault["reason"])
-    print(f"mbist_faults: {len(faults)} faults, {len(runs)} to run ({undetectable} expected undetectable), "
+    exact = sum(1 for fault in runs if len(fault["expect"]) == 3)
+    print(f"mbist_faults: {len(faults)} faults, {len(runs)} to run ({undetectable} expected undetectable, "
+          f"{exact} with the element, word and bit of their first failure checked), "
           f"{len(faults) - len(runs)} tied, in {folder}")
 
 
@@ -415,7 +487,9 @@ def credit(args):
         verdict = re.search(rf"^chest_tb: mbist memory {memory} (detected|missed),", text, re.M)
         passed = re.search(r"^BENCH PASS\s*$", text, re.M) and "BENCH FAIL" not in text
         if not (planted and verdict and passed):
-            problems.append(f"fault {number} ({instance} {pin} {value}): the run failed or gave no verdict; see {log}")
+            error = re.search(r"^\[[ 0-9.]+ us\] ERROR (.*)$", text, re.M)
+            cause = f"the run failed ({error[1]})" if error else "the run failed or gave no verdict"
+            problems.append(f"fault {number} ({instance} {pin} {value}): {cause}; see {log}")
             continue
         outcome = verdict[1]
         counts[outcome] += 1
@@ -449,6 +523,38 @@ def credit(args):
         sys.exit(1)
 
 
+def mutant(args):
+    """Judge one mutant's fault runs: caught when a run fails, and never judged on a run without a verdict."""
+    rows = [line.strip() for line in open(os.path.join(args.out, "rows.txt"))]
+    failed, unjudged = [], []
+    for index, row in enumerate(rows):
+        number = re.search(r"\+fault=(\d+)", row)[1]
+        log = os.path.join(args.logs, f"{index}.log")
+        text = open(log).read() if os.path.exists(log) else ""
+        planted = re.search(rf"^chest_mbist_faults: fault {number}, (.*)$", text, re.M)
+        ending = re.search(r"^BENCH (PASS|FAIL)", text, re.M)
+        if not (planted and ending):
+            unjudged.append(f"fault {number}: the run gave no verdict; see {log}")
+        elif ending[1] == "FAIL":
+            error = re.search(r"^\[[ 0-9.]+ us\] ERROR (.*)$", text, re.M)
+            failed.append(f"fault {number} ({planted[1]}): {error[1] if error else 'BENCH FAIL'}")
+
+    # Show the runs that failed, then the verdict
+    for line in failed[:args.show]:
+        print(f"mbist_faults: {args.name}: {line}")
+    if len(failed) > args.show:
+        print(f"mbist_faults: {args.name}: {len(failed) - args.show} more runs failed")
+    for line in unjudged:
+        print(f"mbist_faults: {args.name}: FAIL {line}")
+    if unjudged or not rows:
+        print(f"mbist_faults: {args.name}: FAIL, {len(unjudged)} of {len(rows)} runs gave no verdict")
+        sys.exit(2)
+    if not failed:
+        print(f"mbist_faults: {args.name}: FAIL, not caught, all {len(rows)} runs passed")
+        sys.exit(1)
+    print(f"mbist_faults: {args.name}: caught by {len(failed)} of {len(rows)} runs")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -456,15 +562,17 @@ def main():
     planning.add_argument("--design", required=True)
     planning.add_argument("--models", required=True)
     planning.add_argument("--out", required=True)
-    planning.add_argument("--subset", action="store_true")
+    planning.add_argument("--set", choices=("full", "ci", "mutants"), default="full")
     crediting = commands.add_parser("credit")
     crediting.add_argument("--out", required=True)
     crediting.add_argument("--logs", required=True)
+    judging = commands.add_parser("mutant")
+    judging.add_argument("--name", required=True)
+    judging.add_argument("--out", required=True)
+    judging.add_argument("--logs", required=True)
+    judging.add_argument("--show", type=int, default=3)
     args = parser.parse_args()
-    if args.command == "plan":
-        plan(args)
-    else:
-        credit(args)
+    {"plan": plan, "credit": credit, "mutant": mutant}[args.command](args)
 
 
 if __name__ == "__main__":
