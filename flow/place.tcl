@@ -95,7 +95,11 @@ if {$text ne ""} {
 unset_case_analysis [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
+if {[info exists repair_max_wire]} {
+  repair_design -max_wire_length $repair_max_wire
+} else {
+  repair_design
+}
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # Give the SRAM inputs a branch of their own

@@ -38,3 +38,9 @@ set macro_clock_lag 0.10
 # one stays on the west edge.
 set south_feed_shares {0.12 0.37 0.62 0.87}
 set west_feed_shares {0.7}
+
+# Placement repair
+# Longest wire that the repair leaves without a repeater, in um. The repair put a
+# single buffer beside the driver of 1.7 to 1.9 mm scan_en branches to the read
+# gates of buffer 1's banks, whose slew reached 2.7 ns at the slow corner.
+set repair_max_wire 1200
