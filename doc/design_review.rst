@@ -8,7 +8,7 @@ A second review of the plan added findings S1 to S4.
 Revision 1.2 was reviewed in the same way against its plan and the design as built, which added
 findings R17 to R19, and release 1.3's power recovery added R20 to R23.
 The four-lane derivative was reviewed against its plan and the design as built, which added
-findings R24 to R26.
+findings R24 to R26, and release 1.5's production test added R27 to R31.
 
 .. list-table::
    :header-rows: 1
@@ -278,3 +278,63 @@ findings R24 to R26.
        The kept layout leaves 149 tracks over the reduced capacity on 143 edges, each within its
        full capacity, with the tightest area (102%) in the west arm's spine. The routing stage's
        global route has no overflow, and detailed routing ends with no violations
+   * - R27
+     - A multiplexer ahead of the pin registers does not reach most of them: the bank wrappers'
+       address and data registers sit behind gates enabled by the functional read and write,
+       the reference port's pin gate opens only on a bin read or a host access, the
+       derivative's read registers load on a flag that follows the functional read, and the
+       average memories run on the per-bin unit's gate. With the function idle, every test
+       access would use the last functional address and data, and the derivative's test could
+       pass without reading a word.
+     - high
+     - The controller drives each memory's request inputs (read, write of each half, address,
+       data) ahead of the wrapper's logic, so gates, mask and read flags follow the test. The
+       average banks and their pin and read registers have a gate of their own. Each wrapper
+       compares its read register with the expected word on the controller's strobe three
+       cycles after the read, so a register that does not load fails.
+     - ``make mbist-faults`` in both configurations: every read gate held shut (``read_clk``,
+       ``read_low_clk``, ``read_high_clk``, ``word_clk``) is reported on its memory; the bench
+       run ``mbist`` passes on the kit's SRAM models
+   * - R28
+     - An access costs 30 pJ (256x32) to 75 pJ (512x64) in the typical Liberty, so all 13
+       macros at once draw about 57 mW in the mainline and 82 mW in the derivative, against
+       virus powers of 23.97 and 63.35 mW, and the sign-off power run would average it away.
+     - high
+     - The memories run in groups, each judged by its access energy times 117.5 MHz plus a
+       power run of its window. The first groups of four banks drew 31 to 34 mW in the
+       mainline, because the per-bin unit's gate was open through the test; the per-bin unit now
+       stays stopped, and the mainline tests two banks, the reference or one average bank at a
+       time (nine groups, 522.9 us); the derivative keeps three groups (156.9 us).
+     - ``make mbist-power``: every group run on the final netlist and its power taken by the
+       layout tool and by OpenROAD; heaviest group 17.56 mW in the mainline (against 23.97 mW)
+       and 45.51 mW in the derivative (against 63.35 mW); ``make mbist-power-fault``
+   * - R29
+     - The derivative writes single points through the two halves of ``A_BM``, and every
+       reference write goes through the byte mask, while the test wrote with every mask bit high,
+       so a mask bit stuck at 1 passed.
+     - high
+     - Element 12 writes the complement of what each half holds through the first half of the
+       mask and then the second, reading the whole word after each, with alternate bytes for the
+       reference.
+     - ``make mbist-faults``: the derivative's ``mask_pin[0]`` and ``mask_pin[1]`` and the
+       reference's ``byte_enable[0]`` and ``byte_enable[1]`` held at 1 are reported on their
+       memories, as is every ``A_BM`` pin net forced to 0
+   * - R30
+     - The mainline's floorplan fixed 402 rows and stopped once cells and macros passed 53% of
+       the L, which left about 7,500 um2 for about 35,000 um2 of test logic, and the derivative's
+       script added rows, which would have broken its frozen outline.
+     - medium
+     - Both floorplans take the frozen die and notch from the flow settings and report the
+       utilization over the L, failing above 56%.
+     - ``make floorplan-headroom``, ``floorplan-ceiling-fault`` and ``floorplan-outline-fault``
+       in CI; the outlines equal release 1.1's and 1.4's, at 54.4% in both configurations
+   * - R31
+     - With ``scan_en`` low in capture, no capture pattern detects a scan data pin stuck, a scan
+       enable pin stuck at 0 or a fault in the ``scan_en`` tree, so a search under the capture
+       constraints would call about 13,700 mainline and 20,000 derivative faults redundant.
+     - medium
+     - Scan-path faults are detected by fault simulation of the chain flush, and a fault is
+       redundant only when its proof holds with ``test_mode`` and ``scan_en`` free, confirmed
+       by a second solver.
+     - the ATPG report's flush class; ``make atpg-validate-flush`` plants a stuck buffer of the
+       ``scan_en`` tree and requires the chain flush to fail on it

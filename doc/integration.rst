@@ -48,6 +48,39 @@ There are eight chains (``scan_in[i]`` to ``scan_out[i]``): chains 0 to 6 in the
 and chain 7 in the ``s_axi_aclk`` domain.
 Each ``scan_out`` is 0 while ``test_mode`` is 0.
 
+Production test
+~~~~~~~~~~~~~~~
+
+Since release 1.5 the block is tested in two parts: a memory test that the block runs itself, and
+stuck-at scan patterns for its logic.
+
+The memory test needs no pin of its own.
+The chip runs it through its own access to the AXI bus, in the functional mode at 117.5 MHz, as the
+interface specification's Memory test section describes: clear ``CTRL.ENABLE``, wait for
+``STATUS.BUSY`` to clear, write 0x1FFF_0001 to ``MBIST_CTRL``, poll ``MBIST_STATUS`` until
+``DONE``, then read ``PASS``, ``FAIL`` and ``MBIST_FAIL``.
+It takes 61,447 ``clk`` cycles (522.9 us) in the mainline and 18,439 (156.9 us) in the four-lane
+derivative.
+It runs the memories in groups so that the block never draws more than its power-virus power: the
+heaviest group draws 17.56 mW in the mainline and 45.51 mW in the derivative on the typical
+corner (``make mbist-power``).
+It overwrites every memory that it tests, so load the reference again afterwards; the next
+estimate starts a new field average.
+
+The scan patterns come from the project's own generator (``make atpg``, and ``make CONFIG=l4
+atpg`` for the derivative), which writes them to ``build/atpg/run/chest.patterns`` with the
+coverage report beside them.
+Generate them from the netlist of the release that you integrate, because the chains follow its
+placement.
+The file format and the test procedure that the patterns assume are in ``atpg/README.rst``: load
+with ``test_mode`` and ``scan_en`` high and both clocks pulsing in phase, capture with ``scan_en``
+low and one pulse of both clocks, and unload while the next pattern loads.
+The resets are pattern inputs in capture and must be high during shift.
+The macros are not tested by the patterns; the memory test covers them and the nets to their pins.
+``make atpg-validate`` replays the first patterns through the real chains in the gate-level
+simulator, plants detected faults and a stuck buffer of the ``scan_en`` tree, and requires the
+expected responses and mismatches.
+
 Port timing
 -----------
 
@@ -244,9 +277,20 @@ check-spares`` checks that every group is still whole, tied and clocked in the f
 Releases
 --------
 
-Release 1.4 adds the four-lane derivative (Four-lane derivative, below) and leaves the mainline
+Release 1.5 adds production test: the memory test and its three registers (``ID`` reads
+0x0003_0001 on the mainline and 0x0003_0004 on the derivative), and stuck-at patterns from the
+project's generator (Production test, above).
+Both configurations are laid out again with the test logic, on release 1.1's and release 1.4's
+outlines, macro rows, grids, feed points and spare groups, and their pin order files are
+unchanged, so the abstracts' pins do not move.
+Take every view of ``views/`` and ``views/l4/`` from the release that you integrate, and generate
+the scan patterns from its own netlist: the mainline's chains now hold 653 flip-flops in chains 0,
+1, 3 and 5, 652 in chains 2, 4 and 6 and 219 in chain 7, and the derivative's 966 in chains 0, 2
+and 4, 965 in chains 1, 3, 5 and 6 and 219 in chain 7.
+
+Release 1.4 added the four-lane derivative (Four-lane derivative, below) and left the mainline
 as release 1.3 built it: the one-lane netlist, layout, pins and views are release 1.3's, and
-``ID`` still reads 0x0002_0001 on the mainline and 0x0002_0004 on the derivative.
+``ID`` read 0x0002_0001 on the mainline and 0x0002_0004 on the derivative.
 
 Release 1.3 is a new layout of the whole block with revision 1.2's function, which draws less
 power at the same clock.
@@ -354,7 +398,7 @@ taps sooner (specification, Four-lane derivative).
 It has the mainline's top module, ports, clocks, resets, modes, port budgets, constraints and
 register map, so the sections above hold for it except where this section says otherwise.
 Its design description, ``design_l4.json``, sets ``CHEST_LANES`` to 4 for the RTL and for the
-testbench alike, and ``ID`` reads 0x0002_0004, where the mainline reads 0x0002_0001.
+testbench alike, and ``ID`` reads 0x0003_0004, where the mainline reads 0x0003_0001.
 You build every target of the derivative with ``CONFIG=l4`` on the make command line, which takes
 that design description, the sign-off configuration ``signoff/chest_l4.toml`` and the build folder
 ``build/l4/``.

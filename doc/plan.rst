@@ -852,7 +852,7 @@ demodulator that needs its taps sooner.
 You select it with the define ``CHEST_LANES``, which the derivative's design description sets to
 4 for the RTL and for the testbench alike.
 Without the define, ``LANES`` is 1 and you get the mainline.
-``ID[15:0]`` reads 4, so ``ID`` reads 0x0002_0004.
+``ID[15:0]`` reads 4, so ``ID`` reads 0x0003_0004 (0x0002_0004 in release 1.4).
 The ports, the registers and the taps are the mainline's bit for bit, because a butterfly
 computes the same result whichever lane runs it.
 The model and the test cases therefore serve both configurations, and only the working banks and

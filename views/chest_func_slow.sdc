@@ -46,8 +46,8 @@ set_load 0.020 [all_outputs]
 # The last layout's mean insertion delay to the registers at this corner,
 # and the register nearest that mean with its early and late arrivals under
 # the derates above, in ns:
-#   clk: mean 1.686 over 4365 registers, u_sequencer.win_log2[0]$_DFF_P_/CLK at 1.601 and 1.770
-#   s_axi_aclk: mean 1.646 over 212 registers, u_regs.set_sigma2[18]$_DFFE_PP_/CLK at 1.564 and 1.728
+#   clk: mean 1.711 over 4645 registers, u_capture.symbol_count[8]$_DFFE_PP_/CLK at 1.625 and 1.796
+#   s_axi_aclk: mean 1.659 over 227 registers, u_regs.host_wdata[20]$_DFFE_PP_/CLK at 1.576 and 1.742
 # Each input delay below is its budget plus the late arrival (-max) or the
 # early arrival (-min) at that register. Each output delay is its budget
 # less the early arrival (-max) or the late arrival (-min), moved back by
@@ -58,58 +58,48 @@ set_propagated_clock [all_clocks]
 
 # Symbol input
 set symbol_inputs [get_ports {sym_valid sym_first sym_i[*] sym_q[*]}]
-set_input_delay -clock clk -max 6.070 $symbol_inputs
-set_input_delay -clock clk -min 1.601 $symbol_inputs
+set_input_delay -clock clk -max 6.096 $symbol_inputs
+set_input_delay -clock clk -min 1.625 $symbol_inputs
 
 # Tap stream
-set_input_delay -clock clk -max 4.770 [get_ports tap_ready]
-set_input_delay -clock clk -min 1.601 [get_ports tap_ready]
+set_input_delay -clock clk -max 4.796 [get_ports tap_ready]
+set_input_delay -clock clk -min 1.625 [get_ports tap_ready]
 set tap_outputs [get_ports {tap_valid tap_data[*] tap_index[*]}]
-set_output_delay -clock clk -max 1.336 $tap_outputs
-set_output_delay -clock clk -min -1.708 $tap_outputs
+set_output_delay -clock clk -max 1.344 $tap_outputs
+set_output_delay -clock clk -min -1.765 $tap_outputs
 
 # AXI4-Lite slave and interrupt
 set axi_inputs [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready
   s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*] irq}]
-set_input_delay -clock s_axi_aclk -max 9.428 $axi_inputs
-set_input_delay -clock s_axi_aclk -min 1.564 $axi_inputs
-set_output_delay -clock s_axi_aclk -max 5.986 [get_ports {s_axi_rdata[16] s_axi_rdata[17] s_axi_rdata[18] s_axi_rdata[19] s_axi_rdata[20] s_axi_rdata[21] s_axi_rdata[24] s_axi_rdata[31]}]
-set_output_delay -clock s_axi_aclk -max 6.006 [get_ports {irq s_axi_arready s_axi_awready s_axi_bresp[0] s_axi_bresp[1] s_axi_bvalid s_axi_rdata[0] s_axi_rdata[1]
-  s_axi_rdata[2] s_axi_rdata[3] s_axi_rdata[4] s_axi_rdata[5] s_axi_rdata[6] s_axi_rdata[7] s_axi_rdata[8] s_axi_rdata[9]
-  s_axi_rdata[10] s_axi_rdata[11] s_axi_rdata[12] s_axi_rdata[13] s_axi_rdata[14] s_axi_rdata[15] s_axi_rdata[22] s_axi_rdata[23]
-  s_axi_rdata[25] s_axi_rdata[26] s_axi_rdata[27] s_axi_rdata[28] s_axi_rdata[29] s_axi_rdata[30] s_axi_rresp[0] s_axi_rresp[1]
-  s_axi_rvalid s_axi_wready}]
-set_output_delay -clock s_axi_aclk -min -1.598 [get_ports {irq s_axi_arready s_axi_awready s_axi_bresp[0] s_axi_bresp[1] s_axi_bvalid s_axi_rdata[0] s_axi_rdata[1]
-  s_axi_rdata[2] s_axi_rdata[3] s_axi_rdata[4] s_axi_rdata[5] s_axi_rdata[6] s_axi_rdata[7] s_axi_rdata[8] s_axi_rdata[9]
-  s_axi_rdata[10] s_axi_rdata[11] s_axi_rdata[12] s_axi_rdata[13] s_axi_rdata[14] s_axi_rdata[15] s_axi_rdata[22] s_axi_rdata[23]
-  s_axi_rdata[25] s_axi_rdata[26] s_axi_rdata[27] s_axi_rdata[28] s_axi_rdata[29] s_axi_rdata[30] s_axi_rresp[0] s_axi_rresp[1]
-  s_axi_rvalid s_axi_wready}]
-set_output_delay -clock s_axi_aclk -min -1.578 [get_ports {s_axi_rdata[16] s_axi_rdata[17] s_axi_rdata[18] s_axi_rdata[19] s_axi_rdata[20] s_axi_rdata[21] s_axi_rdata[24] s_axi_rdata[31]}]
+set_input_delay -clock s_axi_aclk -max 9.442 $axi_inputs
+set_input_delay -clock s_axi_aclk -min 1.576 $axi_inputs
+set_output_delay -clock s_axi_aclk -max 5.990 $axi_outputs
+set_output_delay -clock s_axi_aclk -min -1.608 $axi_outputs
 
 # Scan ports
 # Chains 0 to 6 shift on clk and chain 7 on s_axi_aclk. They carry no data in
 # this mode, and half a period each way keeps their paths timed.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock clk -max 6.020 $core_scan_in
-set_input_delay -clock clk -min 1.601 $core_scan_in
-set_output_delay -clock clk -max 2.649 $core_scan_out
-set_output_delay -clock clk -min -1.770 $core_scan_out
-set_input_delay -clock s_axi_aclk -max 10.238 [get_ports {scan_in[7]}]
-set_input_delay -clock s_axi_aclk -min 1.564 [get_ports {scan_in[7]}]
-set_output_delay -clock s_axi_aclk -max 6.946 [get_ports {scan_out[7]}]
-set_output_delay -clock s_axi_aclk -min -1.728 [get_ports {scan_out[7]}]
+set_input_delay -clock clk -max 6.046 $core_scan_in
+set_input_delay -clock clk -min 1.625 $core_scan_in
+set_output_delay -clock clk -max 2.625 $core_scan_out
+set_output_delay -clock clk -min -1.796 $core_scan_out
+set_input_delay -clock s_axi_aclk -max 10.252 [get_ports {scan_in[7]}]
+set_input_delay -clock s_axi_aclk -min 1.576 [get_ports {scan_in[7]}]
+set_output_delay -clock s_axi_aclk -max 6.934 [get_ports {scan_out[7]}]
+set_output_delay -clock s_axi_aclk -min -1.742 [get_ports {scan_out[7]}]
 
 # Resets
 # Both reset pins are asserted asynchronously and only enter their domain's
 # two-flop synchronizer. The input delays give their paths a clock, so that
 # they count as constrained, and s_axi_aresetn keeps the AXI port budget.
-set_input_delay -clock clk -max 1.770 [get_ports rst_n]
-set_input_delay -clock clk -min 1.601 [get_ports rst_n]
-set_input_delay -clock s_axi_aclk -max 9.428 [get_ports s_axi_aresetn]
-set_input_delay -clock s_axi_aclk -min 1.564 [get_ports s_axi_aresetn]
+set_input_delay -clock clk -max 1.796 [get_ports rst_n]
+set_input_delay -clock clk -min 1.625 [get_ports rst_n]
+set_input_delay -clock s_axi_aclk -max 9.442 [get_ports s_axi_aresetn]
+set_input_delay -clock s_axi_aclk -min 1.576 [get_ports s_axi_aresetn]
 # Bound rst_n to one core period, ignoring clock latency, because it enters a
 # synchronizer that takes any arrival time.
 set_max_delay 8.51 -ignore_clock_latency -from [get_ports rst_n]

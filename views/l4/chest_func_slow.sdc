@@ -46,8 +46,8 @@ set_load 0.020 [all_outputs]
 # The last layout's mean insertion delay to the registers at this corner,
 # and the register nearest that mean with its early and late arrivals under
 # the derates above, in ns:
-#   clk: mean 2.128 over 6623 registers, u_lane[2].u_twiddle.cos_address[8]$_DFF_P_/CLK at 2.021 and 2.234
-#   s_axi_aclk: mean 1.942 over 212 registers, u_regs.host_wdata[22]$_DFFE_PP_/CLK at 1.845 and 2.039
+#   clk: mean 2.198 over 6911 registers, u_buf1_bank3.mask_pin[0]$_DFF_P_/CLK at 2.088 and 2.308
+#   s_axi_aclk: mean 2.084 over 227 registers, u_regs.set_win_start[5]$_DFFE_PP_/CLK at 1.980 and 2.188
 # Each input delay below is its budget plus the late arrival (-max) or the
 # early arrival (-min) at that register. Each output delay is its budget
 # less the early arrival (-max) or the late arrival (-min), moved back by
@@ -58,48 +58,48 @@ set_propagated_clock [all_clocks]
 
 # Symbol input
 set symbol_inputs [get_ports {sym_valid sym_first sym_i[*] sym_q[*]}]
-set_input_delay -clock clk -max 6.534 $symbol_inputs
-set_input_delay -clock clk -min 2.021 $symbol_inputs
+set_input_delay -clock clk -max 6.608 $symbol_inputs
+set_input_delay -clock clk -min 2.088 $symbol_inputs
 
 # Tap stream
-set_input_delay -clock clk -max 5.234 [get_ports tap_ready]
-set_input_delay -clock clk -min 2.021 [get_ports tap_ready]
+set_input_delay -clock clk -max 5.308 [get_ports tap_ready]
+set_input_delay -clock clk -min 2.088 [get_ports tap_ready]
 set tap_outputs [get_ports {tap_valid tap_data[*] tap_index[*]}]
-set_output_delay -clock clk -max 0.923 $tap_outputs
-set_output_delay -clock clk -min -2.179 $tap_outputs
+set_output_delay -clock clk -max 0.860 $tap_outputs
+set_output_delay -clock clk -min -2.256 $tap_outputs
 
 # AXI4-Lite slave and interrupt
 set axi_inputs [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready
   s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*] irq}]
-set_input_delay -clock s_axi_aclk -max 9.739 $axi_inputs
-set_input_delay -clock s_axi_aclk -min 1.845 $axi_inputs
-set_output_delay -clock s_axi_aclk -max 5.688 $axi_outputs
-set_output_delay -clock s_axi_aclk -min -1.873 $axi_outputs
+set_input_delay -clock s_axi_aclk -max 9.888 $axi_inputs
+set_input_delay -clock s_axi_aclk -min 1.980 $axi_inputs
+set_output_delay -clock s_axi_aclk -max 5.547 $axi_outputs
+set_output_delay -clock s_axi_aclk -min -2.015 $axi_outputs
 
 # Scan ports
 # Chains 0 to 6 shift on clk and chain 7 on s_axi_aclk. They carry no data in
 # this mode, and half a period each way keeps their paths timed.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock clk -max 6.484 $core_scan_in
-set_input_delay -clock clk -min 2.021 $core_scan_in
-set_output_delay -clock clk -max 2.229 $core_scan_out
-set_output_delay -clock clk -min -2.234 $core_scan_out
-set_input_delay -clock s_axi_aclk -max 10.549 [get_ports {scan_in[7]}]
-set_input_delay -clock s_axi_aclk -min 1.845 [get_ports {scan_in[7]}]
-set_output_delay -clock s_axi_aclk -max 6.665 [get_ports {scan_out[7]}]
-set_output_delay -clock s_axi_aclk -min -2.039 [get_ports {scan_out[7]}]
+set_input_delay -clock clk -max 6.558 $core_scan_in
+set_input_delay -clock clk -min 2.088 $core_scan_in
+set_output_delay -clock clk -max 2.162 $core_scan_out
+set_output_delay -clock clk -min -2.308 $core_scan_out
+set_input_delay -clock s_axi_aclk -max 10.698 [get_ports {scan_in[7]}]
+set_input_delay -clock s_axi_aclk -min 1.980 [get_ports {scan_in[7]}]
+set_output_delay -clock s_axi_aclk -max 6.530 [get_ports {scan_out[7]}]
+set_output_delay -clock s_axi_aclk -min -2.188 [get_ports {scan_out[7]}]
 
 # Resets
 # Both reset pins are asserted asynchronously and only enter their domain's
 # two-flop synchronizer. The input delays give their paths a clock, so that
 # they count as constrained, and s_axi_aresetn keeps the AXI port budget.
-set_input_delay -clock clk -max 2.234 [get_ports rst_n]
-set_input_delay -clock clk -min 2.021 [get_ports rst_n]
-set_input_delay -clock s_axi_aclk -max 9.739 [get_ports s_axi_aresetn]
-set_input_delay -clock s_axi_aclk -min 1.845 [get_ports s_axi_aresetn]
+set_input_delay -clock clk -max 2.308 [get_ports rst_n]
+set_input_delay -clock clk -min 2.088 [get_ports rst_n]
+set_input_delay -clock s_axi_aclk -max 9.888 [get_ports s_axi_aresetn]
+set_input_delay -clock s_axi_aclk -min 1.980 [get_ports s_axi_aresetn]
 # Bound rst_n to one core period, ignoring clock latency, because it enters a
 # synchronizer that takes any arrival time.
 set_max_delay 8.51 -ignore_clock_latency -from [get_ports rst_n]

@@ -6,11 +6,14 @@ engine over two ping-pong buffers, divides by a reference spectrum that firmware
 impulse response against a noise floor, averages the channel over fields and hands the equalizer
 1,024 MMSE taps on a valid/ready stream.
 An AXI4-Lite slave holds the settings and the reference.
-The block has about 28,000 synthesized cells, 13 SRAM macros and two related clocks, with full scan.
-Clock gates stop the units and the register groups that are idle, so the block draws 23.97 mW in
+The block has about 31,000 synthesized cells, 13 SRAM macros and two related clocks, with full scan.
+Clock gates stop the units and the register groups that are idle, so the block draws 24.8 mW in
 its power-virus window at 117.5 MHz.
+For production test, a memory test built into the block runs March C- over all 13 SRAMs through
+their functional ports, and the project's own generator writes stuck-at scan patterns for the
+logic (`atpg/`).
 
-The same RTL builds a second configuration, the four-lane derivative (`LANES = 4`, about 58,000
+The same RTL builds a second configuration, the four-lane derivative (`LANES = 4`, about 63,000
 cells with eight 256x64 working banks), which hands over its taps 10,045 cycles after the last
 field-sync symbol where the one-lane mainline takes 25,405.
 `make CONFIG=l4 ...` builds it from `design_l4.json` into `build/l4`, with its own outline,
@@ -27,21 +30,18 @@ by `make ir-map`, and `doc/spares.png` shows the 36 spare groups over the placed
 
 ## Status
 
-Release 1.4 is commit e2c5d66: it adds the four-lane derivative and keeps the mainline as
-release 1.3 built it (`runs/11_four_lanes.rst`).
-At `LANES = 1` the synthesized netlist is byte-identical to release 1.3's, and
-`make equivalence-release` proves the mainline's RTL equal to release 1.3's netlist.
-The testbench now takes `LANES` from the design description and prints the `ID` that it reads;
-its bench data and checkers stay locked.
-From a clean clone of e2c5d66, `make signoff` gave SIGNOFF PASS on `signoff/chest.toml` (31
-passed, with the power goal of 25.5 mW) and on `signoff/chest_l4.toml` (31 passed, with its
-outline and exact latency as goals), and every own check of each passed, in 68.2 minutes.
-The mainline's synthesized netlist and repaired DEF there are identical to release 1.3's.
-`signoff run --release` then passed on both with nothing pending (31 each; 9.1 and 16.2
-minutes), and `--record` wrote the derivative's figures into `runs/signoff.csv` beside the
-mainline's, whose figures it renewed in the same clean clone.
-The mainline's figures below come from that run; the derivative's from its recorded sign-off run
-(`runs/11_four_lanes.rst`) unless a row names another.
+Release 1.5 (production test) is in progress on main and is not yet a release: neither
+configuration has had its clean-clone `make signoff` or `--release` run.
+It adds the memory test (`MBIST_CTRL`, `MBIST_STATUS`, `MBIST_FAIL`; `ID` version 3), the
+stuck-at generator with its gate-level validation, and new layouts of both configurations on
+their frozen outlines, pins, grids and feed points (`runs/12_production_test.rst`).
+The figures below come from whole sign-off runs in the working build at commit 0da465c's layout
+(the mainline's with `--record`), and from the own checks run beside them.
+The mainline's run gave SIGNOFF OPEN: 29 checks passed, and its mutant check (24 of 30 caught,
+26 needed) stands in `tb/pending` with each survivor's reason.
+Release 1.4 (commit e2c5d66) is the last release; its figures are in `runs/11_four_lanes.rst`.
+Since the register map grew, the proof of the mainline's RTL against release 1.3's netlist no
+longer applies, and `make signoff` no longer runs it (`make equivalence-release`).
 
 | Release | Commit | What changed | Record |
 | --- | --- | --- | --- |
@@ -60,80 +60,87 @@ named). The testbench is no longer locked, so its release 1.3 version no longer 
 first three. Their records were made against the lock of their time.
 `views/` holds the mainline's hand-off views, and `views/l4/` the derivative's.
 
-Targets of the mainline (`LANES = 1`, `signoff/chest.toml`):
+Targets of the mainline (`LANES = 1`, `signoff/chest.toml`), from the whole sign-off run of
+this session and the own checks beside it:
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Power in the power-virus window | at most 25.5 mW (release 1.1: 29.15 mW) | 23.97 mW: clock 4.00, flip-flops 9.71, logic 4.80, macros 5.46 | sign-off `power`, `goals`; `make power-groups` |
-| Core clock, setup | 8.51 ns at slow, 0.25 ns uncertainty, 5% OCV; +0.55 ns after the repair stage | +0.987 ns slack (func, slow, extracted); release 1.1 +0.761 | sign-off `slack` |
-| Hold, both modes | met at every corner, 0.05 ns uncertainty; +0.10 ns after the repair stage | +0.144 ns slack (fast, both modes) | sign-off `slack` |
-| AXI clock | 17.02 ns, 0.5 ns setup uncertainty, 0.3 ns offset to `clk` | met in the same run | sign-off `slack` |
-| Scan shift | 20 MHz | +22.951 ns setup slack (slow) | sign-off `slack` |
-| Clock skew, every sink with the SRAMs | at most 0.6 ns | 0.537 ns slow, 0.337 typical, 0.213 fast, both modes | `make skew` |
-| Static IR drop at 1.25 times power-virus power | under 24 mV per rail | VDD 4.34 mV, VSS 4.74 mV | `make ir-map` |
-| Clock gates | test input on `scan_en`, no gate bare or over eight loads, macro controls free-running | 37 gates, 4,080 gated flip-flops, 39 macro control pins free-running or behind their macro's own gate | `make gate-check`, `make gate-check-fault` |
-| Latency, last sync symbol to last tap | at most 28,000 cycles; exactly as the specification's Latency section gives | 25,405 cycles in the workload run; 142 estimates checked exactly | testbench |
-| Size | about 31,000 cells, at most 62,000 | 28,195 synthesized cells and 432 spare cells at `LANES = 1` | sign-off `size` |
-| Outline and pins | release 1.1's outline, grid, feed points, spare groups and pin order | 1,999.20 x 1,527.12 um, the same feed points, 36 groups, pin order file equal to release 1.1's | sign-off `goals`, `rebuilt`; `make check-floorplan` |
-| Utilization over the L | 53% at RTL freeze | 52.7% synthesized | `make check-floorplan` |
-| Pins | every signal pin on the edge it faces | all 199 within 0.005 um, in the layout and the abstract | `make check-abstract` |
-| Abstract at chip level | a chip router connects every pin without crossing the L | 199 nets, 0 markers, no chip shape over the L | `make chip-trial` |
-| DRC (main and extra rules), LVS, antennas, routing, parasitics | clean | clean | sign-off `drc`, `lvs`, `antenna`, `routing`, `parasitics` |
-| Equivalence | netlists equal to the RTL | synthesized, placed and final netlists equal to the RTL, `x` not relaxed | sign-off `equiv`, `rtl`; `make equivalence`, `make equivalence-final` |
-| Testbench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; 99.83% and 98.93%; 28 of 30 and 15 of 20 | sign-off `bench`, `coverage`, `mutants` |
-| Internal rules of the seven mutants that sign-off's bench misses | every rule holds, every mutant caught | 11 runs pass; 8 of 8 mutants caught | `make rules`, `make rules-faults` |
-| Scan chains | eight, every chain shifts | 4 x 613, 3 x 612 and 204 flip-flops, all shift | `make scan-shift` |
-| Nothing on TopMetal2 or in the notch | none | none, in the GDS and in the LEF abstract | `make topmetal`, `make check-abstract` |
-| Hand-off constraints | port slack equal to the sign-off constraints' within 10 ps | within 10 ps | `make sdc-compare` |
-
-Targets of the four-lane derivative (`LANES = 4`, `signoff/chest_l4.toml`), from its recorded
-sign-off run and own checks at commit e2c5d66's layout:
-
-| Target | Specification | Measured | Run |
-| --- | --- | --- | --- |
-| Latency, last sync symbol to last tap | at most 28,000 cycles; exactly 10,045 in the workload run | 10,045 cycles, checked exactly in 3 of 3 estimates | testbench, sign-off `goals` |
-| Core clock, setup | as the mainline; +0.55 ns after the repair stage | +0.789 ns slack (func, slow, extracted) | sign-off `slack` |
-| Hold, both modes | +0.10 ns after the repair stage | +0.149 ns slack (fast, both modes) | sign-off `slack` |
-| Clock skew, every sink with the SRAMs | at most 0.6 ns; first tree 0.45 ns at slow | 0.321 ns slow, 0.261 typical, 0.211 fast, both modes | `make CONFIG=l4 skew` |
-| Static IR drop at 1.25 times its own power-virus power | under 24 mV per rail | VDD 7.93 mV, VSS 8.33 mV at 1.25 times 63.35 mW | `make CONFIG=l4 ir-map` |
-| Power in the power-virus window | reported, no goal | 63.35 mW: clock 8.94, flip-flops 21.87, logic 13.42, macros 19.12 | sign-off `power`; `make CONFIG=l4 power-groups` |
-| Size | about 54,000 cells, at most 108,000 | 58,316 synthesized cells (sign-off), 58,329 at the first synthesis | sign-off `size` |
-| Outline | frozen at RTL freeze, 53% over the L | 3,119.52 x 1,527.12 um, 52.8% | sign-off `goals`; `make CONFIG=l4 check-floorplan` |
-| First global route | no overflow before detailed routing | none in the routing stage; 149 tracks within raw capacity at placement | `runs/11_four_lanes.rst` |
-| Clock gates | as the mainline, one gate per half word in the bank wrappers | 56 gates, 6,083 gated flip-flops | `make CONFIG=l4 gate-check`, `gate-check-fault` |
-| Scan | eight chains, full scan | 7 chains of 924 or 925 and one of 204 flip-flops, all shift | `make CONFIG=l4 scan-shift` |
-| Spares | the mainline's density per cell | 74 groups | `make CONFIG=l4 check-floorplan`, `check-spares` |
+| Power in the power-virus window | at most 25.5 mW | 24.77 mW: clock 4.52, flip-flops 9.95, logic 4.86, macros 5.43 | sign-off `power`, `goals` |
+| Core clock, setup | 8.51 ns at slow, 0.25 ns uncertainty, 5% OCV; +0.55 ns after the repair stage | +0.920 ns slack (slow, extracted) | sign-off `slack` |
+| Hold, both modes | +0.10 ns after the repair stage | +0.151 ns slack (fast, both modes) | sign-off `slack` |
+| Scan shift | 20 MHz | +23.676 ns setup slack (slow) | sign-off `slack` |
+| Clock skew, every sink with the SRAMs | at most 0.6 ns; first tree 0.45 ns at slow | 0.276 ns slow, 0.184 typical, 0.140 fast, both modes (release 1.4: 0.537 slow) | `make skew`, `make skew-first-tree` |
+| Static IR drop at 1.25 times power-virus power | under 24 mV per rail | VDD 4.59 mV, VSS 5.95 mV at 1.25 times 24.77 mW | sign-off `ir`; `make ir-map` |
+| Memory test | every word and bit of the 13 SRAMs; each group under the virus power | 9 groups, 61,447 cycles (522.9 us); heaviest group 17.56 mW against 23.97 mW | testbench `mbist`; `make mbist-power` |
+| Memory test faults | every macro pin net at 0 and 1, cell, coupling and address faults, stuck read gates, mask nets at 1: each reported on its memory | 2,944 detected, 1,221 undetectable by design (listed), 1,655 tied; first failure exact where the fault decides it | `make mbist-faults`, `make mbist-mutants` |
+| Stuck-at coverage | test coverage at least 98%, fault coverage at least 95% | MAIN_ATPG | `make atpg`, `make atpg-validate` |
+| Read registers and comparators | within 100 um of their SRAM's pins | registers 19.8 um, comparator cells 66.6 um at most | `make read-registers-final` |
+| Latency, last sync symbol to last tap | at most 28,000 cycles; exactly as the specification gives | 25,405 cycles in the workload run, unchanged | testbench |
+| Size | about 31,000 cells, at most 62,000 | 31,691 synthesized cells (sign-off), 31,067 in the flow's synthesis | sign-off `size` |
+| Outline and pins | release 1.1's outline, grid, feed points, spare groups and pin order | the same, 36 groups, pin order file equal to release 1.1's | sign-off `goals`, `rebuilt` |
+| Utilization over the frozen L | at most 56% (the plan: about 54%) | 54.3% | `make check-floorplan`, `make floorplan-headroom` |
 | DRC (main and extra rules), LVS, antennas, routing | clean | clean | sign-off `drc`, `lvs`, `antenna`, `routing` |
-| Equivalence | netlists equal to the RTL | synthesized, placed and final netlists equal | sign-off `equiv`, `rtl`; `make CONFIG=l4 equivalence-final` |
-| Testbench, coverage, mutants | all runs pass; 90%; 26 of 30 and 14 of 20 | 12 of 12; 99.83% and 98.93%; 30 of 30 and 15 of 20 | sign-off `bench`, `coverage`, `mutants` |
-| Rule runs at four lanes | `ID` 0x0002_0004 in every run, fail without the define | 11 runs pass; the define fault fails as it must; 8 of 8 rule faults caught | `make CONFIG=l4 rules`, `rules-define-fault`, `rules-faults` |
-| Abstract at chip level | every pin connected without crossing the L | 199 nets, 0 markers | `make CONFIG=l4 chip-trial` |
+| Equivalence | netlists equal to the RTL | synthesized and final netlists equal | sign-off `equiv`, `rtl`; `make equivalence-final` |
+| Testbench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; 99.86% and 99.32%; **24 of 30** and 14 of 20 (in `tb/pending`) | sign-off `bench`, `coverage`, `mutants` |
+| Clock gates | test input on `scan_en`, none bare, macro controls free-running | 48 gates over 4,360 flip-flops; 39 macro control pins free-running or behind their macro's own gate | `make gate-check`, `make gate-check-fault` |
+| Scan chains | eight, every chain shifts | 4 x 653, 3 x 652 and 219 flip-flops, all shift | `make scan-shift` |
+
+Targets of the four-lane derivative (`LANES = 4`, `signoff/chest_l4.toml`), from its whole
+sign-off run of this session and the own checks beside it:
+
+| Target | Specification | Measured | Run |
+| --- | --- | --- | --- |
+| Latency, last sync symbol to last tap | at most 28,000 cycles; exactly 10,045 in the workload run | 10,045 cycles | testbench, sign-off `goals` |
+| Core clock, setup | +0.55 ns after the repair stage | L4_SETUP | sign-off `slack` |
+| Hold, both modes | +0.10 ns after the repair stage | L4_HOLD | sign-off `slack` |
+| Clock skew, every sink with the SRAMs | at most 0.6 ns | 0.344 ns slow, 0.230 typical, 0.157 fast, both modes | `make CONFIG=l4 skew` |
+| Static IR drop at 1.25 times its own power-virus power | under 24 mV per rail | L4_IR | sign-off `ir`; `make CONFIG=l4 ir-map` |
+| Power in the power-virus window | reported, no goal | L4_POWER | sign-off `power` |
+| Memory test | as the mainline | 3 groups, 18,439 cycles (156.9 us); heaviest group 45.44 mW against 63.35 mW | testbench `mbist`; `make CONFIG=l4 mbist-power` |
+| Memory test faults | as the mainline | 4,736 detected, 1,749 undetectable by design (listed), 1,919 tied | `make CONFIG=l4 mbist-faults`, `mbist-mutants` |
+| Stuck-at coverage | test coverage at least 98%, fault coverage at least 95% | L4_ATPG | `make CONFIG=l4 atpg`, `atpg-validate` |
+| Read registers and comparators | within 100 um of their SRAM's pins | registers 19.8 um, comparator cells 65.7 um at most | `make CONFIG=l4 read-registers-final` |
+| Size | at most 108,000 cells | L4_CELLS | sign-off `size` |
+| Outline | frozen: 3,119.52 x 1,527.12 um | the same, 54.3% over the L | sign-off `goals`; `make CONFIG=l4 check-floorplan` |
+| DRC (main and extra rules), LVS, antennas, routing | clean | L4_DRC | sign-off `drc`, `lvs`, `antenna`, `routing` |
+| Testbench, coverage, mutants | all runs pass; 90%; 26 of 30 and 14 of 20 | L4_FUNC | sign-off `bench`, `coverage`, `mutants` |
+| Clock gates | as the mainline | 67 gates over 6,371 flip-flops | `make CONFIG=l4 gate-check`, `gate-check-fault` |
+| Scan | eight chains, full scan | 4 x 966, 3 x 965 and 219 flip-flops, all shift | `make CONFIG=l4 scan-shift` |
 
 ## What is open
 
-- The derivative's configuration has no power goal: release 1.3's 25.5 mW goal is the one-lane
-  design's, and four lanes draw 63.35 mW in their shorter window. Its drop is signed off at 1.25
-  times that power.
-- Sign-off's `rtl` check leaves 1,017 of 23,520 compare points of the derivative to random
-  simulation; the project's equivalence job proves them all.
+- Release 1.5 is not recorded: the clean-clone `make signoff` of both configurations (with the
+  full fault runs, the generator and its validation), `--release` on both and the README's
+  release row are still to run. `--release` cannot pass while the mainline's mutant row stands.
+- The mainline's sign-off mutant check catches 24 of 30, where 26 are needed. Three survivors
+  change only the lowest failing bit that a memory failure reports, which a fault-free memory
+  never produces and the sign-off bench, which may not reach inside the design, cannot plant;
+  `make mbist-mutants` shows the fault runs catching them. The other three change only power,
+  add reads that no output uses, or make one write after reset that every estimate overwrites
+  (`tb/pending`, `runs/12_production_test.rst`).
+- The memory test's group powers are judged against release 1.4's virus powers (23.97 and
+  63.35 mW); the check reads a sign-off report only when its Liberty view matches the layout's.
+- The test logic takes 39,400 um2 in the mainline, over the plan's 35,000 um2; both outlines
+  still hold it (54.3% over the L, under the 56% ceiling).
+- Faults on macro pins that the memory test cannot see (the `A_BIST_*` pins while `A_BIST_EN`
+  is low, `A_DLY`, `A_MEN` and `A_REN` held at 1) stay undetected in the stuck-at figures, with
+  the testbench's reason for each.
+- The stuck-at figures leave out the faults that a tie cell holds at their stuck value, because
+  they leave the netlist as it is; the report gives the fault coverage with them counted too.
+- Transition faults are not covered.
+- The derivative's placement-stage global route reads 1,233 tracks over its reduced capacity,
+  against 149 in release 1.4, with the read registers fixed beside their SRAMs; the routing
+  stage has no overflow.
+- The derivative's configuration has no power goal; four lanes draw about 64 mW in their window,
+  and the drop is signed off at 1.25 times that power.
 - `LANES = 2` is neither built nor checked.
-- The plan puts each bank's read register within 100 um of its pins, and no check held the
-  layouts to it. Measured on the repaired layouts, the farthest load of a bank's `A_DOUT` pins
-  lies 116 to 208 um from its pin in the derivative and 72 to 183 um in the mainline; the read
-  paths keep their setup margin (`runs/11_four_lanes.rst`).
-
-- Seven mutants survive sign-off's mutant check. Each breaks an internal rule that the
-  specification states, and `make rules-faults` shows an assertion of `make rules` catching
-  each one, but the sign-off bench may not bind assertions inside the design, so its score does
-  not count them.
+- Seven mutants of release 1.3's logic survive sign-off's mutant check where they are drawn;
+  `make rules-faults` shows an assertion catching each one.
 - Two faults of revision 1.2's logic pass the testbench, because neither changes a port: the
   capture-start stretch's first stage without its reset, and a capture start that ignores the
   core reset. Equivalence with the RTL covers the netlists (`runs/09_start_irq.rst`).
-- Release 1.3's skew margin is smaller than release 1.1's: 0.537 ns at the slow corner against
-  the 0.6 ns bound, because the gated subtrees start at leaves of the root tree.
 - The gate check accepts inverter pairs on `scan_en`, which the repair uses as buffers, and the
-  average memories' control registers behind the per-bin unit's gate, which also clocks those
-  memories (`doc/floorplan.rst`, Checks).
+  average memories' control registers behind their own gate, which also clocks those memories.
 - The settings snapshot, the bank pins and the reference pins load while reset is set. Nothing
   reads them before the next capture or access loads them again, which the testbench shows only
   at the ports (`doc/plan.rst`, Register clock gates).
@@ -145,10 +152,9 @@ sign-off run and own checks at commit e2c5d66's layout:
   ATSC standard's section on the data field sync; the standard's own text was not found in
   stored documentation, so they are not confirmed against it.
 - The chip trial's layout was not run through the kit's DRC deck.
-- Sign-off's `rtl` check leaves 413 of 15,950 compare points to 20,000 random cycles; the
-  project's equivalence job proves them all.
-- The per-bin unit is larger than planned (13,364 cells with its macros against 8,000), and the
-  derivative's crossbar (12,454 cells) makes it 8% larger than its plan of 54,000 cells.
+- Sign-off's `rtl` check leaves some compare points to 20,000 random cycles; the project's
+  equivalence job proves them all.
+- The per-bin unit is larger than planned (13,364 cells with its macros against 8,000).
 
 ## Using the repository
 
@@ -158,16 +164,23 @@ installed sign-off command `signoff`, which is the project's sign-off.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: for the mainline, model tests, testbench with coverage and mutants, the rule assertions, the layout through the repair stage with the floorplan check and its spare fault, equivalence, the early sign-off, the chip trial, the clock gate check and its faults, and the scan shift; for the derivative, its lock, design and bench checks, rule runs and their define fault, and its flow through placement with the floorplan check, equivalence and early sign-off |
+| `make ci` | the test command: for the mainline, model tests, testbench with coverage and mutants, the rule assertions, the layout through the repair stage with the floorplan check and its spare fault, equivalence, the early sign-off, the chip trial, the clock gate check and its faults, and the scan shift; for the derivative, its lock, design and bench checks, rule runs and their define fault, and its flow through placement with the floorplan check, equivalence and early sign-off; for both, the memory test's group probe, short fault runs and mutants, the generator's own tests, the read registers at placement and the floorplan's headroom and faults |
 | `make CONFIG=l4 TARGET` | any target below for the four-lane derivative (`design_l4.json`, `signoff/chest_l4.toml`, `build/l4`, `doc/l4`, `views/l4`) |
 | `make cases` | writes the test cases from the reference model |
 | `make function` | testbench, coverage and mutants through `signoff` |
 | `make synth`, `make place` | synthesis and the flow through placement |
-| `make rules`, `make rules-faults` | the internal rule assertions over eleven testbench runs, and each surviving mutant caught by its assertion |
+| `make rules`, `make rules-faults` | the internal rule assertions over twelve testbench runs, and each surviving mutant caught by its assertion |
 | `make eco`, `make eco-plant` | the post-route repair, and the same stage on a planted hold miss |
 | `make final` | clock tree, routing, repair, GDS, SPEF, Liberty, LEF abstract and constraints under `build/final/` |
 | `make signoff` | everything from a clean checkout for the mainline and then the derivative: each one's whole sign-off run, hand-off folder and own checks (`make signoff-config` does one configuration) |
-| `make equivalence-release` | the mainline's RTL proved equal to release 1.3's netlist, synthesized from commit 00e264e |
+| `make equivalence-release` | the mainline's RTL against release 1.3's netlist, synthesized from commit 00e264e (no longer equal since release 1.5's registers) |
+| `make mbist-groups`, `make mbist-faults`, `make mbist-faults-ci` | the memory test with a probe on every macro's enables, and every macro pin net and array fault planted in turn (the full set, or a short one for CI), writing the credit file for the generator |
+| `make mbist-mutants` | four mutants of the failure report, each caught by the fault runs |
+| `make mbist-power`, `make mbist-power-fault` | each memory test group's power on the final layout against the virus power, and four broken inputs that must fail |
+| `make atpg`, `make atpg-test` | stuck-at patterns and coverage of the final netlist (with `ATPG_CREDIT` set to the fault runs' credit file), and the generator's own tests |
+| `make atpg-validate` | the first patterns through the real chains in the gate-level simulator, 64 planted detected faults, a stuck `scan_en` buffer against the flush, and bad inputs that must fail |
+| `make read-registers-final`, `make skew-first-tree` | read registers and comparators within 100 um of their SRAMs, and the tree within 0.45 ns |
+| `make floorplan-headroom`, `make floorplan-ceiling-fault`, `make floorplan-outline-fault` | the frozen outline with more cell area, and the floorplan's failures above the ceiling and on a wider die |
 | `make rules-define-fault` | at `CONFIG=l4`: one rule run compiled without the lanes define, which must fail on the `ID` it reads |
 | `make bench` | lock, design and testbench checks through `signoff` |
 | `make handoff` | after a sign-off run: the hand-off folder with timing reports and the drop map, checked |
@@ -193,8 +206,9 @@ pin order), which every whole sign-off run proves equal to the ones built from t
   the four-lane derivative's mapping, latency and size.
 - `doc/interface.rst`: ports, streams, registers and what happens where requests meet.
 - `doc/floorplan.rst`: the outline, macro rows, pins, power grid, spare cells and margins.
-- `doc/integration.rst`: what the chip must provide, the abstract, the spares, the hand-off files
-  and the metal fill.
+- `doc/integration.rst`: what the chip must provide, the production test, the abstract, the
+  spares, the hand-off files and the metal fill.
+- `atpg/README.rst`: the stuck-at generator, its fault model and the pattern file format.
 - `doc/design_review.rst`: the review's findings and the tests that cover them.
 - `runs/`: the table of runs and a record of each run that decided something.
 - `tools/README.rst`: the tools, their versions and which one runs each step.
