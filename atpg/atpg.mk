@@ -6,6 +6,7 @@ SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 ATPG_BUILD ?= $(BUILD_DIR)/atpg
 ATPG_NETLIST ?= $(BUILD_DIR)/final/chest.v
 ATPG_CREDIT ?=
+ATPG_CREDIT_REASONS ?= $(if $(ATPG_CREDIT),$(wildcard $(dir $(ATPG_CREDIT))faults.txt))
 ATPG_THREADS ?= 8
 ATPG_SEED ?= 1
 ATPG_CELL_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -43,4 +44,5 @@ atpg-test: $(ATPG_BIN) $(ATPG_UNIT_TESTS)
 # Patterns and coverage of the configuration's final netlist
 atpg: $(ATPG_BIN) $(ATPG_NETLIST)
 	$(ATPG_BIN) $(foreach lib,$(ATPG_LIBERTY),--liberty $(lib)) --netlist $(ATPG_NETLIST) \
-	  --out $(ATPG_BUILD)/run --threads $(ATPG_THREADS) --seed $(ATPG_SEED) $(if $(ATPG_CREDIT),--credit $(ATPG_CREDIT))
+	  --out $(ATPG_BUILD)/run --threads $(ATPG_THREADS) --seed $(ATPG_SEED) $(if $(ATPG_CREDIT),--credit $(ATPG_CREDIT)) \
+	  $(if $(ATPG_CREDIT_REASONS),--credit-reasons $(ATPG_CREDIT_REASONS))

@@ -68,8 +68,8 @@ Word evaluate_node(const Circuit& circuit, const Node& node, const Word* values,
   switch (node.kind) {
     case NodeKind::FlopOutput: return evaluate_flop_output(circuit, node.flop, *node.expr, slots, states[node.flop]);
     case NodeKind::Capture: return evaluate_capture(circuit, circuit.flops[node.flop], slots, states[node.flop]);
-    case NodeKind::Output:
-    case NodeKind::MacroInput: return slots[0];
+    case NodeKind::Output: return slots[0];
+    case NodeKind::MacroInput: return macro_input_value(slots, static_cast<int>(count));
     default: return evaluate_expr(*node.expr, slots);
   }
 }
@@ -408,14 +408,47 @@ void Circuit::build(const Netlist& netlist, const CellLibrary& library, const Ci
       }
       flops.push_back(flop);
     } else if (type.kind == CellKind::BlackBox) {
+      auto input_net = [&](int lib_pin) {
+        int net = net_at(lib_pin);
+        return nets[net].clock ? nets[net].enable_net : net;
+      };
+
+      // Pair each port pin with its BIST twin, which the macro takes instead while the port's BIST_EN is 1
+      std::vector<int> twin(cell.pin_count, -1), select(cell.pin_count, -1);
+      for (int enable = 0; enable < cell.pin_count; enable++) {
+        const std::string& name = type.pins[enable];
+        const std::string suffix = "BIST_EN";
+        if (name.size() < suffix.size() || name.compare(name.size() - suffix.size(), suffix.size(), suffix) != 0) continue;
+        std::string prefix = name.substr(0, name.size() - suffix.size());
+        for (int lib_pin = 0; lib_pin < cell.pin_count; lib_pin++) {
+          const std::string& bist = type.pins[lib_pin];
+          if (lib_pin == enable || bist.compare(0, prefix.size() + 5, prefix + "BIST_") != 0) continue;
+          auto functional = type.pin_index.find(prefix + bist.substr(prefix.size() + 5));
+          if (functional == type.pin_index.end() || type.directions[functional->second] != PinDirection::Input) continue;
+          twin[functional->second] = lib_pin;
+          select[functional->second] = enable;
+          twin[lib_pin] = functional->second;
+          twin[enable] = enable;
+        }
+      }
       for (int lib_pin = 0; lib_pin < cell.pin_count; lib_pin++) {
         const Pin& pin = pins[pin_of(lib_pin)];
         if (pin.output || pin.net < 0) continue;
         Node node;
         node.kind = NodeKind::MacroInput;
         node.cell = cell_number;
-        node.in_nets = {nets[pin.net].clock ? nets[pin.net].enable_net : pin.net};
-        node.in_pins = {pin_of(lib_pin)};
+        if (select[lib_pin] >= 0) {
+          for (int part : {select[lib_pin], twin[lib_pin], lib_pin}) {
+            node.in_nets.push_back(input_net(part));
+            node.in_pins.push_back(pin_of(part));
+          }
+          selected_pins += 2;
+        } else if (twin[lib_pin] >= 0) {
+          continue;
+        } else {
+          node.in_nets = {input_net(lib_pin)};
+          node.in_pins = {pin_of(lib_pin)};
+        }
         nodes.push_back(node);
       }
     }
@@ -525,6 +558,75 @@ void Circuit::build(const Netlist& netlist, const CellLibrary& library, const Ci
 
   trace_chains();
   number_in_order();
+  find_ties();
+  attribute_modules();
+}
+
+// Nets that a tie cell or a netlist constant holds, directly or through buffers and inverters
+void Circuit::find_ties() {
+  tie_value.assign(nets.size(), -1);
+  for (size_t n = 0; n < nets.size(); n++) {
+    if (nets[n].source == NetSource::Zero) tie_value[n] = 0;
+    if (nets[n].source == NetSource::One) tie_value[n] = 1;
+  }
+  for (int n : order) {
+    const Node& node = nodes[n];
+    if (node.kind != NodeKind::Logic) continue;
+    const auto& steps = node.expr->steps;
+    int value = -1;
+    if (node.in_nets.empty()) {
+      Word constant = evaluate_expr(*node.expr, nullptr);
+      value = word_equal(constant, kOne) ? 1 : word_equal(constant, kZero) ? 0 : -1;
+    } else if (node.in_nets.size() == 1 && tie_value[node.in_nets[0]] >= 0 && steps[0].op == Expr::Var) {
+      if (steps.size() == 1) value = tie_value[node.in_nets[0]];
+      else if (steps.size() == 2 && steps[1].op == Expr::Not) value = 1 - tie_value[node.in_nets[0]];
+    }
+    if (value >= 0) tie_value[node.out_net] = static_cast<int8_t>(value);
+  }
+}
+
+// Put each cell without a hierarchy prefix in the module that most of its readers belong to, and failing
+// that in its drivers' module
+void Circuit::attribute_modules() {
+  std::vector<bool> placed(cells.size());
+  for (size_t c = 0; c < cells.size(); c++) placed[c] = cells[c].name.find('.') != std::string::npos;
+  std::vector<int> votes(modules.size());
+  auto place = [&](int cell, const std::vector<int>& neighbours) {
+    std::fill(votes.begin(), votes.end(), 0);
+    int best = -1;
+    for (int other : neighbours) {
+      if (other < 0 || other == cell || !placed[other]) continue;
+      int module = cells[other].module;
+      votes[module]++;
+      if (best < 0 || votes[module] > votes[best] || (votes[module] == votes[best] && module < best)) best = module;
+    }
+    if (best < 0) return;
+    cells[cell].module = best;
+    placed[cell] = true;
+    attributed_cells++;
+  };
+
+  // Work back from the registers and macros
+  std::vector<int> neighbours;
+  for (auto it = order.rbegin(); it != order.rend(); ++it) {
+    const Node& node = nodes[*it];
+    if (node.cell < 0 || placed[node.cell]) continue;
+    neighbours.clear();
+    for (int reader : nets[node.out_net].readers) neighbours.push_back(nodes[reader].cell);
+    place(node.cell, neighbours);
+  }
+
+  // Then forward from the drivers, for logic that feeds only ports
+  for (int n : order) {
+    const Node& node = nodes[n];
+    if (node.cell < 0 || placed[node.cell]) continue;
+    neighbours.clear();
+    for (int net : node.in_nets) {
+      if (nets[net].driver_node >= 0) neighbours.push_back(nodes[nets[net].driver_node].cell);
+      else if (nets[net].driver_pin >= 0) neighbours.push_back(pins[nets[net].driver_pin].cell);
+    }
+    place(node.cell, neighbours);
+  }
 }
 
 // Number nodes in level order and nets by their drivers, so that simulation walks memory forward

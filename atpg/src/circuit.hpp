@@ -33,6 +33,11 @@ inline uint64_t word_differ(Word good, Word faulty) { return (good.z & faulty.o)
 
 Word evaluate_expr(const Expr& expr, const Word* slots);
 
+// A macro input node reads its pin alone, or the BIST enable, the BIST twin and the pin
+inline Word macro_input_value(const Word* slots, int count) {
+  return count == 1 ? slots[0] : word_mux(slots[0], slots[1], slots[2]);
+}
+
 enum class NodeKind : uint8_t {
   Logic,        // combinational cell output
   FlopOutput,   // flop output after its asynchronous clear and preset
@@ -40,7 +45,7 @@ enum class NodeKind : uint8_t {
   ClockGate,    // clock enable through an integrated clock gate
   Output,       // primary output (observed)
   Capture,      // flop state after the capture edge (observed for chain flops)
-  MacroInput    // macro input pin (observed only in redundancy proofs)
+  MacroInput    // macro input as the macro selects it (observed only in redundancy proofs)
 };
 
 struct Node {
@@ -167,6 +172,9 @@ class Circuit {
   std::vector<int> outputs;          // output port bits, sorted by name (indices into port_bits)
   int test_mode_net = -1, scan_enable_net = -1;
   std::vector<int> reset_nets;
+  std::vector<int8_t> tie_value;     // per net: the value that a tie holds it at, or -1
+  int selected_pins = 0;             // macro input pins behind a BIST port selection
+  int attributed_cells = 0;          // cells without a hierarchy prefix given a module
   int max_level = 0;
   int longest_chain = 0;
   int ignored_cells = 0;
@@ -180,6 +188,8 @@ class Circuit {
   const Expr* keep(Expr expr);
   void trace_chains();
   void number_in_order();
+  void find_ties();
+  void attribute_modules();
 };
 
 // Evaluate one node over the given net values and flop states

@@ -238,9 +238,11 @@ MiterResult Encoder::run(int fault, ProofMode mode, int64_t conflict_limit, Test
     queue.push_back(node);
   };
   if (site.output) {
+    // A macro output drives its net without a node
     int driver = circuit_.pin_driver[pin];
-    if (driver >= 0) {
-      site_net = circuit_.nodes[driver].out_net;
+    if (driver >= 0) site_net = circuit_.nodes[driver].out_net;
+    else if (site.net >= 0 && circuit_.nets[site.net].source == NetSource::Macro) site_net = site.net;
+    if (site_net >= 0) {
       faulty_stamp_[site_net] = stamp_;
       faulty_rail_[site_net] = forced;
       for (int reader : circuit_.nets[site_net].readers) visit(reader);
@@ -334,6 +336,9 @@ MiterResult Encoder::run(int fault, ProofMode mode, int64_t conflict_limit, Test
       const Flop& flop = circuit_.flops[node.flop];
       good_value = rail_capture(flop, good_slots, state);
       faulty_value = rail_capture(flop, faulty_slots_values, state);
+    } else if (node.kind == NodeKind::MacroInput && node.in_nets.size() == 3) {
+      good_value = rail_mux(good_slots[0], good_slots[1], good_slots[2]);
+      faulty_value = rail_mux(faulty_slots_values[0], faulty_slots_values[1], faulty_slots_values[2]);
     } else {
       good_value = good_slots[0];
       faulty_value = faulty_slots_values[0];
@@ -357,7 +362,7 @@ MiterResult Encoder::run(int fault, ProofMode mode, int64_t conflict_limit, Test
   clause(differences);
 
   recorded_vars_ = solver.var_count();
-  result.result = solver.solve({}, conflict_limit);
+  result.result = solver.solve({}, conflict_limit, propagation_limit_);
   if (result.result == SatResult::Satisfiable && cube) {
     cube->inputs.clear();
     cube->states.clear();

@@ -34,6 +34,8 @@ class Encoder {
   // Only the fault's activation: a stuck value that the site can never leave
   MiterResult activation(int fault, int64_t conflict_limit, bool record);
   void dump(const std::string& path, const std::vector<std::string>& comments) const;
+  // Work limit of each search that follows, in assigned literals (0: none)
+  void set_propagation_limit(int64_t limit) { propagation_limit_ = limit; }
 
  private:
   struct Rail {
@@ -65,6 +67,7 @@ class Encoder {
   Lit true_ = 0;
   Rail constant_[3];  // zero, one, unknown
   bool record_ = false;
+  int64_t propagation_limit_ = 0;
   std::vector<std::vector<Lit>> recorded_;
   int recorded_vars_ = 0;
 

@@ -32,10 +32,10 @@ namespace {
 
 struct Options {
   std::vector<std::string> liberty;
-  std::string netlist, top = "chest", out, credit, z3 = "z3";
+  std::string netlist, top = "chest", out, credit, credit_reasons, z3 = "z3";
   int threads = 1;
   uint64_t seed = 1;
-  int64_t conflicts = 2000, retry_conflicts = 50000, proof_conflicts = 200000;
+  int64_t conflicts = 2000, retry_conflicts = 50000, retry_propagations = 20000000, proof_conflicts = 200000;
   int random_blocks = 400;
   double compaction_seconds = 180;
   double test_coverage_target = 98.0, fault_coverage_target = 95.0;
@@ -48,10 +48,12 @@ void usage() {
       "usage: atpg --liberty FILE [--liberty FILE ...] --netlist FILE --out DIR [options]\n"
       "  --top NAME              top module (chest)\n"
       "  --credit FILE           memory test results for macro pin nets\n"
+      "  --credit-reasons FILE   memory test fault list with the reason of each fault it cannot show\n"
       "  --threads N             worker threads (1)\n"
       "  --seed N                random seed (1)\n"
       "  --conflicts N           conflict limit of a test search (2000)\n"
       "  --retry-conflicts N     conflict limit of the second search (50000)\n"
+      "  --retry-propagations N  propagation limit of the second search (20000000)\n"
       "  --proof-conflicts N     conflict limit of a redundancy proof (200000)\n"
       "  --random-blocks N       most blocks of 64 random patterns (400)\n"
       "  --compaction-seconds S  time for pattern compaction (180)\n"
@@ -72,11 +74,13 @@ Options parse_options(int argc, char** argv) {
     else if (arg == "--top") options.top = value();
     else if (arg == "--out") options.out = value();
     else if (arg == "--credit") options.credit = value();
+    else if (arg == "--credit-reasons") options.credit_reasons = value();
     else if (arg == "--z3") options.z3 = value();
     else if (arg == "--threads") options.threads = std::stoi(value());
     else if (arg == "--seed") options.seed = std::stoull(value());
     else if (arg == "--conflicts") options.conflicts = std::stoll(value());
     else if (arg == "--retry-conflicts") options.retry_conflicts = std::stoll(value());
+    else if (arg == "--retry-propagations") options.retry_propagations = std::stoll(value());
     else if (arg == "--proof-conflicts") options.proof_conflicts = std::stoll(value());
     else if (arg == "--random-blocks") options.random_blocks = std::stoi(value());
     else if (arg == "--compaction-seconds") options.compaction_seconds = std::stod(value());
@@ -138,7 +142,7 @@ class Engine {
   std::vector<bool> simulate_patterns(const std::vector<const Pattern*>& list, std::vector<int>& targets,
                                       std::vector<int>* first = nullptr);
   void prepare_simulators();
-  void run_flush();
+  void run_flush(bool after_capture);
   void run_random();
   void run_search(int64_t limit, bool retry);
   void run_proofs();
@@ -158,6 +162,7 @@ class Engine {
   std::vector<Pattern> patterns_;
   std::vector<std::unique_ptr<FaultSimulator>> simulators_;
   std::vector<std::unique_ptr<Encoder>> encoders_;
+  std::unique_ptr<FlushSimulator> flush_;
   std::vector<uint8_t> capture_untestable_;
   std::vector<int> first_pattern_;  // per group: the first pattern that detects it
   enum ProofKind : uint8_t { NoProof, HeldSite, Unobserved, Miter };
@@ -169,13 +174,14 @@ class Engine {
 
   // Figures for the report
   int flush_cycles_ = 0;
-  size_t flush_candidates_ = 0, flush_full_ = 0, flush_masked_ = 0, flush_constant_start_ = 0, flush_detected_ = 0, flush_cone_nodes_ = 0;
+  size_t flush_candidates_ = 0, flush_cone_ = 0, flush_masked_ = 0, flush_whole_by_capture_ = 0, flush_whole_simulated_ = 0;
+  size_t flush_constant_start_ = 0, flush_detected_ = 0, flush_cone_nodes_ = 0;
   size_t random_tried_ = 0, random_kept_ = 0, random_detected_ = 0;
   size_t searched_ = 0, search_tests_ = 0, search_untestable_ = 0, search_aborted_ = 0, search_mismatch_ = 0;
   size_t retried_ = 0;
   size_t proof_tried_ = 0, proof_unsat_ = 0, proof_sat_ = 0, proof_unknown_ = 0, proof_simulated_ = 0;
   size_t z3_confirmed_ = 0, z3_refused_ = 0;
-  size_t activation_redundant_ = 0;
+  size_t macro_redundant_ = 0;
   size_t patterns_before_compaction_ = 0;
   int compaction_passes_ = 0;
 };
@@ -228,24 +234,45 @@ std::vector<bool> Engine::simulate_patterns(const std::vector<const Pattern*>& l
   return useful;
 }
 
-void Engine::run_flush() {
-  phase("flush");
-  FlushSimulator flush(circuit_, faults_);
-  flush_cycles_ = flush.cycles();
-  flush_cone_nodes_ = flush.cone_nodes();
+void Engine::run_flush(bool after_capture) {
+  phase(after_capture ? "flush after capture" : "flush");
+  if (!flush_) {
+    flush_ = std::make_unique<FlushSimulator>(circuit_, faults_);
+    flush_cycles_ = flush_->cycles();
+    flush_cone_nodes_ = flush_->cone_nodes();
+    flush_candidates_ = flush_->candidates().size();
+    say(format("flush: %d cycles of 0011 on every scan input, %zu nodes in the shift cone, %zu nodes holding its "
+               "constants, %zu candidate faults, %zu held at their stuck value by the shift",
+               flush_cycles_, flush_cone_nodes_, flush_->holding_nodes(), flush_candidates_, flush_->skipped()));
+  }
+  const FlushSimulator& flush = *flush_;
   const auto& candidates = flush.candidates();
-  flush_candidates_ = candidates.size();
-  say(format("flush: %d cycles of 0011 on every scan input, %zu nodes in the shift cone, %zu candidate faults, "
-             "%zu held at their stuck value by the shift",
-             flush_cycles_, flush_cone_nodes_, candidates.size(), flush.skipped()));
 
-  // Batches of 64, kept apart by how much of the netlist they need; first from an unknown start state,
-  // then what is left from the two constant ones
+  // Faults confined to the shift cone go first; those that reach the whole netlist wait for capture and
+  // are simulated only where capture leaves them undetected
   std::vector<int> lists[3];
-  for (size_t c = 0; c < candidates.size(); c++) lists[flush.reach(static_cast<int>(c))].push_back(static_cast<int>(c));
-  flush_full_ = lists[FlushSimulator::Whole].size();
-  flush_masked_ = lists[FlushSimulator::ConeAndMasked].size();
+  for (size_t c = 0; c < candidates.size(); c++) {
+    FlushSimulator::Reach reach = flush.reach(static_cast<int>(c));
+    if ((reach == FlushSimulator::Whole) != after_capture) continue;
+    FaultClass result = faults_.groups[candidates[c].first].result;
+    if (after_capture && result != FaultClass::Undetected && result != FaultClass::Aborted) {
+      flush_whole_by_capture_++;
+      continue;
+    }
+    lists[reach].push_back(static_cast<int>(c));
+  }
+  std::stable_sort(lists[FlushSimulator::Cone].begin(), lists[FlushSimulator::Cone].end(),
+                   [&](int a, int b) { return flush.outputs(a) < flush.outputs(b); });
+  if (after_capture) flush_whole_simulated_ = lists[FlushSimulator::Whole].size();
+  else flush_cone_ = lists[FlushSimulator::Cone].size() + lists[FlushSimulator::ConeAndMasked].size();
+  flush_masked_ += lists[FlushSimulator::ConeAndMasked].size();
+  size_t total = lists[0].size() + lists[1].size() + lists[2].size();
+  say(format("flush: %zu candidates %s", total, after_capture ? "in the whole netlist that capture left undetected"
+                                                                 : "in the shift cone"));
+
+  // Batches of 64 from an unknown start state, then what is left from the two constant ones
   auto started = std::chrono::steady_clock::now();
+  size_t detected_here = 0;
   for (int pass = 0; pass < 2; pass++) {
     std::vector<std::vector<int>> batches;
     for (auto& list : lists) {
@@ -269,14 +296,13 @@ void Engine::run_flush() {
         int c = batches[b][i];
         if (!((detected[b] >> i) & 1)) continue;
         faults_.groups[candidates[c].first].result = FaultClass::Flush;
-        (pass ? flush_constant_start_ : flush_detected_)++;
+        detected_here++;
+        if (pass) flush_constant_start_++;
       }
     }
   }
-  flush_detected_ += flush_constant_start_;
-  say(format("flush: %zu of %zu candidates detected, %zu of them only from both constant start states (%zu with "
-             "logic that they unmask, %zu in the whole netlist)",
-             flush_detected_, candidates.size(), flush_constant_start_, flush_masked_, flush_full_));
+  flush_detected_ += detected_here;
+  say(format("flush: %zu of %zu detected, %.0f s", detected_here, total, seconds_since(started)));
 }
 
 void Engine::run_random() {
@@ -318,6 +344,7 @@ void Engine::run_search(int64_t limit, bool retry) {
   }
   size_t total = order.size();
   say(format("search: %zu faults, conflict limit %lld", total, static_cast<long long>(limit)));
+  for (auto& encoder : encoders_) encoder->set_propagation_limit(retry ? options_.retry_propagations : 0);
   // Rounds of a fixed size, so that the patterns do not depend on the thread count
   const size_t round = 384;
   size_t position = 0, done = 0, rounds = 0;
@@ -382,6 +409,7 @@ void Engine::run_search(int64_t limit, bool retry) {
                seconds_since(started)));
   }
   if (retry) retried_ = total;
+  for (auto& encoder : encoders_) encoder->set_propagation_limit(0);
 }
 
 void Engine::confirm_proofs(const std::vector<int>& groups) {
@@ -491,35 +519,45 @@ void Engine::run_proofs() {
     }
   }
 
-  // Macro pin nets: redundant only where the site can never leave its stuck value
+  // Macro pin nets: the same miter, in which each macro observes the inputs that its port selection takes;
+  // what it does not prove redundant is left to the credit
   std::vector<int> macro_groups;
   for (size_t g = 0; g < faults_.groups.size(); g++)
-    if (faults_.groups[g].macro) macro_groups.push_back(static_cast<int>(g));
+    if (faults_.groups[g].result == FaultClass::Macro) macro_groups.push_back(static_cast<int>(g));
   std::vector<SatResult> macro_outcome(macro_groups.size());
   parallel_for(static_cast<int>(macro_groups.size()), options_.threads, [&](int i, int thread) {
     int g = macro_groups[i];
     const FaultGroup& group = faults_.groups[g];
-    MiterResult result = encoders_[thread]->activation(group.representative, options_.proof_conflicts, true);
+    std::string path = options_.out + "/redundant/g" + std::to_string(g) + ".cnf";
+    std::string name = "stuck-at " + std::to_string(fault_value(group.representative)) + " on " +
+                       circuit_.pin_name(fault_pin(group.representative));
+    Encoder& encoder = *encoders_[thread];
+    MiterResult result = encoder.activation(group.representative, options_.proof_conflicts, true);
+    if (result.result == SatResult::Unsatisfiable) {
+      encoder.dump(path, {name, "activation only: the site holds the stuck value for every input, state and macro output"});
+      proof_kind_[g] = HeldSite;
+    } else {
+      result = encoder.run(group.representative, ProofMode::Free, options_.proof_conflicts, nullptr, true);
+      if (result.result == SatResult::Unsatisfiable) {
+        encoder.dump(path, {name, "miter with test_mode, scan_en, inputs, flop states and macro outputs free;",
+                            "observed: outputs, every flop's next state and every macro input as its port selection takes it"});
+        proof_kind_[g] = result.observed == 0 ? Unobserved : Miter;
+      }
+    }
     macro_outcome[i] = result.result;
-    if (result.result == SatResult::Unsatisfiable)
-      encoders_[thread]->dump(options_.out + "/redundant/g" + std::to_string(g) + ".cnf",
-                              {"stuck-at " + std::to_string(fault_value(group.representative)) + " on " +
-                                   circuit_.pin_name(fault_pin(group.representative)),
-                               "activation only: the site holds the stuck value for every input, state and macro output"});
   });
   for (size_t i = 0; i < macro_groups.size(); i++) {
     FaultGroup& group = faults_.groups[macro_groups[i]];
     if (macro_outcome[i] == SatResult::Unsatisfiable) {
       proved.push_back(macro_groups[i]);
-      proof_kind_[macro_groups[i]] = HeldSite;
-      activation_redundant_++;
+      macro_redundant_++;
     } else {
       group.result = faults_.credited[macro_groups[i]] ? FaultClass::Bist : FaultClass::Macro;
     }
   }
-  say(format("proof: %zu proved redundant by the miter, %zu macro pin faults by their constant site, %zu testable "
-             "outside capture, %zu open; confirming with %s",
-             proof_unsat_, activation_redundant_, proof_sat_, proof_unknown_, options_.z3.c_str()));
+  say(format("proof: %zu proved redundant, %zu macro pin faults proved redundant, %zu testable outside capture, "
+             "%zu open; confirming with %s",
+             proof_unsat_, macro_redundant_, proof_sat_, proof_unknown_, options_.z3.c_str()));
   confirm_proofs(proved);
   say(format("proof: %zu confirmed, %zu not confirmed", z3_confirmed_, z3_refused_));
 }
@@ -629,14 +667,18 @@ void Engine::write_patterns(const std::string& path) {
 void Engine::write_faults(const std::string& path) {
   FILE* file = std::fopen(path.c_str(), "w");
   if (!file) throw std::runtime_error("cannot write " + path);
-  std::fprintf(file, "# Every stuck-at fault of %s: pin, stuck value, class, collapsed group, and for a capture\n"
-               "# fault the first pattern that detects it\n", circuit_.design.c_str());
+  std::fprintf(file, "# Every stuck-at fault of %s: pin, stuck value, class, collapsed group, for a capture fault\n"
+               "# the first pattern that detects it, and for an uncredited macro fault the memory test's reason\n",
+               circuit_.design.c_str());
   for (size_t f = 0; f < faults_.group_of.size(); f++) {
     int g = faults_.group_of[f];
     if (g < 0) continue;
+    const FaultGroup& group = faults_.groups[g];
     std::string first = first_pattern_[g] >= 0 ? std::to_string(first_pattern_[g]) : "-";
-    std::fprintf(file, "%s %d %s %d %s\n", circuit_.pin_name(fault_pin(static_cast<int>(f))).c_str(),
-                 fault_value(static_cast<int>(f)), class_name(faults_.groups[g].result), g, first.c_str());
+    std::string reason;
+    if (group.result == FaultClass::Macro && group.reason >= 0) reason = " " + faults_.reasons[group.reason];
+    std::fprintf(file, "%s %d %s %d %s%s\n", circuit_.pin_name(fault_pin(static_cast<int>(f))).c_str(),
+                 fault_value(static_cast<int>(f)), class_name(group.result), g, first.c_str(), reason.c_str());
   }
   if (std::fclose(file) != 0) throw std::runtime_error("cannot write " + path);
 }
@@ -668,18 +710,24 @@ int Engine::write_report(const std::string& path) {
     uncollapsed[group.result] += group.members.size();
     by_module[group.module][group.result]++;
   }
-  auto coverage = [&](std::map<FaultClass, size_t>& counts, bool credit, double& test, double& fault) {
+
+  // Tied faults are outside the fault list unless tied_undetected counts them as undetected
+  auto coverage = [&](std::map<FaultClass, size_t>& counts, bool credit, bool tied_undetected, double& test, double& fault) {
     size_t all = 0;
-    for (auto& [c, n] : counts) all += n;
+    for (auto& [c, n] : counts)
+      if (c != FaultClass::Tied || tied_undetected) all += n;
     size_t detected = counts[FaultClass::Capture] + counts[FaultClass::Flush] + (credit ? counts[FaultClass::Bist] : 0);
     test = percent(detected, all - counts[FaultClass::Redundant]);
     fault = percent(detected, all);
     return detected;
   };
-  double test_credit, fault_credit, test_plain, fault_plain, test_uncollapsed, fault_uncollapsed;
-  size_t detected = coverage(collapsed, true, test_credit, fault_credit);
-  coverage(collapsed, false, test_plain, fault_plain);
-  coverage(uncollapsed, true, test_uncollapsed, fault_uncollapsed);
+  double test_credit, fault_credit, test_plain, fault_plain, test_tied, fault_tied, test_uncollapsed, fault_uncollapsed;
+  size_t detected = coverage(collapsed, true, false, test_credit, fault_credit);
+  coverage(collapsed, false, false, test_plain, fault_plain);
+  coverage(collapsed, true, true, test_tied, fault_tied);
+  coverage(uncollapsed, true, false, test_uncollapsed, fault_uncollapsed);
+  size_t tied = collapsed[FaultClass::Tied];
+  size_t listed = faults_.groups.size() - tied;
   size_t longest = static_cast<size_t>(circuit_.longest_chain);
   size_t count = patterns_.size();
   size_t cycles = (count + 1) * longest + count;
@@ -702,14 +750,20 @@ int Engine::write_report(const std::string& path) {
   std::string lengths;
   for (const auto& chain : circuit_.chains) lengths += (lengths.empty() ? "" : " ") + std::to_string(chain.flops.size());
   add("Chain lengths: " + lengths);
-  add(format("Faults: %zu uncollapsed (stuck-at 0 and 1 on %zu cell pins), %zu collapsed", faults_.uncollapsed,
-             faults_.uncollapsed / 2, faults_.groups.size()));
+  add(format("Faults: %zu uncollapsed (stuck-at 0 and 1 on %zu cell pins), %zu collapsed, of which %zu are tied",
+             faults_.uncollapsed, faults_.uncollapsed / 2, faults_.groups.size(), tied));
+  add(format("Fault list: %zu collapsed faults (%zu uncollapsed), the tied ones left out", listed,
+             faults_.uncollapsed - uncollapsed[FaultClass::Tied]));
   add("");
   add("Collapsing: faults of one cell that give it the same faulty function (buffer and inverter input and");
   add("output, a controlling input of AND, NAND, OR, NOR and the complex gates with the output value it forces);");
   add("the driver and the single reader of a net without fanout that is not an output; on the clock tree,");
   add("stuck-at 0 and 1 of a pin, and the input and output of a clock buffer or clock gate, which all stop the");
   add("same flip-flops.");
+  add("Tied: a fault whose site, a tie cell's output net or any pin on it, is held at the stuck value by the tie,");
+  add("directly or through buffers and inverters (netlist constants count as ties), leaves the netlist's function");
+  add("as it is and is no fault. A collapsed group is tied when one of its faults is, because all its faults give");
+  add("the same faulty function. Tied groups are left out of both coverage figures and listed in faults.txt.");
   add("");
   add("Capture: test_mode 1, scan_en 0, scan inputs unknown, both clocks pulsed once; a clock gate follows its");
   add("enable; an asserted asynchronous reset acts before the capture edge; macro outputs and flip-flops outside");
@@ -719,58 +773,83 @@ int Engine::write_report(const std::string& path) {
   add("inputs 0, observed on the scan outputs once each chain's length has passed, when the tester compares.");
   add("It runs from an unknown state; a fault that this leaves undetected counts when runs from an all-0 and an");
   add("all-1 start both show it (a flip-flop that stops shifting holds its unknown start value). A stuck clock");
-  add("net or pin stops the flip-flops below it.");
+  add("net or pin stops the flip-flops below it. Faults confined to the shift cone are simulated before capture,");
+  add("and faults that can reach the rest of the netlist only where capture leaves them undetected.");
   add("Redundant: the miter of the fault is unsatisfiable with test_mode, scan_en, every input, every flip-flop");
   add("state and every macro output free, observing the outputs, every flip-flop's next state and every macro");
-  add("input pin; each proof is written in DIMACS and confirmed by a second solver. A fault on a macro pin net is");
-  add("redundant only where its site can never leave the stuck value.");
+  add("input as the macro's port selection takes it; each proof is written in DIMACS and confirmed by a second");
+  add("solver.");
+  add("Macro port selection: an SRAM takes A_BIST_ADDR, A_BIST_DIN, A_BIST_BM, A_BIST_MEN, A_BIST_WEN, A_BIST_REN");
+  add("and A_BIST_CLK in place of A_ADDR, A_DIN, A_BM, A_MEN, A_WEN, A_REN and A_CLK while A_BIST_EN is 1, so the");
+  add(format("miter observes A_BIST_EN ? A_BIST_x : A_x for each pair (%d pins) and A_DLY alone. Its outputs are",
+             circuit_.selected_pins));
+  add("unknown in capture and free in the miter.");
   add("Macro pin nets: every fault on a net that reaches a macro pin (clock excepted), and the macro pins");
-  add("themselves, counts as detected only where the memory test's credit file names the net and value.");
+  add("themselves, counts as detected only where the memory test's credit file names the net and value, and as");
+  add("redundant only where its miter is unsatisfiable.");
   add(options_.credit.empty() ? "Credit file: none given" : format("Credit file: %s, %d lines", options_.credit.c_str(), credit_lines_));
+  add(options_.credit_reasons.empty() ? "Reasons of the memory test's undetectable faults: none given"
+                                      : "Reasons of the memory test's undetectable faults: " + options_.credit_reasons);
   add("");
   add("Class          Collapsed  Uncollapsed");
   for (FaultClass c : order) add(format("%-12s %11zu %12zu", class_name(c), collapsed[c], uncollapsed[c]));
+  add(format("%-12s %11zu %12zu", "fault list", listed, faults_.uncollapsed - uncollapsed[FaultClass::Tied]));
+  add(format("%-12s %11zu %12zu", "tied", tied, uncollapsed[FaultClass::Tied]));
   add(format("%-12s %11zu %12zu", "all", faults_.groups.size(), faults_.uncollapsed));
-  size_t by_proof[4] = {0, 0, 0, 0};
-  for (size_t g = 0; g < faults_.groups.size(); g++)
-    if (faults_.groups[g].result == FaultClass::Redundant) by_proof[proof_kind_[g]]++;
-  add(format("Redundant groups: %zu with a site held at the stuck value (ties and what they hold), %zu without a",
+  size_t by_proof[4] = {0, 0, 0, 0}, macro_redundant = 0;
+  for (size_t g = 0; g < faults_.groups.size(); g++) {
+    if (faults_.groups[g].result != FaultClass::Redundant) continue;
+    by_proof[proof_kind_[g]]++;
+    macro_redundant += faults_.groups[g].macro;
+  }
+  add(format("Redundant groups: %zu with a site that logic holds at the stuck value, %zu without a path to an",
              by_proof[HeldSite], by_proof[Unobserved]));
-  add(format("path to an observed point (open outputs), %zu by the whole miter", by_proof[Miter]));
+  add(format("observed point, %zu by the whole miter; %zu of them on macro pin nets", by_proof[Miter], macro_redundant));
   add("");
-  add("Coverage (collapsed)         Test      Fault");
-  add(format("with the memory test      %7.2f%%  %7.2f%%", test_credit, fault_credit));
-  add(format("without it                %7.2f%%  %7.2f%%", test_plain, fault_plain));
-  add(format("uncollapsed, with it      %7.2f%%  %7.2f%%", test_uncollapsed, fault_uncollapsed));
-  add("Test coverage is detected over all faults but the proved redundant; fault coverage is detected over all.");
+  add("Coverage (collapsed)                    Test      Fault");
+  add(format("with the memory test                 %7.2f%%  %7.2f%%", test_credit, fault_credit));
+  add(format("without it                           %7.2f%%  %7.2f%%", test_plain, fault_plain));
+  add(format("with it, tied counted as undetected  %7.2f%%  %7.2f%%", test_tied, fault_tied));
+  add(format("uncollapsed, with it                 %7.2f%%  %7.2f%%", test_uncollapsed, fault_uncollapsed));
+  add("Test coverage is detected over all faults but the proved redundant and the tied; fault coverage is");
+  add("detected over all but the tied.");
   add("");
-  add("Module                    Faults  Capture    Flush     Bist    Macro  Redund.  Undet.  Abort.    Test");
+  add(format("Modules: %d cells without a hierarchy prefix are counted in the module that most of their readers",
+             circuit_.attributed_cells));
+  add("belong to, placed from the registers and macros back, or else in their drivers' module.");
+  add("Module                    Faults  Capture    Flush     Bist    Macro  Redund.  Undet.  Abort.    Test    Tied");
   for (size_t m = 0; m < circuit_.modules.size(); m++) {
     auto& counts = by_module[m];
     size_t all = 0;
-    for (auto& [c, n] : counts) all += n;
+    for (auto& [c, n] : counts)
+      if (c != FaultClass::Tied) all += n;
+    if (all + counts[FaultClass::Tied] == 0) continue;
     double test, fault;
-    coverage(counts, true, test, fault);
-    add(format("%-22s %9zu %8zu %8zu %8zu %8zu %8zu %7zu %7zu %6.2f%%", circuit_.modules[m].c_str(), all,
+    coverage(counts, true, false, test, fault);
+    add(format("%-22s %9zu %8zu %8zu %8zu %8zu %8zu %7zu %7zu %6.2f%% %7zu", circuit_.modules[m].c_str(), all,
                counts[FaultClass::Capture], counts[FaultClass::Flush], counts[FaultClass::Bist],
                counts[FaultClass::Macro], counts[FaultClass::Redundant], counts[FaultClass::Undetected],
-               counts[FaultClass::Aborted], test));
+               counts[FaultClass::Aborted], test, counts[FaultClass::Tied]));
   }
   add("");
   add("Generation");
-  add(format("  flush: %zu candidates (%zu with the logic that they unmask, %zu in the whole netlist), %zu detected,",
-             flush_candidates_, flush_masked_, flush_full_, flush_detected_));
-  add(format("    %zu of them only from both constant starts", flush_constant_start_));
-  add(format("    shift cone of %zu nodes", flush_cone_nodes_));
+  add(format("  flush: %zu candidates, %zu detected (%zu of them only from both constant starts); shift cone of %zu nodes",
+             flush_candidates_, flush_detected_, flush_constant_start_, flush_cone_nodes_));
+  add(format("    before capture: %zu in the shift cone (%zu with the logic that they unmask)", flush_cone_,
+             flush_masked_));
+  add(format("    after capture: %zu reaching the whole netlist, %zu of them detected by capture first",
+             flush_whole_by_capture_ + flush_whole_simulated_, flush_whole_by_capture_));
   add(format("  random: %zu patterns tried, %zu kept, %zu faults detected", random_tried_, random_kept_, random_detected_));
   add(format("  search: %zu faults tried (conflict limit %lld), %zu tests, %zu untestable in capture, %zu aborted",
              searched_, static_cast<long long>(options_.conflicts), search_tests_, search_untestable_, search_aborted_));
-  add(format("  search retry: %zu faults (conflict limit %lld); tests that missed their fault in simulation: %zu",
-             retried_, static_cast<long long>(options_.retry_conflicts), search_mismatch_));
+  add(format("  search retry: %zu faults (limits of %lld conflicts and %lld propagations); tests that missed their",
+             retried_, static_cast<long long>(options_.retry_conflicts),
+             static_cast<long long>(options_.retry_propagations)));
+  add(format("    fault in simulation: %zu", search_mismatch_));
   add(format("  proofs: %zu tried, %zu unsatisfiable, %zu testable outside capture (%zu found by simulation), %zu over",
              proof_tried_, proof_unsat_, proof_sat_, proof_simulated_, proof_unknown_));
-  add(format("    the limit (%lld conflicts); %zu macro pin faults with a constant site",
-             static_cast<long long>(options_.proof_conflicts), activation_redundant_));
+  add(format("    the limit (%lld conflicts); %zu macro pin faults proved redundant",
+             static_cast<long long>(options_.proof_conflicts), macro_redundant_));
   add(format("  confirmation by %s: %zu confirmed, %zu not confirmed (counted as aborted)", options_.z3.c_str(),
              z3_confirmed_, z3_refused_));
   add(format("  compaction: %zu patterns to %zu in %d passes of reverse and forward fault simulation",
@@ -793,9 +872,10 @@ int Engine::write_report(const std::string& path) {
   add("");
   std::string figures = format(
       "ATPG figures: faults=%zu detected=%zu redundant=%zu test_coverage=%.2f fault_coverage=%.2f "
-      "test_coverage_no_credit=%.2f fault_coverage_no_credit=%.2f patterns=%zu test_time_us=%.1f",
-      faults_.groups.size(), detected, collapsed[FaultClass::Redundant], test_credit, fault_credit, test_plain,
-      fault_plain, count, test_time_us);
+      "test_coverage_no_credit=%.2f fault_coverage_no_credit=%.2f patterns=%zu test_time_us=%.1f tied=%zu "
+      "fault_coverage_tied_undetected=%.2f",
+      listed, detected, collapsed[FaultClass::Redundant], test_credit, fault_credit, test_plain, fault_plain, count,
+      test_time_us, tied, fault_tied);
   add(figures);
 
   FILE* file = std::fopen(path.c_str(), "w");
@@ -836,15 +916,30 @@ int Engine::run() {
     for (bool c : faults_.credited) credited += c;
     say(format("credit: %d lines, %zu collapsed faults credited", credit_lines_, credited));
   }
-  for (auto& group : faults_.groups)
-    if (group.macro) group.result = FaultClass::Macro;
+  if (!options_.credit_reasons.empty()) {
+    size_t reasons = faults_.read_reasons(circuit_, options_.credit_reasons);
+    say(format("credit: %zu reasons of faults that the memory test cannot show", reasons));
+  }
+
+  // Tied groups leave the fault list, and macro groups wait for the credit
+  size_t tied = 0;
+  for (auto& group : faults_.groups) {
+    if (group.tied) {
+      group.result = FaultClass::Tied;
+      tied++;
+    } else if (group.macro) {
+      group.result = FaultClass::Macro;
+    }
+  }
+  say(format("faults: %zu collapsed (%zu uncollapsed) tied at their stuck value, left out", tied, faults_.tied_faults));
   capture_untestable_.assign(faults_.groups.size(), 0);
   proof_kind_.assign(faults_.groups.size(), NoProof);
   prepare_simulators();
 
-  run_flush();
+  run_flush(false);
   run_random();
   run_search(options_.conflicts, false);
+  run_flush(true);
   run_search(options_.retry_conflicts, true);
   run_proofs();
   run_compaction();

@@ -22,6 +22,7 @@ const char* class_name(FaultClass value) {
     case FaultClass::Redundant: return "redundant";
     case FaultClass::Undetected: return "undetected";
     case FaultClass::Aborted: return "aborted";
+    case FaultClass::Tied: return "tied";
   }
   return "?";
 }
@@ -142,10 +143,19 @@ void FaultList::build(const Circuit& circuit) {
     bool macro_pin = circuit.cells[pin.cell].type->kind == CellKind::BlackBox;
     bool macro_net = pin.net >= 0 && circuit.nets[pin.net].on_macro && !circuit.nets[pin.net].clock;
     if (macro_pin || macro_net) groups[g].macro = true;
+    if (is_tied(circuit, static_cast<int>(f))) {
+      groups[g].tied = true;
+      tied_faults++;
+    }
   }
   for (auto& group : groups)
     group.module = circuit.cells[circuit.pins[fault_pin(group.representative)].cell].module;
   credited.assign(groups.size(), false);
+}
+
+bool FaultList::is_tied(const Circuit& circuit, int fault) {
+  const Pin& pin = circuit.pins[fault_pin(fault)];
+  return pin.net >= 0 && !pin.clock && circuit.tie_value[pin.net] == fault_value(fault);
 }
 
 int FaultList::read_credit(const Circuit& circuit, const std::string& path) {
@@ -192,6 +202,56 @@ int FaultList::read_credit(const Circuit& circuit, const std::string& path) {
     }
   }
   return lines;
+}
+
+// The memory test's fault list: NUMBER MEMORY KIND INSTANCE PIN VALUE NOTE, where the note of a fault that
+// the test cannot show gives its reason
+int FaultList::read_reasons(const Circuit& circuit, const std::string& path) {
+  std::ifstream file(path);
+  if (!file) throw std::runtime_error("cannot read the memory test's fault list " + path);
+  std::map<std::string, int> cell_numbers;
+  for (size_t c = 0; c < circuit.cells.size(); c++) cell_numbers[circuit.cells[c].name] = static_cast<int>(c);
+  const std::string prefix = "run, expected undetectable: ";
+  std::map<std::pair<int, int>, int> by_net, by_pin;
+  std::string line;
+  int line_number = 0, found = 0;
+  while (std::getline(file, line)) {
+    line_number++;
+    std::istringstream fields(line);
+    std::string number, memory, kind, instance, pin_name, value, note;
+    if (!(fields >> number) || number[0] == '#') continue;
+    std::string where = path + ":" + std::to_string(line_number) + ": ";
+    if (!(fields >> memory >> kind >> instance >> pin_name >> value) || !std::getline(fields >> std::ws, note))
+      throw std::runtime_error(where + "expected NUMBER MEMORY KIND INSTANCE PIN VALUE NOTE");
+    if (kind != "pin" || note.compare(0, prefix.size(), prefix) != 0) continue;
+    if (value != "0" && value != "1") throw std::runtime_error(where + "value must be 0 or 1");
+    auto cell = cell_numbers.find(instance);
+    if (cell == cell_numbers.end()) throw std::runtime_error(where + "no instance " + instance);
+    const Cell& c = circuit.cells[cell->second];
+    auto lib_pin = c.type->pin_index.find(pin_name);
+    if (c.type->kind != CellKind::BlackBox || lib_pin == c.type->pin_index.end())
+      throw std::runtime_error(where + instance + " is not a macro with a pin " + pin_name);
+    reasons.push_back(note.substr(prefix.size()));
+    int pin = c.first_pin + lib_pin->second;
+    int net = circuit.pins[pin].net;
+    if (net >= 0 && !circuit.nets[net].clock) by_net[{net, value == "1"}] = static_cast<int>(reasons.size()) - 1;
+    else by_pin[{pin, value == "1"}] = static_cast<int>(reasons.size()) - 1;
+    found++;
+  }
+
+  // A reason covers every fault with that value on the net, as a credit does
+  for (auto& group : groups) {
+    if (!group.macro) continue;
+    for (int f : group.members) {
+      int pin = fault_pin(f), value = fault_value(f);
+      int net = circuit.pins[pin].net;
+      auto on_net = net >= 0 && !circuit.nets[net].clock ? by_net.find({net, value}) : by_net.end();
+      auto on_pin = by_pin.find({pin, value});
+      if (on_net != by_net.end()) group.reason = on_net->second;
+      else if (on_pin != by_pin.end()) group.reason = on_pin->second;
+    }
+  }
+  return found;
 }
 
 }  // namespace atpg

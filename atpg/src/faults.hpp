@@ -12,7 +12,7 @@ namespace atpg {
 inline int fault_pin(int fault) { return fault >> 1; }
 inline int fault_value(int fault) { return fault & 1; }
 
-enum class FaultClass : uint8_t { Untried, Capture, Flush, Bist, Macro, Redundant, Undetected, Aborted };
+enum class FaultClass : uint8_t { Untried, Capture, Flush, Bist, Macro, Redundant, Undetected, Aborted, Tied };
 
 const char* class_name(FaultClass value);
 
@@ -20,6 +20,8 @@ struct FaultGroup {
   int representative;
   std::vector<int> members;
   bool macro = false;      // on a macro pin net: detected only by the memory test's credit
+  bool tied = false;       // a member's site is held at its stuck value by a tie, so the group is no fault
+  int reason = -1;         // the memory test's reason for a missed macro fault, into FaultList::reasons
   FaultClass result = FaultClass::Untried;
   int module = 0;
 };
@@ -28,11 +30,15 @@ class FaultList {
  public:
   void build(const Circuit& circuit);
   int read_credit(const Circuit& circuit, const std::string& path);
+  int read_reasons(const Circuit& circuit, const std::string& path);
+  static bool is_tied(const Circuit& circuit, int fault);
 
   std::vector<FaultGroup> groups;
   std::vector<int> group_of;  // per fault
   size_t uncollapsed = 0;
   std::vector<bool> credited;  // per group
+  std::vector<std::string> reasons;
+  size_t tied_faults = 0;      // uncollapsed faults whose own site is tied
 };
 
 }  // namespace atpg

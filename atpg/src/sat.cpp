@@ -5,6 +5,7 @@
 #include <algorithm>
 #include <cstdio>
 #include <fstream>
+#include <limits>
 #include <sstream>
 #include <stdexcept>
 
@@ -100,6 +101,7 @@ void Solver::assign(Lit lit, int reason) {
 int Solver::propagate() {
   while (head_ < trail_.size()) {
     Lit assigned = trail_[head_++];
+    propagations_++;
     Lit false_lit = negate(assigned);
     std::vector<Watch>& watches = watches_[false_lit];
     size_t i = 0, j = 0;
@@ -300,8 +302,10 @@ void Solver::reduce_learnts() {
   learnts_ = kept;
 }
 
-SatResult Solver::solve(const std::vector<Lit>& assumptions, int64_t conflict_limit) {
+SatResult Solver::solve(const std::vector<Lit>& assumptions, int64_t conflict_limit, int64_t propagation_limit) {
   if (unsat_) return SatResult::Unsatisfiable;
+  int64_t propagation_end =
+      propagation_limit > 0 ? propagations_ + propagation_limit : std::numeric_limits<int64_t>::max();
   backtrack(0);
   if (propagate() >= 0) {
     unsat_ = true;
@@ -339,7 +343,7 @@ SatResult Solver::solve(const std::vector<Lit>& assumptions, int64_t conflict_li
       }
       increment_ /= 0.95;
       clause_increment_ /= 0.999f;
-      if (used >= conflict_limit) {
+      if (used >= conflict_limit || propagations_ >= propagation_end) {
         backtrack(0);
         return SatResult::Unknown;
       }

@@ -21,7 +21,9 @@ class Solver {
   int var_count() const { return static_cast<int>(assigns_.size()); }
   // Returns false once the clauses are unsatisfiable at level 0
   bool add_clause(std::vector<Lit> clause);
-  SatResult solve(const std::vector<Lit>& assumptions, int64_t conflict_limit);
+  // Stops with Unknown after conflict_limit conflicts, or after propagation_limit assigned literals when that
+  // is positive, which bounds the work on a large instance whatever its conflict rate
+  SatResult solve(const std::vector<Lit>& assumptions, int64_t conflict_limit, int64_t propagation_limit = 0);
   bool model_value(int var) const { return model_[var] == 1; }
 
  private:
@@ -63,6 +65,7 @@ class Solver {
   std::vector<uint8_t> seen_;
   std::vector<int> learnts_;
   size_t head_ = 0;
+  int64_t propagations_ = 0;
   double increment_ = 1.0;
   float clause_increment_ = 1.0f;
   bool unsat_ = false;

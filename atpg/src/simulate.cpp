@@ -151,14 +151,15 @@ uint64_t FaultSimulator::detect(const GoodValues& good, int fault, bool free) {
   int branch_pin = site.output ? -1 : pin;
   int low = 0;
   if (site.output) {
+    // A macro output drives its net without a node
     int driver = c.pin_driver[pin];
-    if (driver < 0) return 0;
-    int net = c.sim_nodes[driver].out_net;
+    int net = driver >= 0 ? c.sim_nodes[driver].out_net : site.net;
+    if (net < 0 || (driver < 0 && c.nets[net].source != NetSource::Macro)) return 0;
     if (word_equal(good.nets[net], forced)) return 0;
     faulty_[net] = forced;
     net_stamp_[net] = stamp_;
     for (int r = c.reader_start[net]; r < c.reader_start[net + 1]; r++) schedule(c.readers[r]);
-    low = c.sim_nodes[driver].level + 1;
+    low = driver >= 0 ? c.sim_nodes[driver].level + 1 : 0;
   } else {
     for (int reader : c.pin_readers[pin]) schedule(reader);
   }
@@ -187,9 +188,14 @@ uint64_t FaultSimulator::detect(const GoodValues& good, int fault, bool free) {
           value = evaluate_capture(c, c.flops[node.flop], slots, good.states[node.flop]);
           detected = word_differ(good.captures[node.flop], value) & good.valid;
           continue;
-        case NodeKind::MacroInput:
-          if (free) detected = word_differ(good.nets[in_nets[node.first_input]], slots[0]);
+        case NodeKind::MacroInput: {
+          if (!free) continue;
+          Word selected[3];
+          for (int i = 0; i < node.input_count; i++) selected[i] = good.nets[in_nets[node.first_input + i]];
+          detected = word_differ(macro_input_value(selected, node.input_count), macro_input_value(slots, node.input_count)) &
+                     good.valid;
           continue;
+        }
         case NodeKind::FlopOutput: value = evaluate_flop_output(c, node.flop, *node.expr, slots, good.states[node.flop]); break;
         default: value = evaluate_expr(*node.expr, slots);
       }
@@ -346,8 +352,33 @@ FlushSimulator::FlushSimulator(const Circuit& circuit, const FaultList& faults) 
     if (in_cone_[circuit.flops[f].capture_node]) cone_flops_.push_back(static_cast<int>(f));
   }
 
-  // Nodes that can move a masking constant, through flops too
+  // Scan outputs that each cone node reaches, one bit each, so that a batch simulates only their cones
+  reaches_output_.assign(node_count, 0);
+  all_outputs_ = scan_outputs_.size() >= 64 ? ~uint64_t(0) : (uint64_t(1) << scan_outputs_.size()) - 1;
+  for (size_t k = 0; k < scan_outputs_.size(); k++) {
+    uint64_t bit = k < 64 ? uint64_t(1) << k : all_outputs_;
+    std::vector<int> stack;
+    auto visit = [&](int node) {
+      if (node < 0 || !in_cone_[node] || (reaches_output_[node] & bit) == bit) return;
+      reaches_output_[node] |= bit;
+      stack.push_back(node);
+    };
+    visit(scan_outputs_[k]);
+    while (!stack.empty()) {
+      int n = stack.back();
+      stack.pop_back();
+      const Node& node = circuit.nodes[n];
+      if (node.kind == NodeKind::FlopOutput) visit(circuit.flops[node.flop].capture_node);
+      for (size_t i = 0; i < node.in_nets.size(); i++)
+        if (std::find(masked_[n].begin(), masked_[n].end(), static_cast<int>(i)) == masked_[n].end())
+          visit(circuit.nets[node.in_nets[i]].driver_node);
+    }
+  }
+
+  // Nodes whose constant a fault can move, following back only the inputs that hold each constant; a flop's
+  // output is known in the shift only through its asynchronous pins, so this never passes a flop's data
   std::vector<bool> moves_constant(node_count, false);
+  std::vector<bool> holding_pin(circuit.pins.size(), false);
   std::vector<int> back;
   auto mark = [&](int node) {
     if (node >= 0 && !moves_constant[node]) {
@@ -363,23 +394,47 @@ FlushSimulator::FlushSimulator(const Circuit& circuit, const FaultList& faults) 
       if (pin >= 0) masking_pins[pin].emplace_back(n, values[circuit.nodes[n].in_nets[s]].o != 0);
     }
   }
+  auto holds = [&](const Node& node, const std::vector<int>& kept) {
+    Word slots[48];
+    for (size_t i = 0; i < node.in_nets.size(); i++) slots[i] = kUnknown;
+    for (int k : kept) slots[k] = values[node.in_nets[k]];
+    Word out = node.kind == NodeKind::FlopOutput ? evaluate_flop_output(circuit, node.flop, *node.expr, slots, kUnknown)
+                                                 : evaluate_expr(*node.expr, slots);
+    return word_equal(out, values[node.out_net]);
+  };
   for (size_t q = 0; q < back.size(); q++) {
     const Node& node = circuit.nodes[back[q]];
-    if (node.kind == NodeKind::FlopOutput) {
-      int capture = circuit.flops[node.flop].capture_node;
-      mark(capture);
-      for (int net : circuit.nodes[capture].in_nets) mark(circuit.nets[net].driver_node);
+    std::vector<int> kept;
+    for (size_t i = 0; i < node.in_nets.size(); i++)
+      if (known(values[node.in_nets[i]])) kept.push_back(static_cast<int>(i));
+    if (!known(values[node.out_net]) || !holds(node, kept)) {
+      kept.clear();
+      for (size_t i = 0; i < node.in_nets.size(); i++) kept.push_back(static_cast<int>(i));
+    } else {
+      for (size_t k = 0; k < kept.size();) {
+        std::vector<int> trial = kept;
+        trial.erase(trial.begin() + static_cast<long>(k));
+        if (holds(node, trial)) kept = trial;
+        else k++;
+      }
     }
-    for (int net : node.in_nets) mark(circuit.nets[net].driver_node);
+    for (int k : kept) {
+      mark(circuit.nets[node.in_nets[k]].driver_node);
+      if (node.in_pins[k] >= 0) holding_pin[node.in_pins[k]] = true;
+    }
   }
+  size_t holding = 0;
+  for (bool moves : moves_constant) holding += moves;
+  holding_nodes_ = holding;
 
   // One planted fault per group that reaches the cone and is not held at its stuck value by the shift
   for (size_t g = 0; g < faults.groups.size(); g++) {
     const FaultGroup& group = faults.groups[g];
-    if (group.macro) continue;
+    if (group.macro || group.tied) continue;
     int chosen = -1;
     Reach chosen_reach = Whole;
     std::vector<int> chosen_unmasks;
+    uint64_t chosen_outputs = all_outputs_;
     bool held = false;
     for (int f : group.members) {
       int pin = fault_pin(f);
@@ -404,15 +459,19 @@ FlushSimulator::FlushSimulator(const Circuit& circuit, const FaultList& faults) 
       }
       bool reaches = false;
       Reach reach = Cone;
+      uint64_t outputs = 0;
       for (int a : affected) {
         bool open_input = circuit.pins[pin].output;
         for (size_t i = 0; i < circuit.nodes[a].in_pins.size(); i++)
           if (circuit.nodes[a].in_pins[i] == pin &&
               std::find(masked_[a].begin(), masked_[a].end(), static_cast<int>(i)) == masked_[a].end())
             open_input = true;
-        reaches = reaches || (in_cone_[a] && open_input);
-        if (moves_constant[a]) reach = Whole;
+        if (in_cone_[a] && open_input) {
+          reaches = true;
+          outputs |= reaches_output_[a];
+        }
       }
+      if (circuit.pins[pin].output ? moves_constant[affected[0]] : holding_pin[pin]) reach = Whole;
       std::vector<int> unmasks;
       auto it = masking_pins.find(pin);
       if (it != masking_pins.end())
@@ -420,10 +479,13 @@ FlushSimulator::FlushSimulator(const Circuit& circuit, const FaultList& faults) 
           if (constant != forced_one) unmasks.push_back(node);
       if (!unmasks.empty() && reach == Cone) reach = ConeAndMasked;
       if (!reaches && reach == Cone) continue;
-      if (chosen < 0 || reach < chosen_reach) {
+      if (reach != Cone) outputs = all_outputs_;
+      if (chosen < 0 || reach < chosen_reach || (reach == chosen_reach && __builtin_popcountll(outputs) <
+                                                                             __builtin_popcountll(chosen_outputs))) {
         chosen = f;
         chosen_reach = reach;
         chosen_unmasks = unmasks;
+        chosen_outputs = outputs;
       }
     }
     if (chosen < 0) {
@@ -433,6 +495,7 @@ FlushSimulator::FlushSimulator(const Circuit& circuit, const FaultList& faults) 
     candidates_.emplace_back(static_cast<int>(g), chosen);
     reach_.push_back(chosen_reach);
     unmasks_.push_back(chosen_unmasks);
+    outputs_.push_back(chosen_outputs);
   }
 
   // Good machine from either start state: every chain must show the flush after its length, in the cone and
@@ -481,8 +544,18 @@ uint64_t FlushSimulator::run(const std::vector<int>& batch, bool constant_starts
   for (int c : batch) reach = std::max(reach, reach_[c]);
   uint64_t detected = 0;
   if (reach == Whole) return from_start(batch, all_order_, all_flops_, constant_starts);
-  if (reach == Cone) {
+  uint64_t outputs = 0;
+  for (int c : batch) outputs |= outputs_[c];
+  if (reach == Cone && outputs == all_outputs_) {
     detected = from_start(batch, cone_order_, cone_flops_, constant_starts);
+  } else if (reach == Cone) {
+    // Only the cones of the scan outputs that the batch reaches; the others keep unknown values
+    std::vector<int> order, flops;
+    for (int n : cone_order_)
+      if (reaches_output_[n] & outputs) order.push_back(n);
+    for (int f : cone_flops_)
+      if (reaches_output_[circuit_.flops[f].capture_node] & outputs) flops.push_back(f);
+    detected = from_start(batch, order, flops, constant_starts);
   } else {
     // Add the logic behind the inputs that the batch can unmask
     const Circuit& circuit = circuit_;

@@ -81,8 +81,11 @@ class FlushSimulator {
   // Groups that the flush can detect, and the fault to plant for each
   const std::vector<std::pair<int, int>>& candidates() const { return candidates_; }
   Reach reach(int candidate) const { return reach_[candidate]; }
+  // Scan outputs that a candidate can reach, one bit each
+  uint64_t outputs(int candidate) const { return outputs_[candidate]; }
   size_t cone_nodes() const { return cone_order_.size(); }
   size_t skipped() const { return skipped_; }
+  size_t holding_nodes() const { return holding_nodes_; }
   // Detect a batch of at most 64 candidates from an unknown start state, or else from both constant ones;
   // bit i stands for batch[i]
   uint64_t run(const std::vector<int>& batch, bool constant_starts, bool check_whole = false) const;
@@ -94,12 +97,15 @@ class FlushSimulator {
                       bool constant_starts) const;
   const Circuit& circuit_;
   int cycles_ = 0;
-  size_t skipped_ = 0;
+  size_t skipped_ = 0, holding_nodes_ = 0;
   std::vector<bool> in_cone_;
   std::vector<int> cone_order_, cone_flops_, all_order_, all_flops_;
   std::vector<std::vector<int>> masked_;        // per node: inputs that the shift's constants mask
   std::vector<std::pair<int, int>> candidates_;  // (group, fault)
   std::vector<Reach> reach_;
+  std::vector<uint64_t> outputs_;                // per candidate
+  std::vector<uint64_t> reaches_output_;         // per cone node
+  uint64_t all_outputs_ = 0;
   std::vector<std::vector<int>> unmasks_;       // per candidate: nodes whose masked inputs it can open
   std::vector<Word> good_trace_[3];              // per start state (0, 1, unknown), cycle and scan output
   std::vector<int> observe_from_;                // per scan output: first cycle that the start state leaves

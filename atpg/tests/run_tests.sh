@@ -115,6 +115,51 @@ else
   report 0 "a wrong expectation is caught"
 fi
 
+# Ties and the memories' BIST port selection: every fault of macro.v in its expected class
+macro_options=(--liberty "$here/macro.lib" --credit "$here/macro.credit" --credit-reasons "$here/macro_faults.txt")
+echo "atpg-test: generating for macro.v"
+run_engine macro "$here/macro.v" "${macro_options[@]}"
+ok=0
+if [ "$status" != 3 ]; then
+  echo "  exit status $status, expected 3 (coverage below the targets)"
+  tail -n 5 "$out/macro.log"
+  ok=1
+fi
+compare_classes "$here/macro_expected.txt" "$out/macro/faults.txt" || ok=1
+report $ok "every fault of macro.v in its expected class"
+
+# Coverage of macro.v: 52 collapsed faults, 10 of them tied, 23 detected, 4 redundant
+expected="ATPG figures: faults=42 detected=23 redundant=4 test_coverage=60.53 fault_coverage=54.76"
+expected="$expected test_coverage_no_credit=50.00 fault_coverage_no_credit=45.24"
+ok=0
+grep -q "^$expected " "$out/macro.log" || { echo "  expected '$expected'"; grep "^ATPG figures" "$out/macro.log"; ok=1; }
+grep -q " tied=10 fault_coverage_tied_undetected=44.23$" "$out/macro.log" || { echo "  expected tied=10 at 44.23%"; ok=1; }
+report $ok "coverage figures of macro.v, with the tied faults left out"
+
+# An uncredited macro fault carries the memory test's reason
+ok=0
+grep -q "^u_ram/A_DLY 0 macro [0-9]* - A_DLY selects the read timing$" "$out/macro/faults.txt" || ok=1
+report $ok "the memory test's reason of an uncredited macro fault"
+
+# The comparison must fail where a change in the netlist moves a fault out of its class
+moved() {
+  local name=$1 edit=$2 difference=$3
+  echo "atpg-test: generating for $name, whose classes must differ"
+  sed "$edit" "$here/macro.v" > "$out/$name.v"
+  run_engine "$name" "$out/$name.v" "${macro_options[@]}"
+  if compare_classes "$here/macro_expected.txt" "$out/$name/faults.txt" > "$out/$name.diff"; then
+    report 1 "$name differs from macro.v"
+  elif grep -qF "$difference" "$out/$name.diff"; then
+    grep -F "$difference" "$out/$name.diff"
+    report 0 "$name differs from macro.v"
+  else
+    cat "$out/$name.diff"
+    report 1 "$name differs from macro.v"
+  fi
+}
+moved free_enable 's/\.A_BIST_EN(enable_low)/.A_BIST_EN(e)/' "u_ram/A_BIST_DIN 1: expected redundant, got macro"
+moved free_reset 's/\(u_flop0 (.CLK(clk), .RESET_B(\)reset_high/\1rst_n/' "u_flop0/RESET_B 1: expected tied, got capture"
+
 # Bad inputs end with a non-zero exit and a message that names the problem
 bad_input() {
   local name=$1 message=$2
@@ -139,6 +184,9 @@ bad_input broken_chain "scan chain 0 from u_flop0 reaches 0 scan inputs"
 cp "$here/small.v" "$out/missing_macro.v"
 echo "u_sram A_ADDR[0] 0 detected" > "$out/missing_macro.credit"
 bad_input missing_macro "no instance u_sram" --credit "$out/missing_macro.credit"
+cp "$here/macro.v" "$out/unknown_reason.v"
+sed 's/ u_ram A_DLY 0 / u_rom A_DLY 0 /' "$here/macro_faults.txt" > "$out/unknown_reason.txt"
+bad_input unknown_reason "no instance u_rom" --liberty "$here/macro.lib" --credit-reasons "$out/unknown_reason.txt"
 
 echo "atpg-test: $passed passed, $failed failed"
 [ "$failed" = 0 ]
