@@ -62,7 +62,7 @@ interface specification's Memory test section describes: clear ``CTRL.ENABLE``, 
 It takes 61,447 ``clk`` cycles (522.9 us) in the mainline and 18,439 (156.9 us) in the four-lane
 derivative.
 It runs the memories in groups so that the block never draws more than its power-virus power: the
-heaviest group draws 17.56 mW in the mainline and 45.51 mW in the derivative on the typical
+heaviest group draws 17.39 mW in the mainline and 45.44 mW in the derivative on the typical
 corner (``make mbist-power``).
 It overwrites every memory that it tests, so load the reference again afterwards; the next
 estimate starts a new field average.

@@ -71,9 +71,9 @@ this session and the own checks beside it:
 | Scan shift | 20 MHz | +23.676 ns setup slack (slow) | sign-off `slack` |
 | Clock skew, every sink with the SRAMs | at most 0.6 ns; first tree 0.45 ns at slow | 0.276 ns slow, 0.184 typical, 0.140 fast, both modes (release 1.4: 0.537 slow) | `make skew`, `make skew-first-tree` |
 | Static IR drop at 1.25 times power-virus power | under 24 mV per rail | VDD 4.59 mV, VSS 5.95 mV at 1.25 times 24.77 mW | sign-off `ir`; `make ir-map` |
-| Memory test | every word and bit of the 13 SRAMs; each group under the virus power | 9 groups, 61,447 cycles (522.9 us); heaviest group 17.56 mW against 23.97 mW | testbench `mbist`; `make mbist-power` |
+| Memory test | every word and bit of the 13 SRAMs; each group under the virus power | 9 groups, 61,447 cycles (522.9 us); heaviest group 17.39 mW against 24.77 mW | testbench `mbist`; `make mbist-power` |
 | Memory test faults | every macro pin net at 0 and 1, cell, coupling and address faults, stuck read gates, mask nets at 1: each reported on its memory | 2,944 detected, 1,221 undetectable by design (listed), 1,655 tied; first failure exact where the fault decides it | `make mbist-faults`, `make mbist-mutants` |
-| Stuck-at coverage | test coverage at least 98%, fault coverage at least 95% | MAIN_ATPG | `make atpg`, `make atpg-validate` |
+| Stuck-at coverage | test coverage at least 98%, fault coverage at least 95% | test coverage 98.89%, fault coverage 97.11% with the memory test's credit (97.06% and 95.31% without; 92.48% fault coverage with the 8,425 tied faults counted); 1,703 patterns, 55.7 ms at 20 MHz | `make atpg`, `make atpg-validate` |
 | Read registers and comparators | within 100 um of their SRAM's pins | registers 19.8 um, comparator cells 66.6 um at most | `make read-registers-final` |
 | Latency, last sync symbol to last tap | at most 28,000 cycles; exactly as the specification gives | 25,405 cycles in the workload run, unchanged | testbench |
 | Size | about 31,000 cells, at most 62,000 | 31,691 synthesized cells (sign-off), 31,067 in the flow's synthesis | sign-off `size` |
@@ -98,7 +98,7 @@ sign-off run of this session and the own checks beside it:
 | Power in the power-virus window | reported, no goal | L4_POWER | sign-off `power` |
 | Memory test | as the mainline | 3 groups, 18,439 cycles (156.9 us); heaviest group 45.44 mW against 63.35 mW | testbench `mbist`; `make CONFIG=l4 mbist-power` |
 | Memory test faults | as the mainline | 4,736 detected, 1,749 undetectable by design (listed), 1,919 tied | `make CONFIG=l4 mbist-faults`, `mbist-mutants` |
-| Stuck-at coverage | test coverage at least 98%, fault coverage at least 95% | L4_ATPG | `make CONFIG=l4 atpg`, `atpg-validate` |
+| Stuck-at coverage | test coverage at least 98%, fault coverage at least 95% | test coverage 99.12%, fault coverage 97.43% with the credit (97.53% and 95.87% without; 93.82% with the 12,394 tied faults counted); 2,322 patterns, 112.3 ms | `make CONFIG=l4 atpg`, `atpg-validate` |
 | Read registers and comparators | within 100 um of their SRAM's pins | registers 19.8 um, comparator cells 65.7 um at most | `make CONFIG=l4 read-registers-final` |
 | Size | at most 108,000 cells | L4_CELLS | sign-off `size` |
 | Outline | frozen: 3,119.52 x 1,527.12 um | the same, 54.3% over the L | sign-off `goals`; `make CONFIG=l4 check-floorplan` |
