@@ -59,7 +59,7 @@ move release 1.1's pins (design review, R30).
 The script and the floorplan check therefore report the utilization over the frozen L and fail
 above a ceiling of 56%, which still leaves the cell rows under 40% full and takes test logic of
 more than twice the planned 35,000 um2.
-``make floorplan-headroom`` lays out a copy of the netlist with 35,000 um2 more and requires the
+``make floorplan-headroom`` lays out a copy of the netlist with 20,000 um2 more and requires the
 same outline, and ``make floorplan-ceiling-fault`` and ``make floorplan-outline-fault`` require
 the floorplan and its check to fail above the ceiling and on a die one site wider.
 

@@ -290,7 +290,56 @@ no overflow.
 Timing, skew and power
 ~~~~~~~~~~~~~~~~~~~~~~
 
-SIGNOFF_TABLE
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Mainline, release 1.4
+     - Mainline, release 1.5
+     - Derivative, release 1.4
+     - Derivative, release 1.5
+   * - Setup, slow corner, after the repair stage
+     - +0.987 ns
+     - +0.920 ns
+     - +0.789 ns
+     - L4_SETUP
+   * - Hold, fast corner, both modes
+     - +0.144 ns
+     - +0.151 ns
+     - +0.149 ns
+     - L4_HOLD
+   * - Skew over every sink, slow / typical / fast
+     - 0.537 / 0.337 / 0.213 ns
+     - 0.276 / 0.184 / 0.140 ns
+     - 0.321 / 0.261 / 0.211 ns
+     - 0.344 / 0.230 / 0.157 ns
+   * - Power in the virus window
+     - 23.97 mW
+     - 24.77 mW
+     - 63.35 mW
+     - L4_POWER
+   * - Drop at 1.25 times that power, VDD / VSS
+     - 4.34 / 4.74 mV
+     - 4.59 / 5.95 mV
+     - 7.93 / 8.33 mV
+     - L4_IR
+   * - Sign-off verdict
+     - SIGNOFF PASS (release)
+     - SIGNOFF OPEN, 29 passed, mutants pending
+     - SIGNOFF PASS (release)
+     - L4_VERDICT
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 538 s
+   PASS  ir           2 of 2 items passed, 661 s
+   PASS  drc          3 of 3 items passed, 1606 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF OPEN chest (not signed off): 29 passed; open: mutants; not applicable: frozen, levels, faults, record
+
+The mainline draws 0.80 mW more in its window, most of it in the clock tree (4.52 against
+4.00 mW), which now carries buffers in front of the SRAM clock pins and eleven more gates, and
+0.24 mW more in flip-flops; its 25.5 mW goal holds.
 
 Skew over every sink with the SRAMs, from ``make skew`` on the extracted parasitics, is the same
 in both modes.

@@ -320,3 +320,39 @@ Runs
      - 0 gcells at placement
      - not run
      - as release 1.4
+   * - ``12_production_test``, mainline with the memory test, first routing
+     - 182eadd
+     - routing stage: global route overflow at the south arm's east edge, stopped
+     - not reached
+     - not reached
+     - not reached
+     - 4 tracks in 3 gcells
+     - not run
+     - 1,315,958 (cells and macros, synthesis)
+   * - ``12_production_test``, derivative, first whole sign-off
+     - working tree before d6f080a
+     - whole sign-off stopped after ``electrical`` failed: 2.7 ns of slew at two read gates' ``SCE``, 320 fF on two enable buffers
+     - passed ``slack``
+     - 0
+     - passed ``slack``
+     - 0 gcells
+     - not run
+     - not read
+   * - ``12_production_test``, mainline, ``signoff run --record`` in the working build
+     - 0da465c
+     - whole sign-off: SIGNOFF OPEN, 29 passed, mutants 24 of 30 pending
+     - +0.920 (slow, extracted)
+     - 0
+     - +0.151 (fast)
+     - 0 gcells
+     - 0 router, 0 KLayout markers (main and extra rules)
+     - 653,774 (cells)
+   * - ``12_production_test``, derivative, ``signoff run --record`` in the working build
+     - 0da465c
+     - L4_STAGE
+     - L4_SETUP
+     - 0
+     - L4_HOLD
+     - 0 gcells
+     - L4_DRC
+     - L4_AREA
