@@ -307,7 +307,7 @@ findings R24 to R26, and release 1.5's production test added R27 to R31.
        time (nine groups, 522.9 us); the derivative keeps three groups (156.9 us).
      - ``make mbist-power``: every group run on the final netlist and its power taken by the
        layout tool and by OpenROAD; heaviest group 17.39 mW in the mainline (against 24.77 mW)
-       and 45.51 mW in the derivative (against 63.35 mW); ``make mbist-power-fault``
+       and 45.44 mW in the derivative (against 64.68 mW); ``make mbist-power-fault``
    * - R29
      - The derivative writes single points through the two halves of ``A_BM``, and every
        reference write goes through the byte mask, while the test wrote with every mask bit high,

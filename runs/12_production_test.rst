@@ -60,7 +60,7 @@ the two engines' figures, with each member macro counted at its Liberty access e
      - 18,439 cycles, 156.9 us
      - reference and average banks
      - 45.44 mW
-     - 63.35 mW
+     - 64.68 mW
 
 The check reads the virus power from the sign-off report of the same layout, and falls back to
 release 1.4's figure (23.97 and 63.35 mW) when there is none, as for the first row.
@@ -203,7 +203,9 @@ unknown in capture, so neither the capture nor the flush sees them.
 ``make atpg-validate`` on the mainline's patterns passed in 1.5 minutes: the first 32 patterns
 through the real chains with no mismatch, 64 of 64 planted detected faults mismatching, a stuck
 ``scan_en`` buffer failing both flushes, and the three bad inputs failing.
-The derivative's patterns were not run through the gate-level validation in this session.
+``make CONFIG=l4 atpg`` in the working build gave the same figures, and ``make CONFIG=l4
+atpg-validate`` passed on its patterns in the same way (32 patterns, 64 of 64 faults, the flush and
+the bad inputs).
 ``make atpg-test`` passes: 21 unit tests and 15 circuit checks, among them a hand-written circuit
 with the expected class of every fault, a circuit with a tied and a free ``A_BIST_EN``, and bad
 inputs that must fail.
@@ -302,12 +304,12 @@ Timing, skew and power
      - +0.987 ns
      - +0.920 ns
      - +0.789 ns
-     - L4_SETUP
+     - +0.658 ns
    * - Hold, fast corner, both modes
      - +0.144 ns
      - +0.151 ns
      - +0.149 ns
-     - L4_HOLD
+     - +0.151 ns
    * - Skew over every sink, slow / typical / fast
      - 0.537 / 0.337 / 0.213 ns
      - 0.276 / 0.184 / 0.140 ns
@@ -317,17 +319,17 @@ Timing, skew and power
      - 23.97 mW
      - 24.77 mW
      - 63.35 mW
-     - L4_POWER
+     - 64.68 mW
    * - Drop at 1.25 times that power, VDD / VSS
      - 4.34 / 4.74 mV
      - 4.59 / 5.95 mV
      - 7.93 / 8.33 mV
-     - L4_IR
+     - 8.08 / 8.21 mV
    * - Sign-off verdict
      - SIGNOFF PASS (release)
      - SIGNOFF OPEN, 29 passed, mutants pending
      - SIGNOFF PASS (release)
-     - L4_VERDICT
+     - SIGNOFF PASS, 30 passed
 
 .. code-block:: text
 
@@ -337,9 +339,15 @@ Timing, skew and power
    PASS  goals        3 of 3 items passed, 0 s
    SIGNOFF OPEN chest (not signed off): 29 passed; open: mutants; not applicable: frozen, levels, faults, record
 
+   PASS  drc          3 of 3 items passed, 3149 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS chest_l4: 30 passed; not applicable: frozen, levels, faults, record
+
 The mainline draws 0.80 mW more in its window, most of it in the clock tree (4.52 against
 4.00 mW), which now carries buffers in front of the SRAM clock pins and eleven more gates, and
 0.24 mW more in flip-flops; its 25.5 mW goal holds.
+The derivative's setup margin fell from +0.789 to +0.658 ns, above the +0.55 ns that the plan
+asks after the repair stage.
 
 Skew over every sink with the SRAMs, from ``make skew`` on the extracted parasitics, is the same
 in both modes.
@@ -350,4 +358,14 @@ before the mean register, as the derivative's does, and ``make skew-first-tree``
 What was not run or not met
 ---------------------------
 
-OPEN_ITEMS
+- The release is not recorded: the clean-clone ``make signoff`` of both configurations, with the
+  full fault runs, the generator with its credit and its validation, then ``--release`` and
+  ``--record``, are still to run. The figures here come from the working build.
+- The mainline's sign-off mutant check reads 24 of 30 (26 needed); the row stands in
+  ``tb/pending`` and stops ``--release``.
+- The derivative's full fault runs ran on the RTL before the change of groups and the table fix,
+  which leave its memory test's behaviour as it was; the mainline's ran on the final RTL.
+- The stuck-at figures leave out the tied faults and count the memory test's credit; both
+  alternatives are given above. Transition faults are not covered.
+- The derivative's placement-stage global route reads 1,233 tracks over the reduced capacity.
+- The test logic is larger than the plan's 35,000 um2 (39,400 um2 in the mainline).

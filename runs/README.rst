@@ -349,10 +349,19 @@ Runs
      - 653,774 (cells)
    * - ``12_production_test``, derivative, ``signoff run --record`` in the working build
      - 0da465c
-     - L4_STAGE
-     - L4_SETUP
+     - whole sign-off: SIGNOFF PASS, 30 passed, 52 minutes (the extra DRC rules most of it)
+     - +0.658 (slow, extracted)
      - 0
-     - L4_HOLD
+     - +0.151 (fast)
      - 0 gcells
-     - L4_DRC
-     - L4_AREA
+     - 0 router, 0 KLayout markers (main and extra rules)
+     - 1,122,990 (cells)
+   * - CI, ``.ci/run`` in a clean clone with an empty ``HOME``
+     - 10cbdf5
+     - ``make ci`` for both configurations, with the memory test's probe, short fault runs and mutants, the generator's tests, the read registers and the floorplan's headroom and faults: passed in 17 minutes (an earlier clone at 63db579 failed the headroom check at 56.1%)
+     - as this release's layouts
+     - 0
+     - not timed
+     - 0 gcells at placement
+     - not run
+     - as this release's layouts

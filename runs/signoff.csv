@@ -18,16 +18,16 @@ chest,wire_length_um,2.93324e+06
 chest_l4,bench_latency_cycles,10045
 chest_l4,bench_virus_end_ns,339801
 chest_l4,bench_virus_start_ns,163363
-chest_l4,cell_area_um2,1.05895e+06
+chest_l4,cell_area_um2,1.12299e+06
 chest_l4,core_area_um2,4.72571e+06
 chest_l4,die_area_um2,4.76388e+06
 chest_l4,excepted_endpoints,8
 chest_l4,exceptions,8
-chest_l4,hold_slack_ns,0.149402
+chest_l4,hold_slack_ns,0.150904
 chest_l4,max_delays_ns,25.53
 chest_l4,period_ns,8.51
-chest_l4,power_mw,63.3469
-chest_l4,setup_slack_ns,0.788905
-chest_l4,synth_cells,58316
-chest_l4,timed_endpoints,29938
-chest_l4,wire_length_um,5.04452e+06
+chest_l4,power_mw,64.6827
+chest_l4,setup_slack_ns,0.658031
+chest_l4,synth_cells,62662
+chest_l4,timed_endpoints,31172
+chest_l4,wire_length_um,5.75564e+06

@@ -38,7 +38,8 @@ their frozen outlines, pins, grids and feed points (`runs/12_production_test.rst
 The figures below come from whole sign-off runs in the working build at commit 0da465c's layout
 (the mainline's with `--record`), and from the own checks run beside them.
 The mainline's run gave SIGNOFF OPEN: 29 checks passed, and its mutant check (24 of 30 caught,
-26 needed) stands in `tb/pending` with each survivor's reason.
+26 needed) stands in `tb/pending` with each survivor's reason. The derivative's gave SIGNOFF PASS
+(30 passed), also with `--record`. CI passed in a clean clone at 10cbdf5 in 17 minutes.
 Release 1.4 (commit e2c5d66) is the last release; its figures are in `runs/11_four_lanes.rst`.
 Since the register map grew, the proof of the mainline's RTL against release 1.3's netlist no
 longer applies, and `make signoff` no longer runs it (`make equivalence-release`).
@@ -91,19 +92,19 @@ sign-off run of this session and the own checks beside it:
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Latency, last sync symbol to last tap | at most 28,000 cycles; exactly 10,045 in the workload run | 10,045 cycles | testbench, sign-off `goals` |
-| Core clock, setup | +0.55 ns after the repair stage | L4_SETUP | sign-off `slack` |
-| Hold, both modes | +0.10 ns after the repair stage | L4_HOLD | sign-off `slack` |
+| Core clock, setup | +0.55 ns after the repair stage | +0.658 ns slack (slow, extracted) | sign-off `slack` |
+| Hold, both modes | +0.10 ns after the repair stage | +0.151 ns slack (fast, both modes) | sign-off `slack` |
 | Clock skew, every sink with the SRAMs | at most 0.6 ns | 0.344 ns slow, 0.230 typical, 0.157 fast, both modes | `make CONFIG=l4 skew` |
-| Static IR drop at 1.25 times its own power-virus power | under 24 mV per rail | L4_IR | sign-off `ir`; `make CONFIG=l4 ir-map` |
-| Power in the power-virus window | reported, no goal | L4_POWER | sign-off `power` |
-| Memory test | as the mainline | 3 groups, 18,439 cycles (156.9 us); heaviest group 45.44 mW against 63.35 mW | testbench `mbist`; `make CONFIG=l4 mbist-power` |
+| Static IR drop at 1.25 times its own power-virus power | under 24 mV per rail | VDD 8.08 mV, VSS 8.21 mV at 1.25 times 64.68 mW | sign-off `ir`; `make CONFIG=l4 ir-map` |
+| Power in the power-virus window | reported, no goal | 64.68 mW: clock 9.10, flip-flops 21.94, logic 14.58, macros 19.06 | sign-off `power` |
+| Memory test | as the mainline | 3 groups, 18,439 cycles (156.9 us); heaviest group 45.44 mW against 64.68 mW | testbench `mbist`; `make CONFIG=l4 mbist-power` |
 | Memory test faults | as the mainline | 4,736 detected, 1,749 undetectable by design (listed), 1,919 tied | `make CONFIG=l4 mbist-faults`, `mbist-mutants` |
 | Stuck-at coverage | test coverage at least 98%, fault coverage at least 95% | test coverage 99.12%, fault coverage 97.43% with the credit (97.53% and 95.87% without; 93.82% with the 12,394 tied faults counted); 2,322 patterns, 112.3 ms | `make CONFIG=l4 atpg`, `atpg-validate` |
 | Read registers and comparators | within 100 um of their SRAM's pins | registers 19.8 um, comparator cells 65.7 um at most | `make CONFIG=l4 read-registers-final` |
-| Size | at most 108,000 cells | L4_CELLS | sign-off `size` |
+| Size | at most 108,000 cells | 62,662 synthesized cells (sign-off), 62,997 in the flow's synthesis | sign-off `size` |
 | Outline | frozen: 3,119.52 x 1,527.12 um | the same, 54.3% over the L | sign-off `goals`; `make CONFIG=l4 check-floorplan` |
-| DRC (main and extra rules), LVS, antennas, routing | clean | L4_DRC | sign-off `drc`, `lvs`, `antenna`, `routing` |
-| Testbench, coverage, mutants | all runs pass; 90%; 26 of 30 and 14 of 20 | L4_FUNC | sign-off `bench`, `coverage`, `mutants` |
+| DRC (main and extra rules), LVS, antennas, routing | clean | clean | sign-off `drc`, `lvs`, `antenna`, `routing` |
+| Testbench, coverage, mutants | all runs pass; 90%; 26 of 30 and 14 of 20 | 12 of 12; 99.86% and 99.32%; 26 of 30 and 14 of 20 | sign-off `bench`, `coverage`, `mutants` |
 | Clock gates | as the mainline | 67 gates over 6,371 flip-flops | `make CONFIG=l4 gate-check`, `gate-check-fault` |
 | Scan | eight chains, full scan | 4 x 966, 3 x 965 and 219 flip-flops, all shift | `make CONFIG=l4 scan-shift` |
 
@@ -118,8 +119,6 @@ sign-off run of this session and the own checks beside it:
   `make mbist-mutants` shows the fault runs catching them. The other three change only power,
   add reads that no output uses, or make one write after reset that every estimate overwrites
   (`tb/pending`, `runs/12_production_test.rst`).
-- The memory test's group powers are judged against release 1.4's virus powers (23.97 and
-  63.35 mW); the check reads a sign-off report only when its Liberty view matches the layout's.
 - The test logic takes 39,400 um2 in the mainline, over the plan's 35,000 um2; both outlines
   still hold it (54.3% over the L, under the 56% ceiling).
 - Faults on macro pins that the memory test cannot see (the `A_BIST_*` pins while `A_BIST_EN`
@@ -131,7 +130,7 @@ sign-off run of this session and the own checks beside it:
 - The derivative's placement-stage global route reads 1,233 tracks over its reduced capacity,
   against 149 in release 1.4, with the read registers fixed beside their SRAMs; the routing
   stage has no overflow.
-- The derivative's configuration has no power goal; four lanes draw about 64 mW in their window,
+- The derivative's configuration has no power goal; four lanes draw 64.68 mW in their window,
   and the drop is signed off at 1.25 times that power.
 - `LANES = 2` is neither built nor checked.
 - Seven mutants of release 1.3's logic survive sign-off's mutant check where they are drawn;
