@@ -142,9 +142,8 @@ The ``A_BIST_*`` pins reach a macro only while ``A_BIST_EN`` is 1, as the kit's 
 engine observes each pin through that selection and proves the 1,181 and 1,693 faults that the
 memory test cannot see redundant.
 
-Runs on the final netlists of this session with the full fault runs' credit files (mainline
-``make atpg`` in ``/var/cache/chest/h-atpg2/main``, the derivative in ``.../l4``, on netlists
-equal to ``build/final/chest.v`` and ``build/l4/final/chest.v``):
+Runs of ``make atpg`` on the final netlists of this session (``build/final/chest.v`` and
+``build/l4/final/chest.v``), each with the credit file of its configuration's full fault runs:
 
 .. list-table::
    :header-rows: 1
