@@ -365,3 +365,12 @@ Runs
      - 0 gcells at placement
      - not run
      - as this release's layouts
+   * - CI, ``.ci/run`` in a clean clone with an empty ``HOME``
+     - 2810506
+     - ``make ci`` for both configurations: passed in 12 minutes
+     - as this release's layouts
+     - 0
+     - not timed
+     - 0 gcells at placement
+     - not run
+     - as this release's layouts

@@ -39,7 +39,7 @@ The figures below come from whole sign-off runs in the working build at commit 0
 (the mainline's with `--record`), and from the own checks run beside them.
 The mainline's run gave SIGNOFF OPEN: 29 checks passed, and its mutant check (24 of 30 caught,
 26 needed) stands in `tb/pending` with each survivor's reason. The derivative's gave SIGNOFF PASS
-(30 passed), also with `--record`. CI passed in a clean clone at 10cbdf5 in 17 minutes.
+(30 passed), also with `--record`. CI passed in a clean clone at 10cbdf5 in 17 minutes and at 2810506 in 12.
 Release 1.4 (commit e2c5d66) is the last release; its figures are in `runs/11_four_lanes.rst`.
 Since the register map grew, the proof of the mainline's RTL against release 1.3's netlist no
 longer applies, and `make signoff` no longer runs it (`make equivalence-release`).
