@@ -79,7 +79,7 @@ $(NETLIST): tools/synth.tcl $(RTL_FILES) $(SDC_FUNC)
 
 # Floorplan, power grid and placement
 floorplan: $(FLOORPLAN)
-$(FLOORPLAN): $(FLOORPLAN_SCRIPT) flow/common.tcl flow/scan_swap.tcl $(FLOW_SETTINGS) $(NETLIST) $(SDC_FUNC)
+$(FLOORPLAN): $(FLOORPLAN_SCRIPT) flow/floorplan_steps.tcl flow/common.tcl flow/scan_swap.tcl $(FLOW_SETTINGS) $(NETLIST) $(SDC_FUNC)
 	$(call layout_stage,floorplan,$(FLOORPLAN_SCRIPT),)
 	@grep '^floorplan:' $(BUILD_DIR)/floorplan/floorplan.log
 

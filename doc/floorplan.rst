@@ -63,6 +63,14 @@ more than twice the planned 35,000 um2.
 same outline, and ``make floorplan-ceiling-fault`` and ``make floorplan-outline-fault`` require
 the floorplan and its check to fail above the ceiling and on a die one site wider.
 
+The steps that both configurations share are in ``flow/floorplan_steps.tcl``: reading the netlist
+and the frozen outline, the utilization check, the tracks, the bands below the waist, the halos
+and channel blockages, the notch and its rows, the pins and the macro checks.
+Each configuration's script (``flow/floorplan.tcl``, ``flow/l4/floorplan.tcl``) keeps its own
+macro rows, widths and channel sizes and calls those steps in order.
+Both scripts write floorplans that are byte for byte those of the scripts before the split, on
+release 1.4's netlists and on release 1.5's (``runs/README.rst``).
+
 =====================================  ===================  ===================  ===================
 Figure                                 RTL freeze           Release 1.3          Release 1.5
 =====================================  ===================  ===================  ===================
@@ -363,7 +371,7 @@ working banks are RM_IHPSG13_1P_256x64_c2_bm_bist macros of 784.48 x 118.78 um, 
 wide as the mainline's, so the mainline's rows do not carry over.
 The reference (784.48 x 191.34 um) and the four average banks (596.48 x 118.78 um) are the
 mainline's.
-``flow/l4/floorplan.tcl`` derives the outline from the synthesized netlist and places every macro.
+``flow/l4/floorplan.tcl`` places every macro on the frozen outline of the derivative's flow settings.
 You run it with ``make CONFIG=l4 floorplan``.
 
 Data flow
