@@ -374,3 +374,12 @@ Runs
      - 0 gcells at placement
      - not run
      - as this release's layouts
+   * - Shared floorplan steps (``flow/floorplan_steps.tcl``), the floorplan stage before and after on release 1.4's netlists (synthesized in a clean clone of e2c5d66) and on release 1.5's, both configurations
+     - d94bd57
+     - floorplan: eight runs; the four DEFs after the change are byte-identical to those before it, and on release 1.4's netlists to the DEFs of release 1.4's own flow (MD5 644f1771 mainline, 8e76b4c5 derivative; release 1.5: 51fc7798, d7f46033)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - 1,321,252 and 2,051,456 (release 1.5's cells and macros at the floorplan)
