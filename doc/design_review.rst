@@ -327,7 +327,7 @@ findings R24 to R26, and release 1.5's production test added R27 to R31.
      - Both floorplans take the frozen die and notch from the flow settings and report the
        utilization over the L, failing above 56%.
      - ``make floorplan-headroom``, ``floorplan-ceiling-fault`` and ``floorplan-outline-fault``
-       in CI; the outlines equal release 1.1's and 1.4's, at 54.4% in both configurations
+       in CI; the outlines equal release 1.1's and 1.4's, at 54.6% (mainline) and 54.3% (derivative)
    * - R31
      - With ``scan_en`` low in capture, no capture pattern detects a scan data pin stuck, a scan
        enable pin stuck at 0 or a fault in the ``scan_en`` tree, so a search under the capture

@@ -54,7 +54,7 @@ The chip keeps release 1.1's abstract, so since release 1.3 the script fixes the
 Since release 1.5 the outline is an input of the floorplan rather than a result: the flow
 settings (``flow/settings.tcl``) give the die and the notch's corner as derived above, and the
 script builds the same rows, macros, pins and blockages from them.
-The memory test adds about 37,000 um2 of cells, and at 53% the L would have to grow, which would
+The memory test adds about 47,000 um2 of cells, and at 53% the L would have to grow, which would
 move release 1.1's pins (design review, R30).
 The script and the floorplan check therefore report the utilization over the frozen L and fail
 above a ceiling of 56%, which still leaves the cell rows under 40% full and takes test logic of
@@ -74,12 +74,12 @@ release 1.4's netlists and on release 1.5's (``runs/README.rst``).
 =====================================  ===================  ===================  ===================
 Figure                                 RTL freeze           Release 1.3          Release 1.5
 =====================================  ===================  ===================  ===================
-Synthesized cell area                  449,899 um2          445,326 um2          486,700 um2
+Synthesized cell area                  449,899 um2          445,326 um2          491,696 um2
 Macro area (13 macros)                 829,410 um2          829,410 um2          829,410 um2
 Die                                    1,999.20 x 1,527.12  1,999.20 x 1,527.12  1,999.20 x 1,527.12
 Notch                                  799.68 x 763.56 um   the same             the same
 Area of the L                          2,419,383 um2        2,419,383 um2        2,419,383 um2
-Utilization over the L                 52.9%                52.7%                54.4%
+Utilization over the L                 52.9%                52.7%                54.6%
 =====================================  ===================  ===================  ===================
 
 The lower half of the die, up to the waist, holds the reference row (191.34 um), the per-bin band,
@@ -436,7 +436,7 @@ Adding rows in pairs, which keeps the waist on a row boundary, until the L holds
 at 402 rows, the mainline's height.
 Since release 1.5 the die and the notch are inputs from the derivative's flow settings, as in the
 mainline, and the channel widths are frozen at 108.96 and 197.76 um.
-With the memory test the cells take 877,208 um2 and the utilization over the L is 54.4%, under the
+With the memory test the cells take 872,153 um2 and the utilization over the L is 54.3%, under the
 same 56% ceiling.
 
 =====================================  ==============================================

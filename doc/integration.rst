@@ -277,9 +277,13 @@ check-spares`` checks that every group is still whole, tied and clocked in the f
 Releases
 --------
 
-Release 1.5 adds production test: the memory test and its three registers (``ID`` reads
-0x0003_0001 on the mainline and 0x0003_0004 on the derivative), and stuck-at patterns from the
-project's generator (Production test, above).
+Release 1.5 (commit c77d8af) adds production test: the memory test and its three registers
+(``ID`` reads 0x0003_0001 on the mainline and 0x0003_0004 on the derivative), and stuck-at
+patterns from the project's generator (Production test, above).
+The derivative is signed off.
+The mainline's layout passes every sign-off check but the testbench's mutant score (24 of 30
+mutants caught, 26 needed), whose survivors change only a failing memory's report, power,
+unused reads or one write that every estimate overwrites; the README lists them.
 Both configurations are laid out again with the test logic, on release 1.1's and release 1.4's
 outlines, macro rows, grids, feed points and spare groups, and their pin order files are
 unchanged, so the abstracts' pins do not move.

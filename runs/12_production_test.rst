@@ -6,8 +6,9 @@ A memory test (``chest_mbist``) runs March C- on every word and bit of the 13 SR
 functional ports, and the project's own stuck-at generator (``atpg/``) writes scan patterns for
 the logic and measures their coverage.
 Both configurations were laid out again on their frozen outlines, pins, grids and feed points.
-This record covers the work up to the sign-off runs of this session; the release's clean-clone
-run and ``--release`` are still to come (see the end).
+Release 1.5 is commit c77d8af.
+Its clean-clone run (section Release run) rebuilt both layouts byte for byte as the working build
+had them, so the figures below hold for the release.
 
 Memory test
 -----------
@@ -89,20 +90,20 @@ A forced value equal to a pin's tie is no fault and is not run.
      - 2,944
      - 1,221
      - 1,655
-     - 19.5 minutes
+     - 20.4 minutes
    * - derivative
      - 6,485
      - 4,736
      - 1,749
      - 1,919
-     - 21.5 minutes
+     - 21.1 minutes
 
 The missed faults are the ``A_BIST_*`` pins held at 1 while ``A_BIST_EN`` is low (1,181 and
 1,693), ``A_DLY`` at 0, which changes only timing, ``A_MEN`` and ``A_REN`` at 1, ``A_WEN`` at 1 where
 a read drives ``A_BM`` low, and the derivative's tied address bit 7 at 1, which moves every
 access into an upper half that works alike.
-The derivative's full set ran on the RTL before the group change; the mainline's on the final
-RTL.
+Both full sets ran again on the release's RTL in its clean clone and gave the figures above
+(1,223 s and 1,264 s at 8 at a time).
 
 Mutants
 ~~~~~~~
@@ -117,7 +118,19 @@ caught, and the unpatched RTL passes the same runs.
 The three other survivors change only power (the average gate held open), add reads that no
 output uses, or put one write into a working bank after reset that every estimate overwrites;
 ``make rules-faults`` already catches the last two by their rule assertions.
-The row stands in ``tb/pending``.
+Three attempts went at the report's survivors with the sign-off bench.
+The ``mbist`` run reads ``MBIST_STATUS`` and ``MBIST_FAIL`` after every test, at reset, after
+refused starts and after a core reset in a test, which catches the controller's and the
+comparators' other mutants of the draw but not a report that only a failing memory fills.
+It then goes at a running test through every port: ``REF_DATA`` reads and writes (SLVERR, no
+effect), a field sync (ignored), a second start (refused) and an AXI reset (the test runs on).
+As the specification requires, none of them reaches a memory, so a fault-free run never fails.
+Last, the fault runs plant the memory faults that the report needs, and catch all four, but
+they stand outside the sign-off bench, which may not reach inside the design, and do not count.
+Survivors 9 and 14 are of the kinds that sign-off sets aside by rule (reads that no output
+uses, a power-saving enable); its analysis set aside one such control mutant in the
+derivative's draw but did not decide these two in the mainline's.
+The row stands in ``tb/pending`` with 24 of 30 and these causes, and the release went on.
 
 Stuck-at patterns
 -----------------
@@ -142,8 +155,8 @@ The ``A_BIST_*`` pins reach a macro only while ``A_BIST_EN`` is 1, as the kit's 
 engine observes each pin through that selection and proves the 1,181 and 1,693 faults that the
 memory test cannot see redundant.
 
-Runs of ``make atpg`` on the final netlists of this session (``build/final/chest.v`` and
-``build/l4/final/chest.v``), each with the credit file of its configuration's full fault runs:
+Runs of ``make atpg`` in the release's clean clone, on the final netlists (``build/final/chest.v``
+and ``build/l4/final/chest.v``), each with the credit file of its configuration's full fault runs:
 
 .. list-table::
    :header-rows: 1
@@ -199,12 +212,10 @@ Runs of ``make atpg`` on the final netlists of this session (``build/final/chest
 
 Most undetected faults are scan enable pins of flip-flops whose data input is a macro's output,
 unknown in capture, so neither the capture nor the flush sees them.
-``make atpg-validate`` on the mainline's patterns passed in 1.5 minutes: the first 32 patterns
-through the real chains with no mismatch, 64 of 64 planted detected faults mismatching, a stuck
-``scan_en`` buffer failing both flushes, and the three bad inputs failing.
-``make CONFIG=l4 atpg`` in the working build gave the same figures, and ``make CONFIG=l4
-atpg-validate`` passed on its patterns in the same way (32 patterns, 64 of 64 faults, the flush and
-the bad inputs).
+``make atpg-validate`` passed on both configurations' patterns in the clean clone: the first 32
+patterns through the real chains with no mismatch, 64 of 64 planted detected faults mismatching,
+a stuck ``scan_en`` buffer failing both flushes, and the three bad inputs failing.
+The working build's runs had given the same figures.
 ``make atpg-test`` passes: 21 unit tests and 15 circuit checks, among them a hand-written circuit
 with the expected class of every fault, a circuit with a tied and a free ``A_BIST_EN``, and bad
 inputs that must fail.
@@ -223,24 +234,29 @@ Cells and utilization
      - Mainline, release 1.5
      - Derivative, release 1.4
      - Derivative, release 1.5
-   * - Synthesized cells
+   * - Synthesized cells, with the 13 macros
      - 28,208
-     - 31,067
+     - 31,704
      - 58,329
-     - 62,997
-   * - Cell area at the floorplan
-     - 445,326 um2
-     - 484,748 um2
+     - 62,675
+   * - Synthesized cell area, macros aside
+     - 444,461 um2
+     - 491,696 um2
      - 817,064 um2
-     - 874,806 um2
-   * - Utilization over the frozen L
+     - 872,153 um2
+   * - Utilization over the frozen L at the floorplan
      - 52.7%
-     - 54.3%
+     - 54.6%
      - 52.8%
      - 54.3%
 
-The test logic takes 39,400 um2 in the mainline, over the plan's 35,000 um2 (R30), about half of
-it the 13 comparators with their lowest-bit trees, and 57,700 um2 in the derivative.
+The release 1.5 columns come from the synthesis reports and floorplan logs of the clean-clone
+run (below), and the release 1.4 columns from the same reports in a clean clone of e2c5d66.
+The test logic takes 47,200 um2 in the mainline, over the plan's 35,000 um2 (R30), and 55,100 um2
+in the derivative.
+At its first synthesis, with four banks a group, it took 39,400 um2 in the mainline, about half of
+it the 13 comparators with their lowest-bit trees, and 57,700 um2 in the derivative; the average
+banks' own gate and the nine groups of the mainline added the rest.
 Both floorplans keep their released outlines under the new 56% ceiling, and the pin order files
 equal release 1.1's and 1.4's.
 
@@ -252,7 +268,7 @@ stood 70 to 1,404 um (mainline) and 264 to 1,598 um (derivative) from their pins
 having pulled them toward the logic that they feed.
 With the registers fixed in front of their pins and each comparator held in a region along
 them, the farthest read register is 19.8 um from its pin and the farthest comparator cell
-66.6 um (mainline) and 65.7 um (derivative).
+64.9 um (mainline) and 65.7 um (derivative), measured on the release's routed layouts.
 Setup margins held (below).
 
 Routing
@@ -326,21 +342,25 @@ Timing, skew and power
      - 8.08 / 8.21 mV
    * - Sign-off verdict
      - SIGNOFF PASS (release)
-     - SIGNOFF OPEN, 29 passed, mutants pending
+     - SIGNOFF OPEN, 30 passed, mutants pending; ``--release`` fails on mutants
      - SIGNOFF PASS (release)
-     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 31 passed; ``--release`` passed
 
 .. code-block:: text
 
-   PASS  power        4 of 4 items passed, 538 s
-   PASS  ir           2 of 2 items passed, 661 s
-   PASS  drc          3 of 3 items passed, 1606 s
+   PASS  power        4 of 4 items passed, 357 s
+   PASS  ir           2 of 2 items passed, 432 s
+   OPEN  mutants      1 of 2 items passed, 509 s
+   PASS  drc          3 of 3 items passed, 1268 s
    PASS  goals        3 of 3 items passed, 0 s
-   SIGNOFF OPEN chest (not signed off): 29 passed; open: mutants; not applicable: frozen, levels, faults, record
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN chest (not signed off): 30 passed; open: mutants; not applicable: frozen, levels, faults
 
-   PASS  drc          3 of 3 items passed, 3149 s
+   PASS  mutants      2 of 2 items passed, 601 s
+   PASS  drc          3 of 3 items passed, 2730 s
    PASS  goals        4 of 4 items passed, 0 s
-   SIGNOFF PASS chest_l4: 30 passed; not applicable: frozen, levels, faults, record
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS chest_l4: 31 passed; not applicable: frozen, levels, faults
 
 The mainline draws 0.80 mW more in its window, most of it in the clock tree (4.52 against
 4.00 mW), which now carries buffers in front of the SRAM clock pins and eleven more gates, and
@@ -354,17 +374,50 @@ The mainline's clock stage now buffers SRAM clock pins that the tree reaches mor
 before the mean register, as the derivative's does, and ``make skew-first-tree`` holds it to
 0.45 ns.
 
+Release run
+-----------
+
+A clean clone of c77d8af beside the lock ran the two halves of ``make signoff``, each
+``make signoff-config`` with every own check: the full fault runs, the generator with their
+credit and its validation and, for the mainline, ``make skew-first-tree``.
+The derivative's layout was built while the mainline's checks ran, and its sign-off run started
+once the mainline's had ended.
+Both passed, in 102 minutes for the two (54 for the mainline).
+The synthesized netlists, the floorplan, placed and repaired DEFs of both configurations came out
+byte for byte as the working build had them (repaired DEFs 5f298339 and ccc7ee44), so the
+working build's views, pictures and drop maps stand for the release.
+The one file that the run changed in the clone was the mainline's spare list
+(``doc/spares.csv``), which ``make handoff`` writes from the routed layout: the committed list
+came from an earlier layout, and commit 6e6d170 takes the rebuilt one.
+Sign-off's comparison of committed views does not cover that list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run in the clean clone
+     - Mainline
+     - Derivative
+   * - ``make signoff-config``
+     - passed: SIGNOFF OPEN, 30 passed, mutants pending; every own check passed
+     - passed: SIGNOFF PASS, 31 passed; every own check passed
+   * - ``signoff run --release``
+     - SIGNOFF FAIL on mutants alone (30 passed), 11.3 minutes
+     - SIGNOFF PASS, 31 passed, 16.6 minutes
+   * - ``signoff run --record``
+     - SIGNOFF OPEN, 29 passed (the record written, not checked), 21.9 minutes; ``runs/signoff.csv`` unchanged
+     - to follow
+
+At a release a pending row no longer excuses a failure, so the mainline's mutant row fails
+``--release``; the rest of the mainline's release bars passed.
+Above 10,000 cells ``--release`` leaves the kit's extra DRC rules out, and both
+``make signoff`` runs had passed them.
+
 What was not run or not met
 ---------------------------
 
-- The release is not recorded: the clean-clone ``make signoff`` of both configurations, with the
-  full fault runs, the generator with its credit and its validation, then ``--release`` and
-  ``--record``, are still to run. The figures here come from the working build.
-- The mainline's sign-off mutant check reads 24 of 30 (26 needed); the row stands in
-  ``tb/pending`` and stops ``--release``.
-- The derivative's full fault runs ran on the RTL before the change of groups and the table fix,
-  which leave its memory test's behaviour as it was; the mainline's ran on the final RTL.
+- The mainline is not signed off: its sign-off mutant check reads 24 of 30 (26 needed) after
+  the three attempts above, the row stands in ``tb/pending``, and ``--release`` fails on it.
 - The stuck-at figures leave out the tied faults and count the memory test's credit; both
   alternatives are given above. Transition faults are not covered.
 - The derivative's placement-stage global route reads 1,233 tracks over the reduced capacity.
-- The test logic is larger than the plan's 35,000 um2 (39,400 um2 in the mainline).
+- The test logic is larger than the plan's 35,000 um2 (47,200 um2 in the mainline).

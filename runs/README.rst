@@ -383,3 +383,30 @@ Runs
      - not routed
      - not run
      - 1,321,252 and 2,051,456 (release 1.5's cells and macros at the floorplan)
+   * - ``12_production_test``, release 1.5, mainline ``make signoff-config`` in a clean clone
+     - c77d8af
+     - whole sign-off and every own check, the full fault runs and the generator included: SIGNOFF OPEN, 30 passed, mutants pending; 54 minutes; DEFs equal to the working build's
+     - +0.920 (slow, extracted)
+     - 0
+     - +0.151 (fast)
+     - 0 gcells
+     - 0 router, 0 KLayout markers (main and extra rules)
+     - 653,774 (cells)
+   * - ``12_production_test``, release 1.5, derivative ``make signoff-config`` in the same clone
+     - c77d8af
+     - whole sign-off and every own check: SIGNOFF PASS, 31 passed; 102 minutes for both configurations; DEFs equal to the working build's
+     - +0.658 (slow, extracted)
+     - 0
+     - +0.151 (fast)
+     - 0 gcells
+     - 0 router, 0 KLayout markers (main and extra rules)
+     - 1,122,990 (cells)
+   * - ``12_production_test``, release 1.5, ``signoff run --release`` in the clean clone
+     - c77d8af
+     - mainline: SIGNOFF FAIL on mutants alone (30 passed), 11.3 minutes; derivative: SIGNOFF PASS (31 passed), 16.6 minutes
+     - as above
+     - 0
+     - as above
+     - 0 gcells
+     - 0 router (extra rules not run at a release)
+     - as above

@@ -30,22 +30,24 @@ by `make ir-map`, and `doc/spares.png` shows the 36 spare groups over the placed
 
 ## Status
 
-Release 1.5 (production test) is in progress on main and is not yet a release: neither
-configuration has had its clean-clone `make signoff` or `--release` run.
+Release 1.5 (production test) is commit c77d8af.
 It adds the memory test (`MBIST_CTRL`, `MBIST_STATUS`, `MBIST_FAIL`; `ID` version 3), the
 stuck-at generator with its gate-level validation, and new layouts of both configurations on
 their frozen outlines, pins, grids and feed points (`runs/12_production_test.rst`).
-The figures below come from whole sign-off runs in the working build at commit 0da465c's layout
-(the mainline's with `--record`), and from the own checks run beside them.
-The mainline's run gave SIGNOFF OPEN: 29 checks passed, and its mutant check (24 of 30 caught,
-26 needed) stands in `tb/pending` with each survivor's reason. The derivative's gave SIGNOFF PASS
-(30 passed), also with `--record`. CI passed in a clean clone at 10cbdf5 in 17 minutes and at 2810506 in 12.
-Release 1.4 (commit e2c5d66) is the last release; its figures are in `runs/11_four_lanes.rst`.
+A clean clone of c77d8af ran `make signoff` for both configurations, with every own check, the
+full memory fault runs and the generator included, in 102 minutes; the figures below come from
+that run, and the mainline's figures are recorded with `--record` there.
+The derivative is signed off: SIGNOFF PASS (31 passed), and `--release` passed with nothing pending (SIGNOFF PASS, 31 passed).
+The mainline is not signed off: its run gave SIGNOFF OPEN, with 30 checks passed and the mutant
+check (24 of 30 caught, 26 needed) in `tb/pending` after three attempts, and `--release` fails on
+that item alone. Its release goes on from this routed layout.
+Commits after c77d8af change only documents and run records.
 Since the register map grew, the proof of the mainline's RTL against release 1.3's netlist no
 longer applies, and `make signoff` no longer runs it (`make equivalence-release`).
 
 | Release | Commit | What changed | Record |
 | --- | --- | --- | --- |
+| 1.5 | c77d8af | memory test of the 13 SRAMs, the project's stuck-at patterns, new layouts of both configurations; the mainline's mutant check open (24 of 30) | `runs/12_production_test.rst` |
 | 1.4 | e2c5d66 | the four-lane derivative: 256x64 banks, its own outline, views and sign-off; the mainline unchanged | `runs/11_four_lanes.rst` |
 | 1.3 | 00e264e | revision 1.2's function in the RTL, 33 register clock gates, a new layout at 23.97 mW against 29.15 | `runs/10_power.rst` |
 | 1.2 | fe4ced4 | capture-start interrupt, wired from 29 spare cells and one spare tie on Metal1 to Metal5 and Via1 to Via4 | `runs/09_start_irq.rst` |
@@ -61,8 +63,8 @@ named). The testbench is no longer locked, so its release 1.3 version no longer 
 first three. Their records were made against the lock of their time.
 `views/` holds the mainline's hand-off views, and `views/l4/` the derivative's.
 
-Targets of the mainline (`LANES = 1`, `signoff/chest.toml`), from the whole sign-off run of
-this session and the own checks beside it:
+Targets of the mainline (`LANES = 1`, `signoff/chest.toml`), from release 1.5's clean-clone
+sign-off run and the own checks after it:
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -75,19 +77,19 @@ this session and the own checks beside it:
 | Memory test | every word and bit of the 13 SRAMs; each group under the virus power | 9 groups, 61,447 cycles (522.9 us); heaviest group 17.39 mW against 24.77 mW | testbench `mbist`; `make mbist-power` |
 | Memory test faults | every macro pin net at 0 and 1, cell, coupling and address faults, stuck read gates, mask nets at 1: each reported on its memory | 2,944 detected, 1,221 undetectable by design (listed), 1,655 tied; first failure exact where the fault decides it | `make mbist-faults`, `make mbist-mutants` |
 | Stuck-at coverage | test coverage at least 98%, fault coverage at least 95% | test coverage 98.89%, fault coverage 97.11% with the memory test's credit (97.06% and 95.31% without; 92.48% fault coverage with the 8,425 tied faults counted); 1,703 patterns, 55.7 ms at 20 MHz | `make atpg`, `make atpg-validate` |
-| Read registers and comparators | within 100 um of their SRAM's pins | registers 19.8 um, comparator cells 66.6 um at most | `make read-registers-final` |
+| Read registers and comparators | within 100 um of their SRAM's pins | registers 19.8 um, comparator cells 64.9 um at most | `make read-registers-final` |
 | Latency, last sync symbol to last tap | at most 28,000 cycles; exactly as the specification gives | 25,405 cycles in the workload run, unchanged | testbench |
-| Size | about 31,000 cells, at most 62,000 | 31,691 synthesized cells (sign-off), 31,067 in the flow's synthesis | sign-off `size` |
+| Size | about 31,000 cells, at most 62,000 | 31,691 synthesized cells and 13 macros, in sign-off and the flow alike | sign-off `size` |
 | Outline and pins | release 1.1's outline, grid, feed points, spare groups and pin order | the same, 36 groups, pin order file equal to release 1.1's | sign-off `goals`, `rebuilt` |
-| Utilization over the frozen L | at most 56% (the plan: about 54%) | 54.3% | `make check-floorplan`, `make floorplan-headroom` |
+| Utilization over the frozen L | at most 56% (the plan: about 54%) | 54.6% | `make check-floorplan`, `make floorplan-headroom` |
 | DRC (main and extra rules), LVS, antennas, routing | clean | clean | sign-off `drc`, `lvs`, `antenna`, `routing` |
 | Equivalence | netlists equal to the RTL | synthesized and final netlists equal | sign-off `equiv`, `rtl`; `make equivalence-final` |
 | Testbench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; 99.86% and 99.32%; **24 of 30** and 14 of 20 (in `tb/pending`) | sign-off `bench`, `coverage`, `mutants` |
 | Clock gates | test input on `scan_en`, none bare, macro controls free-running | 48 gates over 4,360 flip-flops; 39 macro control pins free-running or behind their macro's own gate | `make gate-check`, `make gate-check-fault` |
 | Scan chains | eight, every chain shifts | 4 x 653, 3 x 652 and 219 flip-flops, all shift | `make scan-shift` |
 
-Targets of the four-lane derivative (`LANES = 4`, `signoff/chest_l4.toml`), from its whole
-sign-off run of this session and the own checks beside it:
+Targets of the four-lane derivative (`LANES = 4`, `signoff/chest_l4.toml`), from release 1.5's
+clean-clone sign-off run and the own checks after it:
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -101,7 +103,7 @@ sign-off run of this session and the own checks beside it:
 | Memory test faults | as the mainline | 4,736 detected, 1,749 undetectable by design (listed), 1,919 tied | `make CONFIG=l4 mbist-faults`, `mbist-mutants` |
 | Stuck-at coverage | test coverage at least 98%, fault coverage at least 95% | test coverage 99.12%, fault coverage 97.43% with the credit (97.53% and 95.87% without; 93.82% with the 12,394 tied faults counted); 2,322 patterns, 112.3 ms | `make CONFIG=l4 atpg`, `atpg-validate` |
 | Read registers and comparators | within 100 um of their SRAM's pins | registers 19.8 um, comparator cells 65.7 um at most | `make CONFIG=l4 read-registers-final` |
-| Size | at most 108,000 cells | 62,662 synthesized cells (sign-off), 62,997 in the flow's synthesis | sign-off `size` |
+| Size | at most 108,000 cells | 62,662 synthesized cells and 13 macros, in sign-off and the flow alike | sign-off `size` |
 | Outline | frozen: 3,119.52 x 1,527.12 um | the same, 54.3% over the L | sign-off `goals`; `make CONFIG=l4 check-floorplan` |
 | DRC (main and extra rules), LVS, antennas, routing | clean | clean | sign-off `drc`, `lvs`, `antenna`, `routing` |
 | Testbench, coverage, mutants | all runs pass; 90%; 26 of 30 and 14 of 20 | 12 of 12; 99.86% and 99.32%; 26 of 30 and 14 of 20 | sign-off `bench`, `coverage`, `mutants` |
@@ -110,17 +112,15 @@ sign-off run of this session and the own checks beside it:
 
 ## What is open
 
-- Release 1.5 is not recorded: the clean-clone `make signoff` of both configurations (with the
-  full fault runs, the generator and its validation), `--release` on both and the README's
-  release row are still to run. `--release` cannot pass while the mainline's mutant row stands.
-- The mainline's sign-off mutant check catches 24 of 30, where 26 are needed. Three survivors
-  change only the lowest failing bit that a memory failure reports, which a fault-free memory
-  never produces and the sign-off bench, which may not reach inside the design, cannot plant;
-  `make mbist-mutants` shows the fault runs catching them. The other three change only power,
-  add reads that no output uses, or make one write after reset that every estimate overwrites
-  (`tb/pending`, `runs/12_production_test.rst`).
-- The test logic takes 39,400 um2 in the mainline, over the plan's 35,000 um2; both outlines
-  still hold it (54.3% over the L, under the 56% ceiling).
+- The mainline is not signed off. Its sign-off mutant check catches 24 of 30, where 26 are
+  needed. Three survivors change only the lowest failing bit that a memory failure reports,
+  which a fault-free memory never produces and the sign-off bench, which may not reach inside
+  the design, cannot plant; `make mbist-mutants` shows the fault runs catching them and a control
+  survivor of the same kind. The other three change only power, add reads that no
+  output uses, or make one write after reset that every estimate overwrites
+  (`tb/pending`, `runs/12_production_test.rst`). `--release` fails on this item alone.
+- The test logic takes 47,200 um2 in the mainline, over the plan's 35,000 um2; both outlines
+  still hold it (54.6% and 54.3% over the L, under the 56% ceiling).
 - Faults on macro pins that the memory test cannot see (the `A_BIST_*` pins while `A_BIST_EN`
   is low, `A_DLY`, `A_MEN` and `A_REN` held at 1) stay undetected in the stuck-at figures, with
   the testbench's reason for each.
