@@ -405,7 +405,7 @@ Sign-off's comparison of committed views does not cover that list.
      - SIGNOFF PASS, 31 passed, 16.6 minutes
    * - ``signoff run --record``
      - SIGNOFF OPEN, 29 passed (the record written, not checked), 21.9 minutes; ``runs/signoff.csv`` unchanged
-     - to follow
+     - SIGNOFF PASS, 30 passed (the record written, not checked), 55.0 minutes; ``runs/signoff.csv`` unchanged
 
 At a release a pending row no longer excuses a failure, so the mainline's mutant row fails
 ``--release``; the rest of the mainline's release bars passed.

@@ -410,3 +410,21 @@ Runs
      - 0 gcells
      - 0 router (extra rules not run at a release)
      - as above
+   * - ``12_production_test``, release 1.5, ``signoff run --record`` in the clean clone
+     - c77d8af
+     - mainline: SIGNOFF OPEN, 29 passed, 21.9 minutes; derivative: SIGNOFF PASS, 30 passed, 55.0 minutes (the record written, not checked); ``runs/signoff.csv`` unchanged
+     - as above
+     - 0
+     - as above
+     - 0 gcells
+     - 0 router, 0 KLayout markers (main and extra rules)
+     - as above
+   * - CI, ``.ci/run`` in a clean clone with an empty ``HOME``
+     - 6077c8a
+     - ``make ci`` for both configurations: passed in 17 minutes
+     - as release 1.5
+     - 0
+     - not timed
+     - 0 gcells at placement
+     - not run
+     - as release 1.5

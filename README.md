@@ -36,12 +36,13 @@ stuck-at generator with its gate-level validation, and new layouts of both confi
 their frozen outlines, pins, grids and feed points (`runs/12_production_test.rst`).
 A clean clone of c77d8af ran `make signoff` for both configurations, with every own check, the
 full memory fault runs and the generator included, in 102 minutes; the figures below come from
-that run, and the mainline's figures are recorded with `--record` there.
+that run, and both configurations' figures are recorded with `--record` there.
 The derivative is signed off: SIGNOFF PASS (31 passed), and `--release` passed with nothing pending (SIGNOFF PASS, 31 passed).
 The mainline is not signed off: its run gave SIGNOFF OPEN, with 30 checks passed and the mutant
 check (24 of 30 caught, 26 needed) in `tb/pending` after three attempts, and `--release` fails on
 that item alone. Its release goes on from this routed layout.
-Commits after c77d8af change only documents and run records.
+Commits after c77d8af change only documents and run records; CI passed in a clean clone at
+6077c8a in 17 minutes.
 Since the register map grew, the proof of the mainline's RTL against release 1.3's netlist no
 longer applies, and `make signoff` no longer runs it (`make equivalence-release`).
 
