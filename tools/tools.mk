@@ -56,3 +56,12 @@ batch_simulation = rm -rf $(5) $(5).batch && mkdir -p $(5) && \
 
 # Assertions that failed in a simulation log, one name a line: $(call failed_assertions,LOG)
 failed_assertions = sed -n 's/^ *Time: [0-9]* *Scope: .*\.\([A-Za-z_][A-Za-z0-9_]*\)$$/\1/p' $(1) | sort -u
+
+# SRAM model check: $(call model_simulation,FILES,TOP,START,LOG,PLUSARGS,DEFINES)
+# START (zero, ones or random) is where every variable without an initial value begins, and the
+# bench gets it as +start= to check that it does.
+model_start_zero := 0
+model_start_ones := 1
+model_start_random := random:1
+model_simulation = $(SIMULATOR) sim $(addprefix -D ,$(6)) $(1) --top $(2) --two-state=$(model_start_$(3)) -nospecify \
+  --timescale 1ns/1ps --seed 1 --threads 1 +start=$(3) $(5) > $(4) 2>&1
