@@ -263,8 +263,8 @@ ci-main: model-test function rules ci-flow chip-trial gate-check gate-check-faul
 ci-l4: bench rules rules-define-fault ci-flow ci-test
 
 # Memory test and production test checks that CI runs in each configuration
-ci-test: atpg-test mbist-groups mbist-faults-ci mbist-mutants read-registers read-registers-cone floorplan-headroom \
-  floorplan-ceiling-fault floorplan-outline-fault
+ci-test: atpg-test sram-model-check sram-model-fault mbist-groups mbist-faults-ci mbist-mutants read-registers \
+  read-registers-cone floorplan-headroom floorplan-ceiling-fault floorplan-outline-fault
 
 # Clock tree, routing, GDS, views and sign-off
 include flow/backend.mk
@@ -280,6 +280,9 @@ include flow/release15.mk
 
 # Memory test runs with the macro probe, and planted macro faults
 include tb/mbist.mk
+
+# SRAM models with stuck cells against the kit's views
+include tb/sram_model.mk
 
 # Stuck-at test generation of the final netlist, and its gate-level validation
 include atpg/atpg.mk
