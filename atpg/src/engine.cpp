@@ -15,6 +15,7 @@
 #include <map>
 #include <memory>
 #include <random>
+#include <set>
 #include <stdexcept>
 #include <string>
 #include <vector>
@@ -38,7 +39,6 @@ struct Options {
   int64_t conflicts = 2000, retry_conflicts = 50000, retry_propagations = 20000000, proof_conflicts = 200000;
   int random_blocks = 400;
   double compaction_seconds = 180;
-  double test_coverage_target = 98.0, fault_coverage_target = 95.0;
   double shift_mhz = 20.0;
   bool check_flush = false;
 };
@@ -119,6 +119,12 @@ std::string format(const char* pattern, ...) {
 }
 
 double percent(size_t part, size_t whole) { return whole ? 100.0 * part / whole : 0.0; }
+
+// Coverage of a set of fault counts
+struct Figures {
+  size_t all = 0, detected = 0, undetectable = 0;
+  double test = 0, fault = 0, untied = 0, bound = 0;
+};
 
 void make_directory(const std::string& path) {
   if (mkdir(path.c_str(), 0755) != 0 && errno != EEXIST) throw std::runtime_error("cannot create " + path);
@@ -700,8 +706,8 @@ void Engine::write_detected(const std::string& path) {
 }
 
 int Engine::write_report(const std::string& path) {
-  const FaultClass order[] = {FaultClass::Capture, FaultClass::Flush, FaultClass::Bist, FaultClass::Macro,
-                              FaultClass::Redundant, FaultClass::Undetected, FaultClass::Aborted};
+  const FaultClass order[] = {FaultClass::Capture, FaultClass::Flush,      FaultClass::Bist,    FaultClass::Macro,
+                              FaultClass::Redundant, FaultClass::Undetected, FaultClass::Aborted, FaultClass::Tied};
   std::map<FaultClass, size_t> collapsed, uncollapsed;
   std::vector<std::map<FaultClass, size_t>> by_module(circuit_.modules.size());
   for (const auto& group : faults_.groups) {
@@ -711,29 +717,51 @@ int Engine::write_report(const std::string& path) {
     by_module[group.module][group.result]++;
   }
 
-  // Tied faults are outside the fault list unless tied_undetected counts them as undetected
-  auto coverage = [&](std::map<FaultClass, size_t>& counts, bool credit, bool tied_undetected, double& test, double& fault) {
-    size_t all = 0;
-    for (auto& [c, n] : counts)
-      if (c != FaultClass::Tied || tied_undetected) all += n;
-    size_t detected = counts[FaultClass::Capture] + counts[FaultClass::Flush] + (credit ? counts[FaultClass::Bist] : 0);
-    test = percent(detected, all - counts[FaultClass::Redundant]);
-    fault = percent(detected, all);
-    return detected;
+  // Every class stays in the list, and tied and redundant faults leave only the test coverage's denominator
+  auto figures = [&](std::map<FaultClass, size_t>& counts, bool credit) {
+    Figures result;
+    for (auto& [c, n] : counts) result.all += n;
+    result.detected = counts[FaultClass::Capture] + counts[FaultClass::Flush] + (credit ? counts[FaultClass::Bist] : 0);
+    result.undetectable = counts[FaultClass::Tied] + counts[FaultClass::Redundant];
+    result.test = percent(result.detected, result.all - result.undetectable);
+    result.fault = percent(result.detected, result.all);
+    result.untied = percent(result.detected, result.all - counts[FaultClass::Tied]);
+    result.bound = 100.0 - percent(result.undetectable, result.all);
+    return result;
   };
-  double test_credit, fault_credit, test_plain, fault_plain, test_tied, fault_tied, test_uncollapsed, fault_uncollapsed;
-  size_t detected = coverage(collapsed, true, false, test_credit, fault_credit);
-  coverage(collapsed, false, false, test_plain, fault_plain);
-  coverage(collapsed, true, true, test_tied, fault_tied);
-  coverage(uncollapsed, true, false, test_uncollapsed, fault_uncollapsed);
+  Figures with = figures(collapsed, true), without = figures(collapsed, false), whole = figures(uncollapsed, true);
   size_t tied = collapsed[FaultClass::Tied];
-  size_t listed = faults_.groups.size() - tied;
+
+  // Causes of the tied faults
+  std::vector<bool> at_own_pin;
+  std::vector<TiedCause> causes = faults_.tied_causes(circuit_, &at_own_pin);
+  size_t cause_collapsed[kTiedCauses] = {}, cause_own[kTiedCauses] = {}, cause_uncollapsed[kTiedCauses] = {};
+  std::map<std::string, size_t> macro_pins;
+  for (size_t g = 0; g < faults_.groups.size(); g++) {
+    const FaultGroup& group = faults_.groups[g];
+    if (group.result != FaultClass::Tied) continue;
+    int c = static_cast<int>(causes[g]);
+    cause_collapsed[c]++;
+    cause_own[c] += at_own_pin[g];
+    cause_uncollapsed[c] += group.members.size();
+    if (causes[g] != TiedCause::MacroPin) continue;
+
+    // Name the macro pins of this cause by bus
+    std::set<std::string> names;
+    for (int f : group.members) {
+      const Pin& pin = circuit_.pins[fault_pin(f)];
+      const Cell& cell = circuit_.cells[pin.cell];
+      if (cell.type->kind != CellKind::BlackBox) continue;
+      const std::string& name = cell.type->pins[pin.lib_pin];
+      names.insert(name.substr(0, name.find('[')));
+    }
+    for (const auto& name : names) macro_pins[name]++;
+  }
+
   size_t longest = static_cast<size_t>(circuit_.longest_chain);
   size_t count = patterns_.size();
   size_t cycles = (count + 1) * longest + count;
   double test_time_us = cycles / options_.shift_mhz;
-  bool test_pass = test_credit >= options_.test_coverage_target;
-  bool fault_pass = fault_credit >= options_.fault_coverage_target;
 
   std::string text;
   auto add = [&](const std::string& line) { text += line + "\n"; };
@@ -750,10 +778,8 @@ int Engine::write_report(const std::string& path) {
   std::string lengths;
   for (const auto& chain : circuit_.chains) lengths += (lengths.empty() ? "" : " ") + std::to_string(chain.flops.size());
   add("Chain lengths: " + lengths);
-  add(format("Faults: %zu uncollapsed (stuck-at 0 and 1 on %zu cell pins), %zu collapsed, of which %zu are tied",
-             faults_.uncollapsed, faults_.uncollapsed / 2, faults_.groups.size(), tied));
-  add(format("Fault list: %zu collapsed faults (%zu uncollapsed), the tied ones left out", listed,
-             faults_.uncollapsed - uncollapsed[FaultClass::Tied]));
+  add(format("Fault list: %zu collapsed faults, %zu uncollapsed (stuck-at 0 and 1 on %zu cell pins), %zu collapsed "
+             "of them tied", faults_.groups.size(), faults_.uncollapsed, faults_.uncollapsed / 2, tied));
   add("");
   add("Collapsing: faults of one cell that give it the same faulty function (buffer and inverter input and");
   add("output, a controlling input of AND, NAND, OR, NOR and the complex gates with the output value it forces);");
@@ -762,8 +788,8 @@ int Engine::write_report(const std::string& path) {
   add("same flip-flops.");
   add("Tied: a fault whose site, a tie cell's output net or any pin on it, is held at the stuck value by the tie,");
   add("directly or through buffers and inverters (netlist constants count as ties), leaves the netlist's function");
-  add("as it is and is no fault. A collapsed group is tied when one of its faults is, because all its faults give");
-  add("the same faulty function. Tied groups are left out of both coverage figures and listed in faults.txt.");
+  add("as it is, so no test can detect it. A collapsed group is tied when one of its faults is, because all its");
+  add("faults give the same faulty function. Tied groups stay in the fault list as a class of their own.");
   add("");
   add("Capture: test_mode 1, scan_en 0, scan inputs unknown, both clocks pulsed once; a clock gate follows its");
   add("enable; an asserted asynchronous reset acts before the capture edge; macro outputs and flip-flops outside");
@@ -793,9 +819,8 @@ int Engine::write_report(const std::string& path) {
   add("");
   add("Class          Collapsed  Uncollapsed");
   for (FaultClass c : order) add(format("%-12s %11zu %12zu", class_name(c), collapsed[c], uncollapsed[c]));
-  add(format("%-12s %11zu %12zu", "fault list", listed, faults_.uncollapsed - uncollapsed[FaultClass::Tied]));
-  add(format("%-12s %11zu %12zu", "tied", tied, uncollapsed[FaultClass::Tied]));
-  add(format("%-12s %11zu %12zu", "all", faults_.groups.size(), faults_.uncollapsed));
+  add(format("%-12s %11zu %12zu", "all", with.all, whole.all));
+  add(format("%-12s %11zu %12zu   (capture, flush and bist)", "detected", with.detected, whole.detected));
   size_t by_proof[4] = {0, 0, 0, 0}, macro_redundant = 0;
   for (size_t g = 0; g < faults_.groups.size(); g++) {
     if (faults_.groups[g].result != FaultClass::Redundant) continue;
@@ -807,29 +832,47 @@ int Engine::write_report(const std::string& path) {
   add(format("observed point, %zu by the whole miter; %zu of them on macro pin nets", by_proof[Miter], macro_redundant));
   add("");
   add("Coverage (collapsed)                    Test      Fault");
-  add(format("with the memory test                 %7.2f%%  %7.2f%%", test_credit, fault_credit));
-  add(format("without it                           %7.2f%%  %7.2f%%", test_plain, fault_plain));
-  add(format("with it, tied counted as undetected  %7.2f%%  %7.2f%%", test_tied, fault_tied));
-  add(format("uncollapsed, with it                 %7.2f%%  %7.2f%%", test_uncollapsed, fault_uncollapsed));
-  add("Test coverage is detected over all faults but the proved redundant and the tied; fault coverage is");
-  add("detected over all but the tied.");
+  add(format("with the memory test                 %7.2f%%  %7.2f%%", with.test, with.fault));
+  add(format("without it                           %7.2f%%  %7.2f%%", without.test, without.fault));
+  add(format("uncollapsed, with it                 %7.2f%%  %7.2f%%", whole.test, whole.fault));
+  add("Fault coverage is the detected faults (capture, flush and, with the memory test, bist) over every fault");
+  add("of the list. Test coverage is the detected faults over all but the undetectable classes, tied and");
+  add("redundant. Macro, undetected and aborted faults stay in both denominators, and without the memory test");
+  add("the bist faults count as undetected.");
+  add(format("Fault coverage over the untied faults alone, with the memory test: %.2f%% (uncollapsed %.2f%%)",
+             with.untied, whole.untied));
+  add("");
+  add(format("Bound on fault coverage: %.2f%% = 1 - (%zu tied + %zu redundant) / %zu faults", with.bound, tied,
+             collapsed[FaultClass::Redundant], with.all));
+  add("Cause                                                    Collapsed  At its pins  Uncollapsed");
+  const char* cause_text[kTiedCauses] = {
+      "tied: clear pins of flip-flops without a reset (RESET_B)", "tied: BIST ports of the macros (A_BIST_*)",
+      "tied: other macro pins", "tied: spare cells", "tied: other"};
+  for (int c = 0; c < kTiedCauses; c++)
+    add(format("%-56s %9zu %12zu %12zu", cause_text[c], cause_collapsed[c], cause_own[c], cause_uncollapsed[c]));
+  add(format("%-56s %9zu %12s %12zu", "redundant", collapsed[FaultClass::Redundant], "",
+             uncollapsed[FaultClass::Redundant]));
+  add(format("%-56s %9zu %12s %12zu", "undetectable", with.undetectable, "", whole.undetectable));
+  std::string pin_list;
+  for (const auto& [name, groups] : macro_pins) pin_list += format("%s%s %zu", pin_list.empty() ? "" : ", ", name.c_str(), groups);
+  add("Other macro pins tied, collapsed faults by pin: " + (pin_list.empty() ? std::string("none") : pin_list));
+  add("A tied group counts under the first cause, in the order above, that matches one of its own pins or a pin");
+  add("that its tie reaches through buffers and inverters. Tie cells and their buffers thus count with the pins");
+  add("that they hold, and \"at its pins\" counts the groups that match by a pin of their own. Spare cells are the");
+  add("instances named spare_*, and a flip-flop's clear pin is tied high where its register has no reset.");
   add("");
   add(format("Modules: %d cells without a hierarchy prefix are counted in the module that most of their readers",
              circuit_.attributed_cells));
   add("belong to, placed from the registers and macros back, or else in their drivers' module.");
-  add("Module                    Faults  Capture    Flush     Bist    Macro  Redund.  Undet.  Abort.    Test    Tied");
+  add("Module                    Faults  Capture    Flush     Bist    Macro  Redund.  Undet.  Abort.    Tied     Test    Fault");
   for (size_t m = 0; m < circuit_.modules.size(); m++) {
     auto& counts = by_module[m];
-    size_t all = 0;
-    for (auto& [c, n] : counts)
-      if (c != FaultClass::Tied) all += n;
-    if (all + counts[FaultClass::Tied] == 0) continue;
-    double test, fault;
-    coverage(counts, true, false, test, fault);
-    add(format("%-22s %9zu %8zu %8zu %8zu %8zu %8zu %7zu %7zu %6.2f%% %7zu", circuit_.modules[m].c_str(), all,
-               counts[FaultClass::Capture], counts[FaultClass::Flush], counts[FaultClass::Bist],
+    Figures module = figures(counts, true);
+    if (module.all == 0) continue;
+    add(format("%-22s %9zu %8zu %8zu %8zu %8zu %8zu %7zu %7zu %7zu %7.2f%% %7.2f%%", circuit_.modules[m].c_str(),
+               module.all, counts[FaultClass::Capture], counts[FaultClass::Flush], counts[FaultClass::Bist],
                counts[FaultClass::Macro], counts[FaultClass::Redundant], counts[FaultClass::Undetected],
-               counts[FaultClass::Aborted], test, counts[FaultClass::Tied]));
+               counts[FaultClass::Aborted], counts[FaultClass::Tied], module.test, module.fault));
   }
   add("");
   add("Generation");
@@ -860,23 +903,36 @@ int Engine::write_report(const std::string& path) {
   add(format("Test time at %.0f MHz shift: %.1f us (each load overlaps the previous unload)", options_.shift_mhz,
              test_time_us));
   add("");
-  add(format("Target test coverage >= %.0f%%: %.2f%% %s", options_.test_coverage_target, test_credit, test_pass ? "PASS" : "FAIL"));
-  add(format("Target fault coverage >= %.0f%%: %.2f%% %s", options_.fault_coverage_target, fault_credit,
-             fault_pass ? "PASS" : "FAIL"));
-  add("");
   phase("");
   add("Run time");
   for (const auto& [name, seconds] : phase_times_) add(format("  %-20s %8.1f s", name.c_str(), seconds));
   add(format("  %-20s %8.1f s on %d threads, peak memory %.0f MB", "total", seconds_since(start_), options_.threads,
              peak_memory_mb()));
   add("");
-  std::string figures = format(
-      "ATPG figures: faults=%zu detected=%zu redundant=%zu test_coverage=%.2f fault_coverage=%.2f "
-      "test_coverage_no_credit=%.2f fault_coverage_no_credit=%.2f patterns=%zu test_time_us=%.1f tied=%zu "
-      "fault_coverage_tied_undetected=%.2f",
-      listed, detected, collapsed[FaultClass::Redundant], test_credit, fault_credit, test_plain, fault_plain, count,
-      test_time_us, tied, fault_tied);
-  add(figures);
+
+  // Closing line for scripts: counts, then figures
+  std::string line = "ATPG figures:";
+  auto field = [&](const std::string& name, const std::string& value) { line += " " + name + "=" + value; };
+  field("faults", std::to_string(with.all));
+  field("detected", std::to_string(with.detected));
+  for (FaultClass c : order) field(class_name(c), std::to_string(collapsed[c]));
+  field("test_coverage", format("%.2f", with.test));
+  field("fault_coverage", format("%.2f", with.fault));
+  field("test_coverage_no_credit", format("%.2f", without.test));
+  field("fault_coverage_no_credit", format("%.2f", without.fault));
+  field("fault_coverage_untied", format("%.2f", with.untied));
+  field("fault_coverage_bound", format("%.2f", with.bound));
+  for (int c = 0; c < kTiedCauses; c++)
+    field(std::string("tied_") + cause_name(static_cast<TiedCause>(c)), std::to_string(cause_collapsed[c]));
+  field("faults_uncollapsed", std::to_string(whole.all));
+  field("detected_uncollapsed", std::to_string(whole.detected));
+  field("tied_uncollapsed", std::to_string(uncollapsed[FaultClass::Tied]));
+  field("redundant_uncollapsed", std::to_string(uncollapsed[FaultClass::Redundant]));
+  field("test_coverage_uncollapsed", format("%.2f", whole.test));
+  field("fault_coverage_uncollapsed", format("%.2f", whole.fault));
+  field("patterns", std::to_string(count));
+  field("test_time_us", format("%.1f", test_time_us));
+  add(line);
 
   FILE* file = std::fopen(path.c_str(), "w");
   if (!file) throw std::runtime_error("cannot write " + path);
@@ -884,7 +940,7 @@ int Engine::write_report(const std::string& path) {
   if (std::fclose(file) != 0) throw std::runtime_error("cannot write " + path);
   std::fputs(text.c_str(), stdout);
   std::fflush(stdout);
-  return test_pass && fault_pass ? 0 : 3;
+  return 0;
 }
 
 int Engine::run() {
@@ -921,7 +977,7 @@ int Engine::run() {
     say(format("credit: %zu reasons of faults that the memory test cannot show", reasons));
   }
 
-  // Tied groups leave the fault list, and macro groups wait for the credit
+  // Tied groups keep their class, and macro groups wait for the credit
   size_t tied = 0;
   for (auto& group : faults_.groups) {
     if (group.tied) {
@@ -931,7 +987,7 @@ int Engine::run() {
       group.result = FaultClass::Macro;
     }
   }
-  say(format("faults: %zu collapsed (%zu uncollapsed) tied at their stuck value, left out", tied, faults_.tied_faults));
+  say(format("faults: %zu collapsed (%zu uncollapsed) tied at their stuck value", tied, faults_.tied_faults));
   capture_untestable_.assign(faults_.groups.size(), 0);
   proof_kind_.assign(faults_.groups.size(), NoProof);
   prepare_simulators();

@@ -2,6 +2,7 @@
 
 #include "faults.hpp"
 
+#include <algorithm>
 #include <fstream>
 #include <functional>
 #include <map>
@@ -27,7 +28,34 @@ const char* class_name(FaultClass value) {
   return "?";
 }
 
+const char* cause_name(TiedCause cause) {
+  switch (cause) {
+    case TiedCause::Reset: return "reset";
+    case TiedCause::BistPort: return "bist_port";
+    case TiedCause::MacroPin: return "macro_pin";
+    case TiedCause::Spare: return "spare";
+    case TiedCause::Other: return "other";
+  }
+  return "?";
+}
+
 namespace {
+
+// Cause of one pin that a tie holds, by instance and pin name; Other where none matches
+TiedCause pin_cause(const Circuit& circuit, int pin) {
+  const Pin& site = circuit.pins[pin];
+  const Cell& cell = circuit.cells[site.cell];
+  const LibertyCell& type = *cell.type;
+  if (cell.name.compare(0, 6, "spare_") == 0) return TiedCause::Spare;
+  if (type.kind == CellKind::Flop) {
+    for (const Expr* function : {&type.clear, &type.preset})
+      for (int variable : function->variables())
+        if (variable == site.lib_pin) return TiedCause::Reset;
+  }
+  if (type.kind == CellKind::BlackBox)
+    return type.pins[site.lib_pin].compare(0, 7, "A_BIST_") == 0 ? TiedCause::BistPort : TiedCause::MacroPin;
+  return TiedCause::Other;
+}
 
 // Truth table of a single-output cell with one pin stuck (pin -1: fault-free)
 uint64_t faulty_table(const LibertyCell& type, int output, const std::vector<int>& inputs, int stuck_pin, int value) {
@@ -156,6 +184,63 @@ void FaultList::build(const Circuit& circuit) {
 bool FaultList::is_tied(const Circuit& circuit, int fault) {
   const Pin& pin = circuit.pins[fault_pin(fault)];
   return pin.net >= 0 && !pin.clock && circuit.tie_value[pin.net] == fault_value(fault);
+}
+
+// A tied group takes the first named cause among its own pins and the pins that its tie reaches through
+// buffers and inverters, so a tie cell and its buffer tree count with the pins that they hold
+std::vector<TiedCause> FaultList::tied_causes(const Circuit& circuit, std::vector<bool>* at_own_pin) const {
+  std::vector<std::vector<int>> net_readers(circuit.nets.size());
+  for (size_t p = 0; p < circuit.pins.size(); p++) {
+    const Pin& pin = circuit.pins[p];
+    if (!pin.output && pin.net >= 0) net_readers[pin.net].push_back(static_cast<int>(p));
+  }
+
+  // Output net of a tied pin: its own for an output, the cell's for a buffer or inverter input
+  auto tied_output = [&](int pin) {
+    const Pin& site = circuit.pins[pin];
+    if (site.output) return site.net;
+    const Cell& cell = circuit.cells[site.cell];
+    if (cell.type->kind != CellKind::Combinational) return -1;
+    auto inputs = cell.type->inputs();
+    auto outputs = cell.type->outputs();
+    if (inputs.size() != 1 || outputs.size() != 1) return -1;
+    int net = circuit.pins[cell.first_pin + outputs[0]].net;
+    return net >= 0 && circuit.tie_value[net] >= 0 ? net : -1;
+  };
+
+  std::vector<TiedCause> causes(groups.size(), TiedCause::Other);
+  if (at_own_pin) at_own_pin->assign(groups.size(), false);
+  std::vector<int> visited(circuit.nets.size(), -1);
+  for (size_t g = 0; g < groups.size(); g++) {
+    if (!groups[g].tied) continue;
+    bool found[kTiedCauses] = {};
+    std::vector<int> pending;
+    auto visit = [&](int pin) {
+      found[static_cast<int>(pin_cause(circuit, pin))] = true;
+      int net = tied_output(pin);
+      if (net >= 0 && visited[net] != static_cast<int>(g)) {
+        visited[net] = static_cast<int>(g);
+        pending.push_back(net);
+      }
+    };
+    for (int f : groups[g].members) visit(fault_pin(f));
+    bool own[kTiedCauses];
+    std::copy(found, found + kTiedCauses, own);
+    while (!pending.empty()) {
+      int net = pending.back();
+      pending.pop_back();
+      for (int reader : net_readers[net]) visit(reader);
+    }
+    if (at_own_pin) (*at_own_pin)[g] = true;
+    for (int c = 0; c < static_cast<int>(TiedCause::Other); c++) {
+      if (found[c]) {
+        causes[g] = static_cast<TiedCause>(c);
+        if (at_own_pin) (*at_own_pin)[g] = own[c];
+        break;
+      }
+    }
+  }
+  return causes;
 }
 
 int FaultList::read_credit(const Circuit& circuit, const std::string& path) {

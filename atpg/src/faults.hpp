@@ -16,6 +16,12 @@ enum class FaultClass : uint8_t { Untried, Capture, Flush, Bist, Macro, Redundan
 
 const char* class_name(FaultClass value);
 
+// What holds a tied group: the pins that the tie reaches, named by instance and pin
+enum class TiedCause : uint8_t { Reset, BistPort, MacroPin, Spare, Other };
+constexpr int kTiedCauses = 5;
+
+const char* cause_name(TiedCause cause);
+
 struct FaultGroup {
   int representative;
   std::vector<int> members;
@@ -32,6 +38,7 @@ class FaultList {
   int read_credit(const Circuit& circuit, const std::string& path);
   int read_reasons(const Circuit& circuit, const std::string& path);
   static bool is_tied(const Circuit& circuit, int fault);
+  std::vector<TiedCause> tied_causes(const Circuit& circuit, std::vector<bool>* at_own_pin = nullptr) const;
 
   std::vector<FaultGroup> groups;
   std::vector<int> group_of;  // per fault

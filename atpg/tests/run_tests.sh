@@ -35,6 +35,24 @@ compare_classes() {
          exit bad > 0 }' "$1" "$2"
 }
 
+# Check that the figures line of a log holds every NAME=VALUE given; print each difference
+check_figures() {
+  local log=$1 pair line bad=0
+  shift
+  line=$(grep "^ATPG figures:" "$log")
+  if [ -z "$line" ]; then
+    echo "  no figures line in $log"
+    return 1
+  fi
+  for pair in "$@"; do
+    if ! grep -qE " $pair( |\$)" <<< "$line"; then
+      echo "  expected $pair, got $(grep -oE " ${pair%%=*}=[^ ]*" <<< "$line" || echo nothing)"
+      bad=1
+    fi
+  done
+  return $bad
+}
+
 # Run the engine on a netlist, with any further options; the exit status is kept in $status
 run_engine() {
   local name=$1 netlist=$2
@@ -48,20 +66,18 @@ run_engine() {
 echo "atpg-test: generating for small.v"
 run_engine small "$here/small.v"
 ok=0
-if [ "$status" != 3 ]; then
-  echo "  exit status $status, expected 3 (coverage below the targets)"
+if [ "$status" != 0 ]; then
+  echo "  exit status $status, expected 0"
   tail -n 5 "$out/small.log"
   ok=1
 fi
 compare_classes "$here/small_expected.txt" "$out/small/faults.txt" || ok=1
 report $ok "every fault of small.v in its expected class"
 
-# Coverage figures: 37 collapsed faults, 33 detected, 2 redundant
-expected="ATPG figures: faults=37 detected=33 redundant=2 test_coverage=94.29 fault_coverage=89.19"
-ok=0
-grep -q "^$expected " "$out/small.log" || { echo "  expected '$expected'"; grep "^ATPG figures" "$out/small.log"; ok=1; }
-grep -q "^Target test coverage >= 98%: 94.29% FAIL" "$out/small.log" || ok=1
-report $ok "coverage figures of small.v"
+# Coverage figures: 37 collapsed faults, 33 detected, 2 redundant, none tied
+check_figures "$out/small.log" faults=37 detected=33 capture=17 flush=16 redundant=2 undetected=2 tied=0 \
+  test_coverage=94.29 fault_coverage=89.19 fault_coverage_untied=89.19 fault_coverage_bound=94.59
+report $? "coverage figures of small.v"
 
 # Patterns: header, chain, and each response worked out from the circuit by hand
 echo "atpg-test: checking the patterns of small.v"
@@ -120,26 +136,37 @@ macro_options=(--liberty "$here/macro.lib" --credit "$here/macro.credit" --credi
 echo "atpg-test: generating for macro.v"
 run_engine macro "$here/macro.v" "${macro_options[@]}"
 ok=0
-if [ "$status" != 3 ]; then
-  echo "  exit status $status, expected 3 (coverage below the targets)"
+if [ "$status" != 0 ]; then
+  echo "  exit status $status, expected 0"
   tail -n 5 "$out/macro.log"
   ok=1
 fi
 compare_classes "$here/macro_expected.txt" "$out/macro/faults.txt" || ok=1
 report $ok "every fault of macro.v in its expected class"
 
-# Coverage of macro.v: 52 collapsed faults, 10 of them tied, 23 detected, 4 redundant
-expected="ATPG figures: faults=42 detected=23 redundant=4 test_coverage=60.53 fault_coverage=54.76"
-expected="$expected test_coverage_no_credit=50.00 fault_coverage_no_credit=45.24"
-ok=0
-grep -q "^$expected " "$out/macro.log" || { echo "  expected '$expected'"; grep "^ATPG figures" "$out/macro.log"; ok=1; }
-grep -q " tied=10 fault_coverage_tied_undetected=44.23$" "$out/macro.log" || { echo "  expected tied=10 at 44.23%"; ok=1; }
-report $ok "coverage figures of macro.v, with the tied faults left out"
+# Coverage of macro.v: 52 collapsed faults, 23 detected (4 by the credit), 10 tied, 4 redundant
+# Fault coverage is 23 of 52, test coverage 23 of 38, and tied and redundant bound fault coverage at 38 of 52.
+check_figures "$out/macro.log" faults=52 detected=23 bist=4 redundant=4 tied=10 \
+  test_coverage=60.53 fault_coverage=44.23 test_coverage_no_credit=50.00 fault_coverage_no_credit=36.54 \
+  fault_coverage_untied=54.76 fault_coverage_bound=73.08 \
+  tied_reset=3 tied_bist_port=5 tied_macro_pin=2 tied_spare=0 tied_other=0
+report $? "coverage figures of macro.v, with the tied faults in the list"
 
 # An uncredited macro fault carries the memory test's reason
 ok=0
 grep -q "^u_ram/A_DLY 0 macro [0-9]* - A_DLY selects the read timing$" "$out/macro/faults.txt" || ok=1
 report $ok "the memory test's reason of an uncredited macro fault"
+
+# Causes of the tied faults: clear pins through a buffer, spare cells and a constant register
+echo "atpg-test: generating for tied.v"
+run_engine tied "$here/tied.v"
+ok=0
+[ "$status" = 0 ] || { echo "  exit status $status, expected 0"; tail -n 5 "$out/tied.log"; ok=1; }
+check_figures "$out/tied.log" faults=45 tied=10 redundant=10 fault_coverage_bound=55.56 \
+  tied_reset=3 tied_bist_port=0 tied_macro_pin=0 tied_spare=6 tied_other=1 || ok=1
+grep -qE "^tied: clear pins of flip-flops without a reset \(RESET_B\) +3 +2 +5$" "$out/tied/atpg_report.txt" || {
+  echo "  the report's cause table does not give 3 clear pin groups, 2 at their own pins"; ok=1; }
+report $ok "causes of the tied faults of tied.v"
 
 # The comparison must fail where a change in the netlist moves a fault out of its class
 moved() {

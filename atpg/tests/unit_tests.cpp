@@ -6,7 +6,10 @@
 #include <string>
 #include <vector>
 
+#include "circuit.hpp"
+#include "faults.hpp"
 #include "liberty.hpp"
+#include "netlist.hpp"
 #include "sat.hpp"
 
 using namespace atpg;
@@ -45,6 +48,36 @@ uint64_t truth_table(const LibertyCell& cell, const std::string& output) {
 }
 
 int pin(const LibertyCell& cell, const std::string& name) { return cell.pin_index.at(name); }
+
+// A hand-written netlist with its fault list and the cause of each tied group
+struct TiedNetlist {
+  Circuit circuit;
+  FaultList faults;
+  std::vector<TiedCause> causes;
+  std::vector<bool> at_own_pin;
+
+  TiedNetlist(const std::string& path, const CellLibrary& library) {
+    circuit.build(read_verilog(path, "small"), library, CircuitOptions());
+    faults.build(circuit);
+    causes = faults.tied_causes(circuit, &at_own_pin);
+  }
+
+  // Group of a fault named as in faults.txt
+  int group(const std::string& name, int value) const {
+    for (size_t p = 0; p < circuit.pins.size(); p++)
+      if (circuit.pin_name(static_cast<int>(p)) == name) return faults.group_of[p * 2 + value];
+    throw std::runtime_error("no pin " + name);
+  }
+
+  void expect_cause(const std::string& name, int value, TiedCause cause, bool own) const {
+    int g = group(name, value);
+    std::string fault = name + " stuck at " + std::to_string(value);
+    if (g < 0 || !faults.groups[g].tied) throw std::runtime_error(fault + " is not tied");
+    if (causes[g] != cause)
+      throw std::runtime_error(fault + ": cause " + cause_name(causes[g]) + ", expected " + cause_name(cause));
+    if (at_own_pin[g] != own) throw std::runtime_error(fault + (own ? " is not" : " is") + " counted at its own pin");
+  }
+};
 
 // Pigeons into holes, one pigeon a hole
 void pigeonhole(Solver& solver, int pigeons, int holes, std::vector<std::vector<Lit>>& clauses) {
@@ -195,6 +228,35 @@ int main(int argc, char** argv) {
   check("prime implicants keep a known value with one input unknown", [&] {
     Expr either = expr_from_truth_table(0xe, 2);
     expect(either.steps.size() == 3, "GATE|SCE took " + std::to_string(either.steps.size()) + " steps");
+  });
+
+  // Causes of tied faults
+  check("tied faults of tied.v take the cause of the pins that their tie holds", [&] {
+    TiedNetlist tied(tests + "/tied.v", library);
+    tied.expect_cause("u_tie_reset/L_HI", 1, TiedCause::Reset, false);
+    tied.expect_cause("u_reset_buf/X", 1, TiedCause::Reset, false);
+    tied.expect_cause("u_flop0/RESET_B", 1, TiedCause::Reset, true);
+    tied.expect_cause("u_flop1/D", 1, TiedCause::Other, true);
+    tied.expect_cause("spare_0_tielo0/L_LO", 0, TiedCause::Spare, true);
+    tied.expect_cause("spare_0_nand0/A", 0, TiedCause::Spare, true);
+    tied.expect_cause("spare_0_flop0/RESET_B", 0, TiedCause::Spare, true);
+    size_t count[kTiedCauses] = {};
+    for (size_t g = 0; g < tied.faults.groups.size(); g++)
+      if (tied.faults.groups[g].tied) count[static_cast<int>(tied.causes[g])]++;
+    expect(count[0] == 3 && count[1] == 0 && count[2] == 0 && count[3] == 6 && count[4] == 1,
+           "counts " + std::to_string(count[0]) + " " + std::to_string(count[1]) + " " + std::to_string(count[2]) + " " +
+               std::to_string(count[3]) + " " + std::to_string(count[4]) + ", expected 3 0 0 6 1");
+  });
+  check("tied macro pins of macro.v split into BIST ports and other pins", [&] {
+    CellLibrary with_macro;
+    with_macro.read(cell_liberty);
+    with_macro.read(tests + "/macro.lib");
+    TiedNetlist tied(tests + "/macro.v", with_macro);
+    tied.expect_cause("u_ram/A_BIST_EN", 0, TiedCause::BistPort, true);
+    tied.expect_cause("u_tie_clock/L_LO", 0, TiedCause::BistPort, true);
+    tied.expect_cause("u_open/A_BIST_DIN", 0, TiedCause::BistPort, true);
+    tied.expect_cause("u_ram/A_DLY", 1, TiedCause::MacroPin, true);
+    tied.expect_cause("u_tie_reset/L_HI", 1, TiedCause::Reset, false);
   });
 
   // Solver
