@@ -67,14 +67,14 @@
       "+test=multipath",
       "+test=backpressure",
       "+test=overrun",
-      "+test=axi",
+      "+test=axi,start_irq",
       "+test=refmul,saturate",
-      "+test=reset_core",
-      "+test=reset_axi",
-      "+test=start_irq",
+      "+test=reset_core,reset_axi",
       "+test=reset_both +sweep=ref_data +verilator+rand+reset+2 +verilator+seed+3",
       "+test=reset_both +sweep=status +verilator+rand+reset+2 +verilator+seed+4",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=mbist_defect +sram_defect=u_buf1_bank2:44:0:1,u_ref_ram:347:6:0",
+      "+test=mbist_defect +sram_defect=u_ref_ram:167:12:1"
     ],
     "defines": {
       "CHEST_LANES": "1"
