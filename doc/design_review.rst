@@ -8,7 +8,8 @@ A second review of the plan added findings S1 to S4.
 Revision 1.2 was reviewed in the same way against its plan and the design as built, which added
 findings R17 to R19, and release 1.3's power recovery added R20 to R23.
 The four-lane derivative was reviewed against its plan and the design as built, which added
-findings R24 to R26, and release 1.5's production test added R27 to R31.
+findings R24 to R26, release 1.5's production test added R27 to R31, and release 1.5.1, which
+signs the mainline off again, added R32 to R36.
 
 .. list-table::
    :header-rows: 1
@@ -338,3 +339,52 @@ findings R24 to R26, and release 1.5's production test added R27 to R31.
        by a second solver.
      - the ATPG report's flush class; ``make atpg-validate-flush`` plants a stuck buffer of the
        ``scan_en`` tree and requires the chain flush to fail on it
+   * - R32
+     - Each start of the memory test clears the report and keeps one first failure, and a stuck
+       cell fails at the first read element that expects the other value, so one start shows one
+       lowest-bit tree. Mutant 29 shows only when memory 6 fails at a bit whose index bit 2 is
+       clear, 26 only when the reference fails at bit 6 and 24 only at bit 12 or 13, so defects
+       spread over kinds and word ends would have left the mainline at about 25 of 30.
+     - high
+     - The defects come from the survivors' places, each shown by a start of its own: memory 6
+       at bit 0 and the reference at bit 6 in one run, the reference at bit 12 in a second.
+     - bench runs ``mbist_defect``; sign-off's mutant list shows 24, 26 and 29 caught by them,
+       27 of 30 in the mainline and 29 of 30 in the derivative
+   * - R33
+     - Counting the tied faults, fault coverage is 92.48% in the mainline and 93.82% in the
+       derivative, and tied plus redundant faults bound it at 93.51% and 94.65%, so the 95%
+       target is missed in both configurations.
+     - high
+     - Both configurations report fault coverage over every fault and test coverage over all but
+       the tied and redundant ones, with the bound and its causes; ``atpg/misses.txt`` lists the
+       fault-coverage miss of each, and the README gives it beside the sign-off verdict.
+     - ``make atpg`` judges the targets from the report and fails on test coverage under 98% or
+       on an unlisted miss; ``make atpg-targets-test`` shows both failures on bad figures lines
+   * - R34
+     - A defect given by plusarg stays planted through every reset of its run, while every
+       estimate addresses every word of the banks, the reference and the average memories, and
+       the bench already had twelve runs, the most that sign-off takes.
+     - medium
+     - Defect runs run no estimate. ``reset_core`` and ``reset_axi`` share one run, as do
+       ``axi`` and ``start_irq``, and the workload run stays as it was. The bench's processes
+       wait on edges and value changes instead of level waits, and the ``mbist`` run's second
+       test covers the reference's group alone.
+     - sign-off's bench check: twelve runs, 33.7 s together in the mainline and 24.3 s in the
+       derivative (release 1.5: 42.3 s and 46 s in the clean clone), the power window unchanged
+   * - R35
+     - The set-aside analysis has its own budget of about a minute a mutant, so a larger
+       ``patience`` would not decide survivors 9 and 14, while every hung tool would wait
+       longer before failing.
+     - medium
+     - No setting is changed. Survivors 9, 14 and 19 stay within the bar, each with its reason in
+       the record.
+     - sign-off's mutant list of the release run, in ``runs/13_mainline_signoff.rst``
+   * - R36
+     - The project's simulations start from zeros, while sign-off's bench and gate-level runs
+       start from random and all-ones states, so an overlay flag without an initial value would
+       plant stuck cells in every macro without a plusarg.
+     - medium
+     - Every overlay variable is set in its declaration.
+     - ``make sram-model-check`` compares the models with the kit's views from zero, all-ones and
+       random starts; ``make sram-model-fault`` shows a model whose cell flag has no initial value
+       failing from the all-ones and random starts

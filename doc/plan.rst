@@ -1207,15 +1207,16 @@ checks the latency of every estimate that runs with ``tap_ready`` high from its 
      - random and long ``tap_ready`` stalls, the next field sync early in the tap output
    * - ``overrun``
      - a dropped field sync, a restarted capture, a field sync with ``CTRL.ENABLE`` clear
-   * - ``axi``
-     - the register map, responses, strobes, and the reference loaded and read back
+   * - ``axi,start_irq``
+     - the register map, responses, strobes, and the reference loaded and read back, then the
+       ``start_irq`` test below in the same run
    * - ``refmul``
      - reference writes and reads during the reference multiply
    * - ``saturate``
      - a run that saturates and sets ``IRQ_STATUS.OVERFLOW``
-   * - ``reset_core``, ``reset_axi``
+   * - ``reset_core,reset_axi``
      - each reset alone in mid-traffic and at its minimum length, and an access in the first
-       cycle after each reset ends
+       cycle after each reset ends, the two tests one after the other in one run
    * - ``reset_both +sweep=ref_data``, seed 3
      - both resets released at their minimum lengths from a random start state, in which the
        simulator randomizes every register and memory from the run's seed, then asserted
@@ -1227,12 +1228,24 @@ checks the latency of every estimate that runs with ``tap_ready`` high from its 
    * - ``reset_both +sweep=status``, seed 4
      - the same in each of the 6 ``clk`` cycles of a ``STATUS`` read during the tap output,
        after 300 taps (54 resets)
-   * - ``start_irq``
+   * - ``start_irq`` (in the ``axi,start_irq`` run)
      - ``IRQ_STATUS.START`` on a capture and on a restart, ``IRQ_ENABLE[4]`` with and without
        ``wstrb[0]``, ``irq`` on bit 4 alone, the clearing write placed from two ``s_axi_aclk``
        edges before the event to two after, and ``rst_n`` or ``s_axi_aresetn`` asserted from 4
        ``clk`` cycles before a field sync to 6 after, each at both ``s_axi_aclk`` phases of the
        sync
+   * - ``mbist``
+     - the memory test's registers, refused starts (``CTRL.ENABLE`` set, an estimate running, a
+       test running, a held core reset), every memory tested with its exact run time, the
+       reference tested again with ``REF_DATA`` accesses and a field sync during the run, single
+       banks, a start with no memory, a core reset and an AXI reset during a test, and estimates
+       before and after the tests
+   * - ``mbist_defect`` with memory 6 stuck at bit 0 and the reference at bit 6
+     - the memory models plant the cells (``+sram_defect=``), the test runs on each planted
+       memory alone and must report exactly that memory with the first failure that the March
+       order gives, and then on every other memory, which must pass
+   * - ``mbist_defect`` with the reference stuck at bit 12
+     - the same with one cell of the reference
 
 The ``workload`` run is the power virus, so it runs with ``+activity=full``, the case
 ``workload_full``.
@@ -1246,6 +1259,22 @@ On the routed layout this raises the power in the window from 26.77 to 28.32 mW
 (``runs/04_closure.rst``), and the latency figure of the run is 25,405 cycles.
 Without ``+activity=full`` the run uses the reset settings and the case ``workload``.
 
+The testbench and the gate-level runs take the SRAMs from ``tb/sram/``, which both sign-off
+configurations name under ``[[macro]]``.
+Each of these models has the macro's own name and ports, instantiates the kit's core behavioural
+model and adds stuck cells.
+The plusarg ``+sram_defect=PART:WORD:BIT:VALUE`` (several entries separated by commas) plants a
+cell in every macro instance whose path contains ``PART``, such as ``u_buf1_bank2`` or
+``u_ref_ram``, which reads the same in the RTL and in the netlists.
+A read of that word then returns ``VALUE`` in that bit, whatever was written.
+A malformed entry, a word or bit that the macro does not have, or an entry that matches no
+instance stops the run with an error.
+Without the plusarg the models equal the kit's views from any start state, because every
+variable of the overlay is set in its declaration (design review, R36).
+Run ``make sram-model-check`` to compare them with the kit's views on random accesses from zero,
+all-ones and random starts, and with cells planted, and ``make sram-model-fault`` to see the
+check fail on three deliberate model faults.
+
 The ``reset_both`` runs were seen to fail on eleven deliberate faults of a scratch copy of the RTL,
 one for each of their new checks.
 One probe passed both of them: ``u_regs.host_request`` reset by the AXI reset alone.
@@ -1254,9 +1283,10 @@ The ``reset_core`` run catches it (bin 1000 reads back wrong after a core reset 
 Run ``make function`` for the testbench, coverage and mutants through the sign-off command.
 The mutant check runs the testbench on each mutated RTL without its assertions, so a mutant is
 caught only when a run fails at the ports.
-Of the 30 mutants drawn over all modules 28 are caught, against a bar of 26, and of the 20 drawn
-in control logic 15 are caught, against a bar of 14.
-One more, an idle read of an average bank after reset, was set aside by the check and replaced.
+In the mainline, 27 of the 30 mutants drawn over all modules are caught, against a bar of 26,
+and 15 of the 20 drawn in control logic, against a bar of 14.
+One more control mutant, an inverted reset term in a bank's check clock gate, was proved to change
+no output and was replaced.
 The two draws together give, by module:
 
 .. list-table::
@@ -1266,11 +1296,11 @@ The two draws together give, by module:
      - Drawn
      - Caught
      - Survived
-     - Set aside
+     - Proved unobservable
    * - ``chest``
      - 1
-     - 1
      - 0
+     - 1
      - 0
    * - ``chest_agu``
      - 3
@@ -1288,23 +1318,23 @@ The two draws together give, by module:
      - 0
      - 0
    * - ``chest_bank_ram``
-     - 2
+     - 3
      - 2
      - 0
-     - 0
-   * - ``chest_bin``
-     - 8
-     - 5
-     - 2
      - 1
+   * - ``chest_bin``
+     - 3
+     - 1
+     - 2
+     - 0
    * - ``chest_bin_round``
      - 1
      - 1
      - 0
      - 0
    * - ``chest_capture``
-     - 4
-     - 4
+     - 3
+     - 3
      - 0
      - 0
    * - ``chest_clock_gate``
@@ -1317,14 +1347,24 @@ The two draws together give, by module:
      - 1
      - 0
      - 0
+   * - ``chest_mbist``
+     - 5
+     - 5
+     - 0
+     - 0
+   * - ``chest_mbist_check``
+     - 7
+     - 7
+     - 0
+     - 0
    * - ``chest_recip``
      - 1
      - 1
      - 0
      - 0
    * - ``chest_ref_port``
-     - 4
      - 3
+     - 2
      - 1
      - 0
    * - ``chest_ref_ram``
@@ -1343,8 +1383,8 @@ The two draws together give, by module:
      - 0
      - 0
    * - ``chest_sequencer``
-     - 7
-     - 6
+     - 4
+     - 3
      - 1
      - 0
    * - ``chest_sync``
@@ -1353,49 +1393,52 @@ The two draws together give, by module:
      - 0
      - 0
    * - ``chest_tap_out``
-     - 2
-     - 2
+     - 1
+     - 1
      - 0
      - 0
    * - ``chest_twiddle``
-     - 2
-     - 2
+     - 1
+     - 1
      - 0
      - 0
    * - ``chest_xbar``
-     - 2
      - 1
+     - 0
      - 1
      - 0
    * - total
      - 51
-     - 43
-     - 7
+     - 42
+     - 8
      - 1
 
-Seven mutants survive.
-Each breaks a rule of this document that holds inside the block, and none changes a port in a
-way that the specifications bound.
-An eighth, mutant 29, survived until the testbench checked the latency exactly, and its rule
-stays in the table below.
+Eight mutants survive.
+Mutant 14 holds the average banks' clock gate open, which changes power alone.
+Each of the other seven breaks a rule of this document that holds inside the block, and none
+changes a port in a way that the specifications bound.
+The derivative's draw catches 29 of 30 and 15 of 20, with the same kinds of survivors.
+Mutant 29 of an earlier draw survived until the testbench checked the latency exactly, and its
+rule stays in the table below.
 The testbench sees only the ports, so these rules are checked by assertions that
 ``tb/chest_rules.sv`` binds into ``chest_xbar``, ``chest_agu``, ``chest_bin``, ``chest_ref_port``
 and ``chest_sequencer``.
 
 Run ``make rules`` to check them.
-It simulates the RTL with the testbench and these assertions over ten runs, the first nine runs
-of the table above (``workload`` with ``+activity=full``) and an ``overflow`` run.
+It simulates the RTL with the testbench and these assertions over twelve runs: each test of the
+table above in a run of its own (``workload`` with ``+activity=full``), but the two ``reset_both``
+sweeps and the ``mbist_defect`` runs, and an ``overflow`` run.
 No run of the testbench has a saturating estimate followed by another one, so the ``overflow``
 run is the ``workload`` run with ``+cases`` set to a case that ``tests/rule_cases.py`` writes
 from the model.
 It holds two fields at the settings of the ``saturate`` case, so the second estimate clears the
 overflow flag that the first one set.
-Since release 1.3 the ``start_irq`` run joins them, for eleven runs.
 A run passes only when the simulator exits cleanly, no assertion fails and the last line is
 ``BENCH PASS``.
-The eleven runs take about 8 seconds, two at a time.
-The two ``reset_both`` sweeps are left out, because they take a minute together and their random
-start state is a feature of the sign-off's simulator.
+The runs go two at a time.
+The two ``reset_both`` sweeps are left out, because they take half a minute together and their
+random start state is a feature of the sign-off's simulator, and so are the ``mbist_defect`` runs,
+because the rule simulation reads the kit's SRAM views, which plant no cells.
 The ``reset_core`` and ``reset_axi`` runs still reset the block in mid-traffic.
 
 Run ``make rules-faults`` to see the check fail.
