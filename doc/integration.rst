@@ -80,6 +80,13 @@ The macros are not tested by the patterns; the memory test covers them and the n
 ``make atpg-validate`` replays the first patterns through the real chains in the gate-level
 simulator, plants detected faults and a stuck buffer of the ``scan_en`` tree, and requires the
 expected responses and mismatches.
+The patterns reach 98.89% test coverage in the mainline and 99.12% in the derivative, but only
+92.48% and 93.82% fault coverage over every fault, against a target of 95%.
+Faults that a tie cell holds at their stuck value and redundant faults bound fault coverage at
+93.51% and 94.65%: most of the ties hold the clear pins of registers without a reset, since every
+scan flip-flop of the kit has one, and the rest hold the macros' BIST ports and the spare cells'
+inputs.
+Budget the chip's stuck-at coverage with these figures.
 
 Port timing
 -----------
@@ -280,10 +287,6 @@ Releases
 Release 1.5 (commit c77d8af) adds production test: the memory test and its three registers
 (``ID`` reads 0x0003_0001 on the mainline and 0x0003_0004 on the derivative), and stuck-at
 patterns from the project's generator (Production test, above).
-The derivative is signed off.
-The mainline's layout passes every sign-off check but the testbench's mutant score (24 of 30
-mutants caught, 26 needed), whose survivors change only a failing memory's report, power,
-unused reads or one write that every estimate overwrites; the README lists them.
 Both configurations are laid out again with the test logic, on release 1.1's and release 1.4's
 outlines, macro rows, grids, feed points and spare groups, and their pin order files are
 unchanged, so the abstracts' pins do not move.
@@ -291,6 +294,10 @@ Take every view of ``views/`` and ``views/l4/`` from the release that you integr
 the scan patterns from its own netlist: the mainline's chains now hold 653 flip-flops in chains 0,
 1, 3 and 5, 652 in chains 2, 4 and 6 and 219 in chain 7, and the derivative's 966 in chains 0, 2
 and 4, 965 in chains 1, 3, 5 and 6 and 219 in chain 7.
+
+Release 1.5.1 (commit 14ed02c) signs both configurations off with release 1.5's layouts and
+views, byte for byte. Only the testbench, the SRAM simulation models and the stuck-at report
+changed, so an integration of release 1.5 needs no new file.
 
 Release 1.4 added the four-lane derivative (Four-lane derivative, below) and left the mainline
 as release 1.3 built it: the one-lane netlist, layout, pins and views are release 1.3's, and
