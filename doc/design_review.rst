@@ -369,8 +369,9 @@ signs the mainline off again, added R32 to R36.
        ``axi`` and ``start_irq``, and the workload run stays as it was. The bench's processes
        wait on edges and value changes instead of level waits, and the ``mbist`` run's second
        test covers the reference's group alone.
-     - sign-off's bench check: twelve runs, 33.7 s together in the mainline and 24.3 s in the
-       derivative (release 1.5: 42.3 s and 46 s in the clean clone), the power window unchanged
+     - sign-off's bench check in release 1.5.1's clean-clone runs: twelve runs, 36.9 s together
+       in the mainline (release 1.5: 46.2 s) and 25.8 s in the derivative, the power windows
+       in ``runs/signoff.csv`` unchanged
    * - R35
      - The set-aside analysis has its own budget of about a minute a mutant, so a larger
        ``patience`` would not decide survivors 9 and 14, while every hung tool would wait

@@ -428,3 +428,48 @@ Runs
      - 0 gcells at placement
      - not run
      - as release 1.5
+   * - ``13_mainline_signoff``, ``signoff run --only`` of the function checks and of ``gatesim`` in the working tree, both configurations
+     - e00d438
+     - bench, coverage and mutants: mainline 27 of 30 and 15 of 20, derivative 29 of 30 and 15 of 20; ``gatesim`` 24 of 24 runs on both netlists of each
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - as release 1.5
+   * - ``13_mainline_signoff``, release 1.5.1, mainline ``make signoff-config`` in a clean clone
+     - 14ed02c
+     - whole sign-off and every own check: SIGNOFF PASS, 31 passed; 70 minutes; DEFs, views and GDS (up to its dates) equal to release 1.5's
+     - +0.920 (slow, extracted)
+     - 0
+     - +0.151 (fast)
+     - 0 gcells
+     - 0 router, 0 KLayout markers (main and extra rules)
+     - 653,774 (cells)
+   * - ``13_mainline_signoff``, release 1.5.1, derivative ``make signoff-config`` in the same clone
+     - 14ed02c
+     - whole sign-off and every own check: SIGNOFF PASS, 31 passed; 122 minutes for both configurations; DEFs, views and GDS (up to its dates) equal to release 1.5's
+     - +0.658 (slow, extracted)
+     - 0
+     - +0.151 (fast)
+     - 0 gcells
+     - 0 router, 0 KLayout markers (main and extra rules)
+     - 1,122,990 (cells)
+   * - CI, ``.ci/run`` in a clean clone with an empty ``HOME``
+     - f3cf41d
+     - ``make ci`` for both configurations, with the SRAM model check and its faults: passed in 16 minutes
+     - as release 1.5
+     - 0
+     - not timed
+     - 0 gcells at placement
+     - not run
+     - as release 1.5
+   * - ``13_mainline_signoff``, release 1.5.1, ``signoff run --release`` in the clean clone
+     - 14ed02c
+     - mainline: SIGNOFF PASS (31 passed), 10.5 minutes; derivative: SIGNOFF PASS (31 passed), 18.9 minutes
+     - as above
+     - 0
+     - as above
+     - 0 gcells
+     - 0 router (extra rules not run at a release)
+     - as above

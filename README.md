@@ -43,8 +43,10 @@ Release 1.5 (production test, commit c77d8af) added the memory test (`MBIST_CTRL
 validation, and the layouts of both configurations on their frozen outlines, pins, grids and feed
 points (`runs/12_production_test.rst`).
 
-A clean clone of 14ed02c ran `make signoff` for both configurations, with every own check, and
-then `--release` with `--record` on each; the figures below come from those runs.
+A clean clone of 14ed02c ran `make signoff` for both configurations, with every own check, in
+122 minutes, and then `--release` and `--record` on each; the figures below come from those runs.
+Commits after 14ed02c change only documents and run records; CI passed in a clean clone at
+f3cf41d in 16 minutes.
 
 | Configuration | Sign-off | `--release` | Listed miss |
 | --- | --- | --- | --- |
@@ -98,7 +100,7 @@ sign-off run and the own checks after it (the layout is release 1.5's):
 | Utilization over the frozen L | at most 56% (the plan: about 54%) | 54.6% | `make check-floorplan`, `make floorplan-headroom` |
 | DRC (main and extra rules), LVS, antennas, routing | clean | clean | sign-off `drc`, `lvs`, `antenna`, `routing` |
 | Equivalence | netlists equal to the RTL | synthesized and final netlists equal | sign-off `equiv`, `rtl`; `make equivalence-final` |
-| Testbench, coverage, mutants | all runs pass, under 40 s together; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 in BENCHMAIN s; COVMAIN; 27 of 30 and 15 of 20 (survivors 9, 14 and 19 of the first draw) | sign-off `bench`, `coverage`, `mutants` |
+| Testbench, coverage, mutants | all runs pass, under 40 s together; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 in 36.9 s; 99.86% and 99.32%; 27 of 30 and 15 of 20 (survivors 9, 14 and 19 of the first draw) | sign-off `bench`, `coverage`, `mutants` |
 | SRAM models | equal to the kit's views without a defect, from zero, all-ones and random starts | 160,000 compares a start over 4 kinds, 0 mismatches; 3 planted model faults caught | `make sram-model-check`, `make sram-model-fault` |
 | Clock gates | test input on `scan_en`, none bare, macro controls free-running | 48 gates over 4,360 flip-flops; 39 macro control pins free-running or behind their macro's own gate | `make gate-check`, `make gate-check-fault` |
 | Scan chains | eight, every chain shifts | 4 x 653, 3 x 652 and 219 flip-flops, all shift | `make scan-shift` |
@@ -121,7 +123,7 @@ clean-clone sign-off run and the own checks after it:
 | Size | at most 108,000 cells | 62,662 synthesized cells and 13 macros, in sign-off and the flow alike | sign-off `size` |
 | Outline | frozen: 3,119.52 x 1,527.12 um | the same, 54.3% over the L | sign-off `goals`; `make CONFIG=l4 check-floorplan` |
 | DRC (main and extra rules), LVS, antennas, routing | clean | clean | sign-off `drc`, `lvs`, `antenna`, `routing` |
-| Testbench, coverage, mutants | all runs pass, under 40 s together; 90%; 26 of 30 and 14 of 20 | 12 of 12 in BENCHL4 s; COVL4; 29 of 30 and 15 of 20 | sign-off `bench`, `coverage`, `mutants` |
+| Testbench, coverage, mutants | all runs pass, under 40 s together; 90%; 26 of 30 and 14 of 20 | 12 of 12 in 25.8 s; 99.86% and 99.05%; 29 of 30 and 15 of 20 | sign-off `bench`, `coverage`, `mutants` |
 | Clock gates | as the mainline | 67 gates over 6,371 flip-flops | `make CONFIG=l4 gate-check`, `gate-check-fault` |
 | Scan | eight chains, full scan | 4 x 966, 3 x 965 and 219 flip-flops, all shift | `make CONFIG=l4 scan-shift` |
 
