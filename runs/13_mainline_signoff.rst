@@ -354,7 +354,7 @@ The run changed no committed file in the clone.
      - SIGNOFF PASS, 31 passed, 18.9 minutes; bench 23.8 s
    * - ``signoff run --record``
      - SIGNOFF PASS, 30 passed (the record written, not checked), 25.4 minutes; ``runs/signoff.csv`` unchanged
-     - not run yet
+     - SIGNOFF PASS, 30 passed (the record written, not checked), 51.9 minutes; ``runs/signoff.csv`` unchanged
 
 Above 10,000 cells ``--release`` leaves the kit's extra DRC rules out, and both ``make signoff``
 runs passed them.

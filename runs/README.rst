@@ -473,3 +473,12 @@ Runs
      - 0 gcells
      - 0 router (extra rules not run at a release)
      - as above
+   * - ``13_mainline_signoff``, release 1.5.1, ``signoff run --record`` in the clean clone
+     - 14ed02c
+     - mainline: SIGNOFF PASS, 30 passed, 25.4 minutes; derivative: SIGNOFF PASS, 30 passed, 51.9 minutes (the record written, not checked); ``runs/signoff.csv`` unchanged
+     - as above
+     - 0
+     - as above
+     - 0 gcells
+     - 0 router, 0 KLayout markers (main and extra rules)
+     - as above
