@@ -120,8 +120,8 @@ The stream follows the usual valid and ready rules.
 Once ``tap_valid`` is high, ``tap_valid``, ``tap_data`` and ``tap_index`` hold until the cycle in
 which ``tap_ready`` is high.
 ``tap_ready`` may be high or low in any cycle, before or during ``tap_valid``.
-``tap_valid`` is low while the core's internal reset is set, and a tap not yet accepted when the
-core reset arrives is lost.
+``tap_valid`` falls at the third ``clk`` edge that samples ``rst_n`` low and stays low while the
+core's internal reset is set, and a tap not yet accepted when the core reset arrives is lost.
 With ``tap_ready`` high, the last tap is accepted a fixed number of ``clk`` cycles after the field
 sync segment's symbol 831, which the specification's Latency section gives from the settings and
 the symbol gaps (25,412 cycles at the reset settings with no gaps), and never more than 28,000.
@@ -145,7 +145,8 @@ Responses are OKAY (0), SLVERR (2) or DECERR (3):
 - a write to a read-only register answers SLVERR, with no effect
 - an access to ``REF_DATA`` while the core's internal reset is set answers SLVERR, with no effect
   and no change of ``REF_INDEX``
-- the read data of an error response is 0
+- the read data of an error response is 0, but undefined for a ``REF_DATA`` read that the core
+  reset ends
 - address bits 1:0 are ignored
 
 Register writes honour ``wstrb`` byte by byte, and read-only fields and reserved bits read 0.
@@ -276,7 +277,9 @@ Releases 1.0 and 1.1 read version 1, and there bit 4 of ``IRQ_STATUS`` and of ``
 reads 0 and ignores writes.
 
 ``IRQ_STATUS`` bits are set by the event and cleared by writing 1.
-When an event and a clearing write meet in one cycle, the bit stays set.
+An event sets its bit on the ``s_axi_aclk`` edge two or three ``clk`` cycles after the ``clk``
+edge that takes its field sync (``START``, ``RESTART``, ``OVERRUN``) or accepts its last tap
+(``DONE``, ``OVERFLOW``), and a clearing write whose handshake is on that edge leaves the bit set.
 ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero, one ``s_axi_aclk`` cycle after the
 change.
 
@@ -301,7 +304,8 @@ A ``REF_DATA`` write honours ``wstrb`` byte by byte, and the other bytes of the 
 value.
 An access to ``REF_DATA`` waits for a free cycle of the reference memory before its response.
 The reference multiply reads the memory in every other cycle, so the wait is at most two ``clk``
-cycles, and a ``REF_DATA`` access answers within 8 ``s_axi_aclk`` cycles of its address when its
+cycles, and a ``REF_DATA`` access answers within 8 ``s_axi_aclk`` cycles of the first edge at which its
+request is complete (address, and data for a write) and no earlier response waits, when its
 response is accepted at once.
 During the reference multiply a write affects the bins of every word that the multiply reads after
 the write completes (channel estimator specification, Reference multiply).
@@ -330,6 +334,8 @@ To run it:
 
 A start is refused while ``CTRL.ENABLE`` is set, while ``STATUS.BUSY`` is set, while a test runs,
 and while the core's internal reset is set.
+A start whose handshake is on the edge at which the core's internal reset is set is taken and
+stopped at once.
 A refused start sets ``REFUSED`` and changes nothing else, but ``MEMORIES`` takes the written
 value either way.
 A start that is taken clears ``DONE``, ``PASS``, ``REFUSED``, ``FAIL``, ``MBIST_FAIL`` and
@@ -357,14 +363,18 @@ Where requests meet
      - the multiply has priority; the access waits at most two ``clk`` cycles; the multiply uses a
        word as it was in the cycle that it read it
    * - a setting written during an estimate
-     - the estimate keeps the settings that it sampled when its capture started; the next capture
-       uses the new value
+     - the estimate keeps the settings of its capture; a capture uses the settings,
+       ``CTRL.ENABLE`` and the AXI internal reset as they stand after the ``clk`` edge that takes
+       its field sync; a write whose handshake is on that edge or earlier counts
    * - ``CTRL.ENABLE`` cleared during a capture or an estimate
      - the capture and the estimate complete; no new field sync is accepted
    * - a field sync while busy
      - channel estimator specification, Field sync acceptance
-   * - an event and a write of 1 to its ``IRQ_STATUS`` bit in the same cycle
-     - the bit stays set
+   * - an event and a write of 1 to its ``IRQ_STATUS`` bit
+     - an event sets its bit on the ``s_axi_aclk`` edge two or three ``clk`` cycles after the
+       ``clk`` edge that takes its field sync (``START``, ``RESTART``, ``OVERRUN``) or accepts its
+       last tap (``DONE``, ``OVERFLOW``); a clearing write whose handshake is on that edge leaves
+       the bit set
    * - core reset during a ``REF_DATA`` access
      - the access answers OKAY if and only if it was done (the write is in the memory, or the
        read data is the bin's); otherwise SLVERR with no effect, and read data that is undefined;

@@ -68,14 +68,15 @@ The minimum reset lengths follow from the synchronizers and the other domain's v
 
 A core reset alone clears the running estimate, the capture, the tap stream, the counters and the
 field average (the average is marked empty), but not the reference memory.
-``tap_valid`` is low and symbols are ignored while the core's internal reset is set.
+Symbols are ignored while the core's internal reset is set, and ``tap_valid`` falls at the third
+``clk`` edge that samples ``rst_n`` low and stays low while the core's internal reset is set.
 The AXI side keeps its settings, answers every ``REF_DATA`` access with SLVERR and reads the core's
 status registers as their reset values.
 
 An AXI reset alone returns every setting to its reset value, so ``CTRL.ENABLE`` is cleared and no
 new field sync is accepted.
 An estimate that is already running completes with the settings that it sampled, and its taps are
-sent, but its interrupt events are lost.
+sent, but an event that comes while the AXI internal reset is set is lost.
 The AXI ready outputs and ``irq`` are low while the AXI internal reset is set.
 
 Data flow
@@ -379,8 +380,8 @@ It is handled as follows, in this order:
 
    * - State when the field sync arrives
      - Outcome
-   * - core internal reset set, or ``CTRL.ENABLE`` clear
-     - ignored, not counted
+   * - core or AXI internal reset set, or ``CTRL.ENABLE`` clear
+     - ignored, not counted; a capture in progress takes it as its next symbol
    * - a capture in progress, before symbol 831
      - the partial capture is discarded and the capture restarts at symbol 0 with a new settings
        snapshot; counted in ``COUNTS.RESTARTS`` and reported by ``IRQ_STATUS.RESTART``
@@ -463,9 +464,9 @@ last tap was accepted (the second term counts only when that tap comes late).
 At the reset settings (W = 8, THRESHOLD = 160, so b = 8), with symbols in every cycle and no
 previous tap output running, the latency is 25,412 cycles.
 The workload run's settings of highest activity (THRESHOLD = 0) give 25,405 cycles.
-With ``tap_ready`` high the latency is at most 26,185 cycles, within the bound: W = 10 and b = 8
-give 25,985, and the first term is at most 200, since a field sync is taken at the earliest as
-the previous tap output starts, 1,030 cycles before its last tap, and symbol 831 follows 830
+With ``tap_ready`` high the latency is at most 26,184 cycles, within the bound: W = 10 and b = 8
+give 25,985, and the first term is at most 199, since a field sync is taken at the earliest as
+the previous tap output starts, 1,030 cycles before its last tap, and symbol 831 follows 831
 cycles later.
 The testbench checks this figure exactly in every estimate that it runs with ``tap_ready`` high.
 At ``LANES = 2`` the transforms halve, to about 15,200 cycles in all.
@@ -744,7 +745,8 @@ not, so the derivative's group 2 takes 12,288 cycles even without the reference.
 The whole test takes 61,440 cycles of memory operations in the mainline and 18,432 in the
 derivative, with no cycle between groups.
 Counted from the ``s_axi_aclk`` edge at which the starting write's ``bvalid`` rises, ``DONE`` is
-set after the run's cycles of memory operations and 7 more: 61,447 ``clk`` cycles (522.9 us) in the
+set after the run's cycles of memory operations and 7 more (5 in the derivative when group 2 runs
+without the reference): 61,447 ``clk`` cycles (522.9 us) in the
 mainline and 18,439 (156.9 us) in the derivative when all 13 memories are tested.
 A start with no memory selected sets ``DONE`` and ``PASS`` 2 cycles after that edge.
 
@@ -817,8 +819,8 @@ When two memories fail in the same cycle, the lower number is kept.
 Control
 ~~~~~~~
 
-A write of 1 to ``MBIST_CTRL.START`` asks for a run of the memories set in
-``MBIST_CTRL.MEMORIES`` of the same write.
+A write of 1 to ``MBIST_CTRL.START`` asks for a run of the memories that ``MBIST_CTRL.MEMORIES``
+holds after the same write.
 The run starts when ``CTRL.ENABLE`` is clear, ``STATUS.BUSY`` is clear, no run is going on and
 the core's internal reset is clear.
 Otherwise the start is refused: ``MBIST_STATUS.REFUSED`` is set and nothing else changes but
@@ -1018,7 +1020,7 @@ With ``T = 10 x (512 / LANES + 7) + 3`` cycles a transform, the formula of Laten
 ``latency = max(3 + P, T_prev - S) + 4 T + 4,181 + 2^W + max(1, b)``
 
 which is ``max(3 + P, T_prev - S) + 9,593 + 2^W + max(1, b)`` at ``LANES = 4``.
-The first term keeps its bound of 200, because the capture and the tap output do not change.
+The first term keeps its bound of 199, because the capture and the tap output do not change.
 
 .. list-table::
    :header-rows: 1
@@ -1033,9 +1035,9 @@ The first term keeps its bound of 200, because the capture and the tap output do
    * - the same at the ``workload`` run's settings of highest activity (THRESHOLD = 0, b = 0)
      - 25,405
      - 10,045
-   * - largest with ``tap_ready`` high (W = 10, b = 8, first term 200)
-     - 26,185
-     - 10,825
+   * - largest with ``tap_ready`` high (W = 10, b = 8, first term 199)
+     - 26,184
+     - 10,824
 
 The testbench checks the latency exactly in every estimate that it runs with ``tap_ready`` high,
 at either lane count.
