@@ -69,7 +69,7 @@
       "+test=overrun",
       "+test=axi,start_irq",
       "+test=refmul,saturate",
-      "+test=reset_core,reset_axi",
+      "+test=reset_core,reset_axi,reset_response",
       "+test=reset_both +sweep=ref_data +verilator+rand+reset+2 +verilator+seed+3",
       "+test=reset_both +sweep=status +verilator+rand+reset+2 +verilator+seed+4",
       "+test=mbist",
