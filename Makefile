@@ -170,7 +170,8 @@ RULES_BENCH := $(BENCH_FILES) tb/chest_rules.sv
 RULES_DEFINES := $(DEFINES)
 RULES_LIBRARY = $(CELL_VERILOG)/sg13g2_stdcell.v
 RULES_MODELS = $(CELL_VERILOG)/sg13g2_udp.v $(SRAM_VERILOG)
-RULES_RUNS := workload multipath backpressure overrun axi refmul saturate reset_core reset_axi start_irq overflow mbist
+RULES_RUNS := workload multipath backpressure overrun axi refmul saturate reset_core reset_axi reset_response start_irq \
+  overflow mbist
 rules_plusargs_workload := +test=workload +activity=full
 rules_plusargs_overflow := +test=workload +cases=$(RULES_CASES)
 RULES_FAULTS := $(patsubst tests/faults/%.patch,%,$(sort $(wildcard tests/faults/*.patch)))
@@ -264,7 +265,8 @@ ci-l4: bench rules rules-define-fault ci-flow ci-test
 
 # Memory test and production test checks that CI runs in each configuration
 ci-test: atpg-test sram-model-check sram-model-fault mbist-groups mbist-faults-ci mbist-mutants read-registers \
-  read-registers-cone floorplan-headroom floorplan-ceiling-fault floorplan-outline-fault
+  read-registers-cone floorplan-headroom floorplan-ceiling-fault floorplan-outline-fault axi-release-proof \
+  axi-release-proof-fault
 
 # Clock tree, routing, GDS, views and sign-off
 include flow/backend.mk
@@ -290,6 +292,9 @@ include atpg/validate.mk
 
 # Power of the memory test groups against the virus power
 include flow/mbist_power.mk
+
+# Release proof of the AXI response valids
+include tests/formal/formal.mk
 
 
 # Pin order of the routed layout, for the hand-off

@@ -83,9 +83,10 @@ set_output_delay {*}$axi_clock -max 8.51 [get_ports {scan_out[7]}]
 set_output_delay {*}$axi_clock -min 0.0 [get_ports {scan_out[7]}]
 
 # Resets
-# Both reset pins are asserted asynchronously and only enter their domain's
-# two-flop synchronizer. The input delays give their paths a clock, so that
-# they count as constrained, and s_axi_aresetn keeps the AXI port budget.
+# Both reset pins are asserted asynchronously and enter their domain's two-flop
+# synchronizer. s_axi_aresetn also clears the two AXI response valids directly.
+# The input delays give their paths a clock, so that they count as constrained,
+# and s_axi_aresetn keeps the AXI port budget.
 set_input_delay {*}$core_clock -max 0.0 [get_ports rst_n]
 set_input_delay {*}$core_clock -min 0.0 [get_ports rst_n]
 set_input_delay {*}$axi_clock -max 7.7 [get_ports s_axi_aresetn]
@@ -95,8 +96,11 @@ set_input_delay {*}$axi_clock -min 0.0 [get_ports s_axi_aresetn]
 set_max_delay 8.51 -ignore_clock_latency -from [get_ports rst_n]
 # Drop the hold check of rst_n, because its synchronizer takes any arrival time.
 set_false_path -hold -from [get_ports rst_n]
-# Bound s_axi_aresetn to one AXI period, ignoring clock latency, because it
-# enters a synchronizer that takes any arrival time.
+# Bound s_axi_aresetn to one AXI period, ignoring clock latency, because its
+# synchronizer takes any arrival time, and the response valids' clear may release
+# at any phase. The internal reset holds the valids' inputs low for two edges after
+# the release, so a recovery or removal miss there leaves them low (make
+# axi-release-proof proves it).
 set_max_delay 17.02 -ignore_clock_latency -from [get_ports s_axi_aresetn]
-# Drop the hold check of s_axi_aresetn, because its synchronizer takes any arrival time.
+# Drop the hold and removal checks of s_axi_aresetn for the same reasons.
 set_false_path -hold -from [get_ports s_axi_aresetn]

@@ -22,7 +22,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Test controls
-# Hold test_mode high, which bypasses both reset synchronizers.
+# Hold test_mode high, which bypasses both reset synchronizers and holds off
+# the response valids' clear.
 set_case_analysis 1 [get_ports test_mode]
 # Hold scan_en high, so every flip-flop shifts and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]

@@ -210,24 +210,28 @@ sram-branch-paths: scripts/sram_branch_report.tcl $(LAST_DB) $(FINAL_DIR)/chest.
 	@grep -hE '^sram_branch: (slow|fast) ' $(BUILD_DIR)/sram-branch-slow/sram-branch-slow.log \
 	  $(BUILD_DIR)/sram-branch-fast/sram-branch-fast.log
 
-# No asynchronously reset register feeding another domain, a macro pin or an output
+# Asynchronous resets: only the response valids, cleared from s_axi_aresetn and feeding their own outputs
 reset-query: $(LAST_NETLIST)
 	python3 scripts/check_async_resets.py --netlist $(LAST_NETLIST)
 
-# The query on a copy of the netlist whose irq register takes the AXI domain's
-# synchronized reset on its asynchronous reset pin, which must fail on irq
+# The query on two copies of the netlist, which must fail on the register named: in one the
+# irq register takes the AXI domain's synchronized reset on its asynchronous reset pin, in the
+# other the bvalid register takes it in place of its clear from the pin
 RESET_FAULT_DIR := $(BUILD_DIR)/reset-fault
-reset-query-fault: $(LAST_NETLIST)
+reset-query-fault: $(LAST_NETLIST) scripts/plant_async_reset.py
 	mkdir -p $(RESET_FAULT_DIR)
-	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); start = text.index("\\u_regs.irq$$_DFF_P_ "); \
-	  end = text.index(");", start); \
-	  block = re.sub(r"\.RESET_B\([^)]*\)", ".RESET_B(\\\\u_axi_reset_sync.u_sync.synchronized_value )", text[start:end]); \
-	  open(sys.argv[2], "w").write(text[:start] + block + text[end:])' $< $(RESET_FAULT_DIR)/chest.v
-	@if python3 scripts/check_async_resets.py --netlist $(RESET_FAULT_DIR)/chest.v > $(RESET_FAULT_DIR)/query.txt; then \
-	  cat $(RESET_FAULT_DIR)/query.txt; echo "reset-query-fault: the query passed an asynchronous reset on irq"; false; fi
-	@grep -F 'FAIL u_regs.irq$$_DFF_P_, reset by u_axi_reset_sync.u_sync.synchronized_value' $(RESET_FAULT_DIR)/query.txt || \
-	  { cat $(RESET_FAULT_DIR)/query.txt; echo "reset-query-fault: irq was not named"; false; }
+	python3 scripts/plant_async_reset.py --netlist $< --out $(RESET_FAULT_DIR)/irq.v --register u_regs.irq
+	@if python3 scripts/check_async_resets.py --netlist $(RESET_FAULT_DIR)/irq.v > $(RESET_FAULT_DIR)/irq.txt; then \
+	  cat $(RESET_FAULT_DIR)/irq.txt; echo "reset-query-fault: the query passed an asynchronous reset on irq"; false; fi
+	@grep -E 'FAIL u_regs\.irq\S*, reset by u_axi_reset_sync\.u_sync\.synchronized_value' $(RESET_FAULT_DIR)/irq.txt || \
+	  { cat $(RESET_FAULT_DIR)/irq.txt; echo "reset-query-fault: irq was not named"; false; }
 	@echo "reset-query-fault: the query failed on irq, as it must"
+	python3 scripts/plant_async_reset.py --netlist $< --out $(RESET_FAULT_DIR)/bvalid.v --register u_axi_slave.bvalid
+	@if python3 scripts/check_async_resets.py --netlist $(RESET_FAULT_DIR)/bvalid.v > $(RESET_FAULT_DIR)/bvalid.txt; then \
+	  cat $(RESET_FAULT_DIR)/bvalid.txt; echo "reset-query-fault: the query passed bvalid reset from the synchronizer"; false; fi
+	@grep -E 'FAIL u_axi_slave\.bvalid\S*, accepted only with a clear from s_axi_aresetn, test_mode, is reset from u_axi_reset_sync' \
+	  $(RESET_FAULT_DIR)/bvalid.txt || { cat $(RESET_FAULT_DIR)/bvalid.txt; echo "reset-query-fault: bvalid was not named"; false; }
+	@echo "reset-query-fault: the query failed on bvalid, as it must"
 
 # Both configurations from a clean checkout, the mainline first
 # Each runs in a make of its own that is given its build folder, because a

@@ -127,6 +127,8 @@ module chest #(
 
   chest_axi_slave u_axi_slave (
     .s_axi_aclk    (s_axi_aclk),
+    .s_axi_aresetn (s_axi_aresetn),
+    .test_mode     (test_mode),
     .axi_reset     (axi_reset),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),

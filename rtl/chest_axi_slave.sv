@@ -1,6 +1,8 @@
 // AXI4-Lite slave
 module chest_axi_slave (
   input  logic        s_axi_aclk,
+  input  logic        s_axi_aresetn,
+  input  logic        test_mode,
   input  logic        axi_reset,
   input  logic        s_axi_awvalid,
   output logic        s_axi_awready,
@@ -46,6 +48,7 @@ module chest_axi_slave (
   logic        write_taken;
   logic        read_taken;
   logic        reply_write;
+  logic        response_clear_n;
 
   // Take one transfer at a time
   // A response accepted in this cycle frees the slave for the next edge.
@@ -97,11 +100,19 @@ module chest_axi_slave (
   // Hold the response until accepted
   assign reply_write = write_ready | (waiting & writing);
 
-  always_ff @(posedge s_axi_aclk) begin
-    if (axi_reset) begin
+  // Clear the response valids as soon as the pin falls
+  // The AXI protocol wants both valids low throughout a reset, which the internal reset
+  // reaches only two edges later. The internal reset holds their inputs low until it
+  // clears, so the release is safe at any phase of the pin. Test mode holds the clear off.
+  assign response_clear_n = s_axi_aresetn | test_mode;
+
+  always_ff @(posedge s_axi_aclk or negedge response_clear_n) begin
+    if (!response_clear_n) begin
       bvalid <= 1'b0;
       rvalid <= 1'b0;
-      response <= 2'b00;
+    end else if (axi_reset) begin
+      bvalid <= 1'b0;
+      rvalid <= 1'b0;
     end else begin
       if (reply_valid & reply_write) begin
         bvalid <= 1'b1;
@@ -113,9 +124,14 @@ module chest_axi_slave (
       end else if (s_axi_rready) begin
         rvalid <= 1'b0;
       end
-      if (reply_valid) begin
-        response <= reply_code;
-      end
+    end
+  end
+
+  always_ff @(posedge s_axi_aclk) begin
+    if (axi_reset) begin
+      response <= 2'b00;
+    end else if (reply_valid) begin
+      response <= reply_code;
     end
   end
 

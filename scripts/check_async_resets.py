@@ -11,6 +11,14 @@ INVERTER = re.compile(r"^sg13g2_inv_")
 FLIP_FLOP = re.compile(r"^sg13g2_s?df")
 CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp")
 
+# Response valids that the AXI pin clears, and the one output that each may feed
+# Their clear is the pin held off by test_mode, and their release is proved safe.
+ACCEPTED = {
+    "u_axi_slave.bvalid": "s_axi_bvalid",
+    "u_axi_slave.rvalid": "s_axi_rvalid",
+}
+ACCEPTED_RESET_PORTS = {"s_axi_aresetn", "test_mode"}
+
 
 def read_netlist(path):
     """Instances as {name: (cell, {pin: net})} and the ports as {bit: direction}."""
@@ -82,6 +90,25 @@ def main():
             net = pins["CLK"] if CLOCK_GATE.match(cell) else pins.get("A")
         return net
 
+    # Ports and registers in the fan-in of a net
+    def cone_inputs(net):
+        found, queue, seen = set(), [net], set()
+        while queue:
+            net = queue.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if net not in drivers:
+                found.add(net)
+                continue
+            name, pin = drivers[net]
+            cell, pins = instances[name]
+            if FLIP_FLOP.match(cell) or cell.startswith("RM_"):
+                found.add(name)
+            else:
+                queue.extend(net for input_pin, net in pins.items() if input_pin not in OUTPUT_PINS)
+        return found
+
     # Sort the reset pins into inactive, held and asynchronous
     kinds = {"inactive": [], "held": [], "asynchronous": []}
     for name in flops:
@@ -100,6 +127,7 @@ def main():
 
     # Trace what each asynchronously reset register feeds
     faults = []
+    accepted_seen = set()
     for name, reset in kinds["asynchronous"]:
         domain = clock_port(name)
         reached = set()
@@ -122,8 +150,28 @@ def main():
                 elif not CLOCK_GATE.match(cell):
                     queue.extend(net for output, net in pins.items() if output in OUTPUT_PINS)
         print(f"check_async_resets: {name} on {domain} is reset by {reset}")
+
+        # Accept a response valid only with its own clear and its own output
+        register = name.split("$")[0]
+        if register in ACCEPTED:
+            accepted_seen.add(register)
+            reset_ports = cone_inputs(instances[name][1]["RESET_B"])
+            output = ACCEPTED[register]
+            if reset_ports != ACCEPTED_RESET_PORTS:
+                faults.append(f"{name}, accepted only with a clear from {', '.join(sorted(ACCEPTED_RESET_PORTS))}, "
+                              f"is reset from {', '.join(sorted(reset_ports))}")
+            if domain != "s_axi_aclk":
+                faults.append(f"{name}, accepted only on s_axi_aclk, is clocked from {domain}")
+            reached.discard(f"the output {output}")
+            if not reached:
+                print(f"check_async_resets: accepted {name}, cleared from {', '.join(sorted(reset_ports))}, "
+                      f"feeding the output {output} and registers of its own domain")
         for target in sorted(reached):
             faults.append(f"{name}, reset by {reset}, feeds {target}")
+
+    # Require every accepted register
+    for register in sorted(set(ACCEPTED) - accepted_seen):
+        faults.append(f"{register} has no asynchronous reset, but the AXI protocol wants it low throughout a reset")
 
     # Report
     for fault in faults:
@@ -131,8 +179,8 @@ def main():
     if faults:
         print(f"check_async_resets: FAIL ({len(faults)} faults)")
         sys.exit(1)
-    print("check_async_resets: PASS, no asynchronously reset register feeds another domain, a macro pin "
-          "or an output")
+    print(f"check_async_resets: PASS, {len(ACCEPTED)} response valids cleared by s_axi_aresetn, and no other "
+          "asynchronously reset register feeds another domain, a macro pin or an output")
 
 
 if __name__ == "__main__":

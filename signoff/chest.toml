@@ -64,6 +64,13 @@ names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[
 reason = "registers are 32-bit words, so the slave ignores address bits 1:0 as the interface specification states"
 
 [[crossing]]
+scheme = "other"
+from = ["s_axi_aresetn"]
+to = ["u_axi_slave.bvalid*", "u_axi_slave.rvalid*"]
+modes = ["func"]
+reason = "the AXI protocol wants both response valids low throughout a reset, so the pin clears them directly; the internal reset holds their inputs low while the clear releases (make axi-release-proof proves it)"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "s_axi_aresetn"]
 modes = ["func"]
