@@ -23,10 +23,13 @@ proc stop_on_overflow {report} {
 }
 
 # Global route
-# The die is lightly used, so the layers keep nearly all their tracks. The
-# macro rows leave few vertical passages, and every track there counts.
-set_global_routing_layer_adjustment Metal2 0.1
-set_global_routing_layer_adjustment Metal3 0.1
+# The die is lightly used (a fifth of the tracks), so the global router keeps
+# no tracks back on any layer. The macro rows leave few passages, which hold no
+# cell pins, and every track there counts. With a tenth of Metal2 and Metal3
+# kept back, the mainline overflowed by one track on up to 16 gcell edges, all
+# with free tracks, in the seam between the average and buffer 1 rows.
+set_global_routing_layer_adjustment Metal2 0.0
+set_global_routing_layer_adjustment Metal3 0.0
 set_global_routing_layer_adjustment Metal4 0.0
 set_global_routing_layer_adjustment Metal5 0.0
 file delete -force $congestion
