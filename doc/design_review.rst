@@ -9,7 +9,7 @@ Revision 1.2 was reviewed in the same way against its plan and the design as bui
 findings R17 to R19, and release 1.3's power recovery added R20 to R23.
 The four-lane derivative was reviewed against its plan and the design as built, which added
 findings R24 to R26, release 1.5's production test added R27 to R31, and release 1.5.1, which
-signs the mainline off again, added R32 to R36.
+signs the mainline off again, added R32 to R36, and release 1.5.2 added R37.
 
 .. list-table::
    :header-rows: 1
@@ -70,10 +70,12 @@ signs the mainline off again, added R32 to R36.
      - An asynchronous reset assertion reached the other domain, a macro pin or an output between
        clock edges.
      - high
-     - No register has an asynchronous reset: each reset pin passes two plain flip-flops, and
-       every register is reset synchronously (S1 extends this to the assertion edge).
-     - netlist query for asynchronous resets (``make reset-query`` on the final netlist, and
-       ``make reset-query-fault``, which must fail); bench runs ``reset_core``, ``reset_axi``
+     - Each reset pin passes two plain flip-flops, and every register is reset synchronously
+       from them (S1 extends this to the assertion edge), but the two AXI response valids of
+       R37, which feed only their own outputs.
+     - netlist query for asynchronous resets (``make reset-query`` on the final netlist, which
+       accepts exactly those two registers, and ``make reset-query-fault``, which must fail);
+       bench runs ``reset_core``, ``reset_axi``
    * - R9
      - A core reset during a reference write could corrupt a reference word.
      - high
@@ -389,3 +391,16 @@ signs the mainline off again, added R32 to R36.
      - ``make sram-model-check`` compares the models with the kit's views from zero, all-ones and
        random starts; ``make sram-model-fault`` shows a model whose cell flag has no initial value
        failing from the all-ones and random starts
+   * - R37
+     - A write or read response that waited with its ready low stayed valid at the first three
+       ``s_axi_aclk`` edges that sampled ``s_axi_aresetn`` low, because only the synchronized
+       reset cleared it, while the AXI protocol wants ``bvalid`` and ``rvalid`` low throughout
+       a reset.
+     - high
+     - The pin clears the two valid registers directly, and ``test_mode`` holds that clear off.
+       The synchronized reset holds their inputs low for two edges after the release, so the
+       release is safe at any phase, and the constraints bound the pin to one ``s_axi_aclk``
+       period with no removal check.
+     - bench run ``reset_core,reset_axi,reset_response`` (four resets with a response waiting,
+       both ``clk`` phases) and the AXI checker at every edge with the pin low; ``make
+       axi-release-proof`` with its two planted faults; ``make reset-query``

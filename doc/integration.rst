@@ -34,9 +34,14 @@ Resets
 Both resets are active low and may be asserted and released at any time, while both clocks run.
 Each passes two flip-flops in its own domain before it acts, so it takes effect two to three
 cycles after the pin changes.
+The exception is ``s_axi_bvalid`` and ``s_axi_rvalid``, which ``s_axi_aresetn`` clears as soon as
+it falls, as the AXI protocol requires of a slave.
+The pin therefore reaches the reset pins of their two registers, and the constraints bound that
+path to one ``s_axi_aclk`` period and check no removal, since the release is safe at any phase.
 The minimum lengths are 8 ``clk`` cycles for ``rst_n`` and 4 ``s_axi_aclk`` cycles for
 ``s_axi_aresetn``.
-With ``test_mode`` high the pins act directly, without the two flip-flops.
+With ``test_mode`` high the pins act directly, without the two flip-flops, and the valids' clear
+is held off.
 
 Test
 ----

@@ -86,7 +86,8 @@ Ports
      - in
      - 1
      -
-     - 0 in normal operation; 1 bypasses the reset synchronizers and enables the scan outputs
+     - 0 in normal operation; 1 bypasses the reset synchronizers, holds off the clear of
+       ``s_axi_bvalid`` and ``s_axi_rvalid``, and enables the scan outputs
    * - ``scan_en``
      - in
      - 1
@@ -98,7 +99,9 @@ Ports
      -
      - scan chains; ``scan_out`` is 0 while ``test_mode`` is 0
 
-Every output comes from a register, and no output depends combinationally on an input.
+Every output comes from a register.
+No output depends combinationally on an input, but ``s_axi_aresetn`` clears the registers of
+``s_axi_bvalid`` and ``s_axi_rvalid`` directly while it is low.
 
 Symbol stream
 -------------
@@ -136,8 +139,10 @@ A read raises ``s_axi_arready`` for one cycle once ``s_axi_arvalid`` is high.
 When a write and a read are both waiting in the same cycle, the write is taken first.
 The response (``bvalid`` or ``rvalid``) follows and holds until it is accepted, and no new
 transfer is taken before then.
-While the AXI internal reset is set, every ready output, ``bvalid``, ``rvalid`` and ``irq`` are
-low.
+``bvalid`` and ``rvalid`` are low whenever ``s_axi_aresetn`` is low, as the AMBA AXI protocol
+specification (Reset) requires of a slave.
+The ready outputs and ``irq`` are low after the third ``s_axi_aclk`` edge that samples the pin
+low, one edge after the AXI internal reset is set, and stay low while that reset is set.
 
 Responses are OKAY (0), SLVERR (2) or DECERR (3):
 

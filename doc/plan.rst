@@ -42,11 +42,17 @@ Each reset pin is sampled by two plain flip-flops clocked by its own domain (``c
 Their output is the domain's internal reset, which rises and falls on a clock edge.
 Every register that needs a reset is reset synchronously from it, and every clock gate is open
 while it is set.
-No register has an asynchronous reset, so a reset cannot change an SRAM pin, an output port or a
-signal read by the other domain between clock edges.
+The AXI response valids are the one exception: ``s_axi_aresetn`` also clears their two registers
+directly, because the AMBA AXI protocol specification (Reset) wants ``bvalid`` and ``rvalid`` low
+throughout a reset, and the internal reset comes two edges late.
+The internal reset holds their inputs low until it clears, so their release is safe at any phase
+of the pin.
+No other register has an asynchronous reset, so a reset cannot change an SRAM pin, another output
+port or a signal read by the other domain between clock edges.
 Each domain reads the other domain's internal reset as a timed signal and ignores the other side
 while it is set.
-``test_mode`` bypasses the two flip-flops, so that the tester controls the resets directly.
+``test_mode`` bypasses the two flip-flops, so that the tester controls the resets directly, and
+holds the valids' clear off, so that scan sees their registers as ordinary ones.
 
 Both clocks must run while a reset pin is low.
 The minimum reset lengths follow from the synchronizers and the other domain's view:
@@ -77,7 +83,9 @@ An AXI reset alone returns every setting to its reset value, so ``CTRL.ENABLE`` 
 new field sync is accepted.
 An estimate that is already running completes with the settings that it sampled, and its taps are
 sent, but an event that comes while the AXI internal reset is set is lost.
-The AXI ready outputs and ``irq`` are low while the AXI internal reset is set.
+``bvalid`` and ``rvalid`` are low whenever ``s_axi_aresetn`` is low.
+The AXI ready outputs and ``irq`` are low after the third ``s_axi_aclk`` edge that samples the pin
+low, one edge after the AXI internal reset is set, and stay low while that reset is set.
 
 Data flow
 ---------
@@ -1216,9 +1224,13 @@ checks the latency of every estimate that runs with ``tap_ready`` high from its 
      - reference writes and reads during the reference multiply
    * - ``saturate``
      - a run that saturates and sets ``IRQ_STATUS.OVERFLOW``
-   * - ``reset_core,reset_axi``
+   * - ``reset_core,reset_axi,reset_response``
      - each reset alone in mid-traffic and at its minimum length, and an access in the first
-       cycle after each reset ends, the two tests one after the other in one run
+       cycle after each reset ends, then four AXI resets at the minimum length with a write or
+       a read response waiting (``bready`` or ``rready`` low), the pin falling in each ``clk``
+       period of an ``s_axi_aclk`` cycle, both response valids checked at every edge with the
+       pin low and an access at once after the release, the three tests one after the other in
+       one run
    * - ``reset_both +sweep=ref_data``, seed 3
      - both resets released at their minimum lengths from a random start state, in which the
        simulator randomizes every register and memory from the run's seed, then asserted
@@ -1427,7 +1439,7 @@ The testbench sees only the ports, so these rules are checked by assertions that
 and ``chest_sequencer``.
 
 Run ``make rules`` to check them.
-It simulates the RTL with the testbench and these assertions over twelve runs: each test of the
+It simulates the RTL with the testbench and these assertions over thirteen runs: each test of the
 table above in a run of its own (``workload`` with ``+activity=full``), but the two ``reset_both``
 sweeps and the ``mbist_defect`` runs, and an ``overflow`` run.
 No run of the testbench has a saturating estimate followed by another one, so the ``overflow``
