@@ -245,11 +245,12 @@ signoff:
 	@echo "signoff: the mainline and the four-lane derivative passed"
 
 # One configuration from a clean checkout, then the whole sign-off and the own checks
+# SIGNOFF_FLAGS=--record writes the sign-off record of a new layout instead of checking it.
 # Every check runs even after one fails, and the target fails if any did. The
 # sign-off run stands on a line of its own so that make -n only prints it.
 signoff-config: final
 	rm -f $(BUILD_DIR)/signoff.failed
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || echo "sign-off run" >> $(BUILD_DIR)/signoff.failed
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || echo "sign-off run" >> $(BUILD_DIR)/signoff.failed
 	$(MAKE) -k skew clock-slew topmetal check-spares equivalence-final handoff chip-trial chip-trial-bad \
 	  scan-shift xcheck rules reset-query reset-query-fault power-groups power-groups-fault gate-check gate-check-fault sram-branch-paths \
 	  read-registers-final mbist-power mbist-power-fault sram-model-check sram-model-fault mbist-faults atpg-test atpg \

@@ -22,6 +22,56 @@ proc stop_on_overflow {report} {
   }
 }
 
+# Keep the block's wires a spacing away from the notch
+# The notch's obstructions on Metal2 and Metal3 have a spacing of 0, so that the
+# tap pins can abut them, and the router then lets a wire end within a spacing of
+# the notch's edge, which sign-off's checker counts as a violation. A strip of
+# obstruction two grid steps wide along both inner edges, open around each tap
+# pin, holds other wires a spacing away.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set notch_x [expr {round([lindex $notch_origin 0] * [$block getDbUnitsPerMicron])}]
+set notch_y [expr {round([lindex $notch_origin 1] * [$block getDbUnitsPerMicron])}]
+set strip [expr {2 * [[ord::get_db_tech] getManufacturingGrid]}]
+set strips 0
+foreach layer_name {Metal2 Metal3} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set margin [expr {[$layer getSpacing] + [$layer getWidth] / 2}]
+
+  # Open each strip around the tap pins of its edge
+  set south_openings {}
+  set west_openings {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box yMax] == $notch_y && [$box xMin] >= $notch_x} {
+          lappend south_openings [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
+        } elseif {[$box xMax] == $notch_x && [$box yMin] >= $notch_y} {
+          lappend west_openings [list [expr {[$box yMin] - $margin}] [expr {[$box yMax] + $margin}]]
+        }
+      }
+    }
+  }
+
+  # Draw the strips between the openings
+  foreach {edge openings end} [list south $south_openings [$die xMax] west $west_openings [$die yMax]] {
+    set start [expr {$edge eq "south" ? $notch_x - $strip : $notch_y - $strip}]
+    foreach opening [concat [lsort -integer -index 0 $openings] [list [list $end $end]]] {
+      lassign $opening low high
+      if {$low > $start} {
+        if {$edge eq "south"} {
+          odb::dbObstruction_create $block $layer $start [expr {$notch_y - $strip}] $low $notch_y
+        } else {
+          odb::dbObstruction_create $block $layer [expr {$notch_x - $strip}] $start $notch_x $low
+        }
+        incr strips
+      }
+      set start [expr {max($start, $high)}]
+    }
+  }
+}
+puts "route: $strips obstruction strips along the notch's inner edges"
+
 # Global route
 # The die is lightly used (a fifth of the tracks), so the global router keeps
 # no tracks back on any layer. The macro rows leave few passages, which hold no
