@@ -254,7 +254,7 @@ signoff-config: final
 	$(MAKE) -k skew clock-slew topmetal check-spares equivalence-final handoff chip-trial chip-trial-bad \
 	  scan-shift xcheck rules reset-query reset-query-fault power-groups power-groups-fault gate-check gate-check-fault sram-branch-paths \
 	  read-registers-final mbist-power mbist-power-fault sram-model-check sram-model-fault mbist-faults atpg-test atpg \
-	  atpg-validate \
+	  atpg-validate axi-release-proof axi-release-proof-fault \
 	  $(RELEASE_CHECKS) TRIAL_ABSTRACT=$(FINAL_DIR)/chest.lef ATPG_CREDIT=$(MBIST_DIR)/faults/credit.txt \
 	  || echo "own checks" >> $(BUILD_DIR)/signoff.failed
 	@if [ -e $(BUILD_DIR)/signoff.failed ]; then echo "signoff: $(CONFIG) failed:" $$(cat $(BUILD_DIR)/signoff.failed); false; fi
