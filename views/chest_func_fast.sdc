@@ -46,8 +46,8 @@ set_load 0.020 [all_outputs]
 # The last layout's mean insertion delay to the registers at this corner,
 # and the register nearest that mean with its early and late arrivals under
 # the derates above, in ns:
-#   clk: mean 0.718 over 4645 registers, u_bin.u_avg_bank0.read_data[2]$_DFF_P_/CLK at 0.682 and 0.754
-#   s_axi_aclk: mean 0.694 over 227 registers, u_regs.set_sigma2[15]$_DFFE_PP_/CLK at 0.660 and 0.729
+#   clk: mean 0.719 over 4645 registers, u_sequencer.status_latency[15]$_DFFE_PP_/CLK at 0.683 and 0.754
+#   s_axi_aclk: mean 0.687 over 227 registers, u_regs.set_sigma2[21]$_DFFE_PP_/CLK at 0.653 and 0.722
 # Each input delay below is its budget plus the late arrival (-max) or the
 # early arrival (-min) at that register. Each output delay is its budget
 # less the early arrival (-max) or the late arrival (-min), moved back by
@@ -59,34 +59,24 @@ set_propagated_clock [all_clocks]
 # Symbol input
 set symbol_inputs [get_ports {sym_valid sym_first sym_i[*] sym_q[*]}]
 set_input_delay -clock clk -max 5.054 $symbol_inputs
-set_input_delay -clock clk -min 0.682 $symbol_inputs
+set_input_delay -clock clk -min 0.683 $symbol_inputs
 
 # Tap stream
 set_input_delay -clock clk -max 3.754 [get_ports tap_ready]
-set_input_delay -clock clk -min 0.682 [get_ports tap_ready]
+set_input_delay -clock clk -min 0.683 [get_ports tap_ready]
 set tap_outputs [get_ports {tap_valid tap_data[*] tap_index[*]}]
-set_output_delay -clock clk -max 2.296 $tap_outputs
-set_output_delay -clock clk -min -0.732 $tap_outputs
+set_output_delay -clock clk -max 2.305 $tap_outputs
+set_output_delay -clock clk -min -0.742 $tap_outputs
 
 # AXI4-Lite slave and interrupt
 set axi_inputs [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready
   s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*] irq}]
-set_input_delay -clock s_axi_aclk -max 8.429 $axi_inputs
-set_input_delay -clock s_axi_aclk -min 0.660 $axi_inputs
-set_output_delay -clock s_axi_aclk -max 6.977 [get_ports {s_axi_arready s_axi_bresp[1] s_axi_rdata[0] s_axi_rdata[1] s_axi_rdata[2] s_axi_rdata[3] s_axi_rdata[4] s_axi_rdata[5]
-  s_axi_rdata[6] s_axi_rdata[7] s_axi_rdata[8] s_axi_rdata[9] s_axi_rdata[10] s_axi_rdata[11] s_axi_rdata[12] s_axi_rdata[13]
-  s_axi_rdata[14] s_axi_rdata[15] s_axi_rdata[16] s_axi_rdata[17] s_axi_rdata[18] s_axi_rdata[19] s_axi_rdata[20] s_axi_rdata[21]
-  s_axi_rdata[22] s_axi_rdata[23] s_axi_rdata[24] s_axi_rdata[25] s_axi_rdata[26] s_axi_rdata[27] s_axi_rdata[28] s_axi_rdata[29]
-  s_axi_rdata[30] s_axi_rdata[31] s_axi_rresp[1] s_axi_rvalid}]
-set_output_delay -clock s_axi_aclk -max 6.985 [get_ports {irq s_axi_awready s_axi_bresp[0] s_axi_bvalid s_axi_rresp[0] s_axi_wready}]
-set_output_delay -clock s_axi_aclk -min -0.674 [get_ports {irq s_axi_awready s_axi_bresp[0] s_axi_bvalid s_axi_rresp[0] s_axi_wready}]
-set_output_delay -clock s_axi_aclk -min -0.666 [get_ports {s_axi_arready s_axi_bresp[1] s_axi_rdata[0] s_axi_rdata[1] s_axi_rdata[2] s_axi_rdata[3] s_axi_rdata[4] s_axi_rdata[5]
-  s_axi_rdata[6] s_axi_rdata[7] s_axi_rdata[8] s_axi_rdata[9] s_axi_rdata[10] s_axi_rdata[11] s_axi_rdata[12] s_axi_rdata[13]
-  s_axi_rdata[14] s_axi_rdata[15] s_axi_rdata[16] s_axi_rdata[17] s_axi_rdata[18] s_axi_rdata[19] s_axi_rdata[20] s_axi_rdata[21]
-  s_axi_rdata[22] s_axi_rdata[23] s_axi_rdata[24] s_axi_rdata[25] s_axi_rdata[26] s_axi_rdata[27] s_axi_rdata[28] s_axi_rdata[29]
-  s_axi_rdata[30] s_axi_rdata[31] s_axi_rresp[1] s_axi_rvalid}]
+set_input_delay -clock s_axi_aclk -max 8.422 $axi_inputs
+set_input_delay -clock s_axi_aclk -min 0.653 $axi_inputs
+set_output_delay -clock s_axi_aclk -max 6.992 $axi_outputs
+set_output_delay -clock s_axi_aclk -min -0.667 $axi_outputs
 
 # Scan ports
 # Chains 0 to 6 shift on clk and chain 7 on s_axi_aclk. They carry no data in
@@ -94,29 +84,33 @@ set_output_delay -clock s_axi_aclk -min -0.666 [get_ports {s_axi_arready s_axi_b
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay -clock clk -max 5.004 $core_scan_in
-set_input_delay -clock clk -min 0.682 $core_scan_in
-set_output_delay -clock clk -max 3.568 $core_scan_out
+set_input_delay -clock clk -min 0.683 $core_scan_in
+set_output_delay -clock clk -max 3.567 $core_scan_out
 set_output_delay -clock clk -min -0.754 $core_scan_out
-set_input_delay -clock s_axi_aclk -max 9.239 [get_ports {scan_in[7]}]
-set_input_delay -clock s_axi_aclk -min 0.660 [get_ports {scan_in[7]}]
-set_output_delay -clock s_axi_aclk -max 7.850 [get_ports {scan_out[7]}]
-set_output_delay -clock s_axi_aclk -min -0.729 [get_ports {scan_out[7]}]
+set_input_delay -clock s_axi_aclk -max 9.232 [get_ports {scan_in[7]}]
+set_input_delay -clock s_axi_aclk -min 0.653 [get_ports {scan_in[7]}]
+set_output_delay -clock s_axi_aclk -max 7.857 [get_ports {scan_out[7]}]
+set_output_delay -clock s_axi_aclk -min -0.722 [get_ports {scan_out[7]}]
 
 # Resets
-# Both reset pins are asserted asynchronously and only enter their domain's
-# two-flop synchronizer. The input delays give their paths a clock, so that
-# they count as constrained, and s_axi_aresetn keeps the AXI port budget.
+# Both reset pins are asserted asynchronously and enter their domain's two-flop
+# synchronizer. s_axi_aresetn also clears the two AXI response valids directly.
+# The input delays give their paths a clock, so that they count as constrained,
+# and s_axi_aresetn keeps the AXI port budget.
 set_input_delay -clock clk -max 0.754 [get_ports rst_n]
-set_input_delay -clock clk -min 0.682 [get_ports rst_n]
-set_input_delay -clock s_axi_aclk -max 8.429 [get_ports s_axi_aresetn]
-set_input_delay -clock s_axi_aclk -min 0.660 [get_ports s_axi_aresetn]
+set_input_delay -clock clk -min 0.683 [get_ports rst_n]
+set_input_delay -clock s_axi_aclk -max 8.422 [get_ports s_axi_aresetn]
+set_input_delay -clock s_axi_aclk -min 0.653 [get_ports s_axi_aresetn]
 # Bound rst_n to one core period, ignoring clock latency, because it enters a
 # synchronizer that takes any arrival time.
 set_max_delay 8.51 -ignore_clock_latency -from [get_ports rst_n]
 # Drop the hold check of rst_n, because its synchronizer takes any arrival time.
 set_false_path -hold -from [get_ports rst_n]
-# Bound s_axi_aresetn to one AXI period, ignoring clock latency, because it
-# enters a synchronizer that takes any arrival time.
+# Bound s_axi_aresetn to one AXI period, ignoring clock latency, because its
+# synchronizer takes any arrival time, and the response valids' clear may release
+# at any phase. The internal reset holds the valids' inputs low for two edges after
+# the release, so a recovery or removal miss there leaves them low (make
+# axi-release-proof proves it).
 set_max_delay 17.02 -ignore_clock_latency -from [get_ports s_axi_aresetn]
-# Drop the hold check of s_axi_aresetn, because its synchronizer takes any arrival time.
+# Drop the hold and removal checks of s_axi_aresetn for the same reasons.
 set_false_path -hold -from [get_ports s_axi_aresetn]

@@ -23,7 +23,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Test controls
-# Hold test_mode high, which bypasses both reset synchronizers.
+# Hold test_mode high, which bypasses both reset synchronizers and holds off
+# the response valids' clear.
 set_case_analysis 1 [get_ports test_mode]
 # Hold scan_en high, so every flip-flop shifts and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
@@ -37,8 +38,8 @@ set_load 0.020 [all_outputs]
 # The last layout's mean insertion delay to the registers at this corner,
 # and the register nearest that mean with its early and late arrivals under
 # the derates above, in ns:
-#   clk: mean 2.198 over 6911 registers, u_buf1_bank3.mask_pin[0]$_DFF_P_/CLK at 2.088 and 2.308
-#   s_axi_aclk: mean 2.084 over 227 registers, u_regs.set_win_start[5]$_DFFE_PP_/CLK at 1.980 and 2.188
+#   clk: mean 2.415 over 6911 registers, u_bin.out_index[6]$_DFF_P_/CLK at 2.294 and 2.536
+#   s_axi_aclk: mean 2.250 over 227 registers, u_regs.set_sigma2[7]$_DFFE_PP_/CLK at 2.138 and 2.363
 # Each input delay below is its budget plus the late arrival (-max) or the
 # early arrival (-min) at that register. Each output delay is its budget
 # less the early arrival (-max) or the late arrival (-min), moved back by
@@ -53,29 +54,29 @@ set core_inputs [get_ports {rst_n sym_valid sym_first sym_i[*] sym_q[*] tap_read
   scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_outputs [get_ports {tap_valid tap_data[*] tap_index[*]
   scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock clk -max 22.308 $core_inputs
-set_input_delay -clock clk -min 2.088 $core_inputs
-set_output_delay -clock clk -max 17.835 [get_ports {scan_out[0] scan_out[1] scan_out[4]}]
-set_output_delay -clock clk -max 17.860 [get_ports {scan_out[2] scan_out[3] scan_out[5] scan_out[6] tap_data[0] tap_data[1] tap_data[2] tap_data[3]
-  tap_data[4] tap_data[5] tap_data[6] tap_data[7] tap_data[8] tap_data[9] tap_data[10] tap_data[11]
-  tap_data[12] tap_data[13] tap_data[14] tap_data[15] tap_data[16] tap_data[17] tap_data[18] tap_data[19]
-  tap_data[20] tap_data[21] tap_data[22] tap_data[23] tap_data[24] tap_data[25] tap_data[26] tap_data[27]
-  tap_data[28] tap_data[29] tap_data[30] tap_data[31] tap_index[0] tap_index[1] tap_index[2] tap_index[3]
-  tap_index[4] tap_index[5] tap_index[6] tap_index[7] tap_index[8] tap_index[9] tap_valid}]
-set_output_delay -clock clk -min -2.256 [get_ports {scan_out[2] scan_out[3] scan_out[5] scan_out[6] tap_data[0] tap_data[1] tap_data[2] tap_data[3]
-  tap_data[4] tap_data[5] tap_data[6] tap_data[7] tap_data[8] tap_data[9] tap_data[10] tap_data[11]
-  tap_data[12] tap_data[13] tap_data[14] tap_data[15] tap_data[16] tap_data[17] tap_data[18] tap_data[19]
-  tap_data[20] tap_data[21] tap_data[22] tap_data[23] tap_data[24] tap_data[25] tap_data[26] tap_data[27]
-  tap_data[28] tap_data[29] tap_data[30] tap_data[31] tap_index[0] tap_index[1] tap_index[2] tap_index[3]
-  tap_index[4] tap_index[5] tap_index[6] tap_index[7] tap_index[8] tap_index[9] tap_valid}]
-set_output_delay -clock clk -min -2.231 [get_ports {scan_out[0] scan_out[1] scan_out[4]}]
+set_input_delay -clock clk -max 22.536 $core_inputs
+set_input_delay -clock clk -min 2.294 $core_inputs
+set_output_delay -clock clk -max 17.567 [get_ports {scan_out[1] scan_out[2]}]
+set_output_delay -clock clk -max 17.648 [get_ports {scan_out[0] scan_out[3] scan_out[4] scan_out[5] scan_out[6] tap_data[0] tap_data[1] tap_data[2]
+  tap_data[3] tap_data[4] tap_data[5] tap_data[6] tap_data[7] tap_data[8] tap_data[9] tap_data[10]
+  tap_data[11] tap_data[12] tap_data[13] tap_data[14] tap_data[15] tap_data[16] tap_data[17] tap_data[18]
+  tap_data[19] tap_data[20] tap_data[21] tap_data[22] tap_data[23] tap_data[24] tap_data[25] tap_data[26]
+  tap_data[27] tap_data[28] tap_data[29] tap_data[30] tap_data[31] tap_index[0] tap_index[1] tap_index[2]
+  tap_index[3] tap_index[4] tap_index[5] tap_index[6] tap_index[7] tap_index[8] tap_index[9] tap_valid}]
+set_output_delay -clock clk -min -2.478 [get_ports {scan_out[0] scan_out[3] scan_out[4] scan_out[5] scan_out[6] tap_data[0] tap_data[1] tap_data[2]
+  tap_data[3] tap_data[4] tap_data[5] tap_data[6] tap_data[7] tap_data[8] tap_data[9] tap_data[10]
+  tap_data[11] tap_data[12] tap_data[13] tap_data[14] tap_data[15] tap_data[16] tap_data[17] tap_data[18]
+  tap_data[19] tap_data[20] tap_data[21] tap_data[22] tap_data[23] tap_data[24] tap_data[25] tap_data[26]
+  tap_data[27] tap_data[28] tap_data[29] tap_data[30] tap_data[31] tap_index[0] tap_index[1] tap_index[2]
+  tap_index[3] tap_index[4] tap_index[5] tap_index[6] tap_index[7] tap_index[8] tap_index[9] tap_valid}]
+set_output_delay -clock clk -min -2.398 [get_ports {scan_out[1] scan_out[2]}]
 
 # AXI domain ports
 set axi_inputs [get_ports {s_axi_aresetn s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*]
   s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready scan_in[7]}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready
   s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*] irq scan_out[7]}]
-set_input_delay -clock s_axi_aclk -max 22.188 $axi_inputs
-set_input_delay -clock s_axi_aclk -min 1.980 $axi_inputs
-set_output_delay -clock s_axi_aclk -max 17.847 $axi_outputs
-set_output_delay -clock s_axi_aclk -min -2.015 $axi_outputs
+set_input_delay -clock s_axi_aclk -max 22.363 $axi_inputs
+set_input_delay -clock s_axi_aclk -min 2.138 $axi_inputs
+set_output_delay -clock s_axi_aclk -max 17.675 $axi_outputs
+set_output_delay -clock s_axi_aclk -min -2.177 $axi_outputs
