@@ -309,8 +309,8 @@ signs the mainline off again, added R32 to R36, and release 1.5.2 added R37.
        stays stopped, and the mainline tests two banks, the reference or one average bank at a
        time (nine groups, 522.9 us); the derivative keeps three groups (156.9 us).
      - ``make mbist-power``: every group run on the final netlist and its power taken by the
-       layout tool and by OpenROAD; heaviest group 17.39 mW in the mainline (against 24.77 mW)
-       and 45.44 mW in the derivative (against 64.68 mW); ``make mbist-power-fault``
+       layout tool and by OpenROAD; heaviest group 17.60 mW in the mainline (against 24.55 mW)
+       and 45.43 mW in the derivative (against 63.78 mW); ``make mbist-power-fault``
    * - R29
      - The derivative writes single points through the two halves of ``A_BM``, and every
        reference write goes through the byte mask, while the test wrote with every mask bit high,

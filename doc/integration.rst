@@ -289,6 +289,16 @@ check-spares`` checks that every group is still whole, tied and clocked in the f
 Releases
 --------
 
+Release 1.5.2 (commit RELEASE_COMMIT) clears ``s_axi_bvalid`` and ``s_axi_rvalid`` directly from
+``s_axi_aresetn`` (Resets, above), with the same ports, registers and ``ID`` as release 1.5.
+Both configurations are laid out again on the same outlines, macro rows, grids, feed points,
+spare groups and pins, and the pin order files are unchanged.
+Take every view of ``views/`` and ``views/l4/`` from this release, since the abstracts' antenna
+figures and the timing views changed, and generate the scan patterns from its own netlist; the
+chains keep their lengths.
+The derivative is not signed off in this release (one buffer over its capacitance limit at the
+slow corner, as the README lists).
+
 Release 1.5 (commit c77d8af) adds production test: the memory test and its three registers
 (``ID`` reads 0x0003_0001 on the mainline and 0x0003_0004 on the derivative), and stuck-at
 patterns from the project's generator (Production test, above).

@@ -46,7 +46,8 @@ The AXI response valids are the one exception: ``s_axi_aresetn`` also clears the
 directly, because the AMBA AXI protocol specification (Reset) wants ``bvalid`` and ``rvalid`` low
 throughout a reset, and the internal reset comes two edges late.
 The internal reset holds their inputs low until it clears, so their release is safe at any phase
-of the pin.
+of the pin: ``make axi-release-proof`` proves both valids low while the clear is set and for two
+edges after it, with the pin's change reaching the synchronizer and the clear up to an edge apart.
 No other register has an asynchronous reset, so a reset cannot change an SRAM pin, another output
 port or a signal read by the other domain between clock edges.
 Each domain reads the other domain's internal reset as a timed signal and ignores the other side
