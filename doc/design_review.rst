@@ -353,8 +353,8 @@ signs the mainline off again, added R32 to R36, and release 1.5.2 added R37.
      - bench runs ``mbist_defect``; sign-off's mutant list shows 24, 26 and 29 caught by them,
        27 of 30 in the mainline and 29 of 30 in the derivative
    * - R33
-     - Counting the tied faults, fault coverage is 92.48% in the mainline and 93.82% in the
-       derivative, and tied plus redundant faults bound it at 93.51% and 94.65%, so the 95%
+     - Counting the tied faults, fault coverage is 92.52% in the mainline and 93.81% in the
+       derivative, and tied plus redundant faults bound it at 93.54% and 94.65%, so the 95%
        target is missed in both configurations.
      - high
      - Both configurations report fault coverage over every fault and test coverage over all but

@@ -85,10 +85,10 @@ The macros are not tested by the patterns; the memory test covers them and the n
 ``make atpg-validate`` replays the first patterns through the real chains in the gate-level
 simulator, plants detected faults and a stuck buffer of the ``scan_en`` tree, and requires the
 expected responses and mismatches.
-The patterns reach 98.89% test coverage in the mainline and 99.12% in the derivative, but only
-92.48% and 93.82% fault coverage over every fault, against a target of 95%.
+The patterns reach 98.91% test coverage in the mainline and 99.12% in the derivative, but only
+92.52% and 93.81% fault coverage over every fault, against a target of 95%.
 Faults that a tie cell holds at their stuck value and redundant faults bound fault coverage at
-93.51% and 94.65%: most of the ties hold the clear pins of registers without a reset, since every
+93.54% and 94.65%: most of the ties hold the clear pins of registers without a reset, since every
 scan flip-flop of the kit has one, and the rest hold the macros' BIST ports and the spare cells'
 inputs.
 Budget the chip's stuck-at coverage with these figures.
@@ -289,7 +289,7 @@ check-spares`` checks that every group is still whole, tied and clocked in the f
 Releases
 --------
 
-Release 1.5.2 (commit RELEASE_COMMIT) clears ``s_axi_bvalid`` and ``s_axi_rvalid`` directly from
+Release 1.5.2 (commit 42632a1) clears ``s_axi_bvalid`` and ``s_axi_rvalid`` directly from
 ``s_axi_aresetn`` (Resets, above), with the same ports, registers and ``ID`` as release 1.5.
 Both configurations are laid out again on the same outlines, macro rows, grids, feed points,
 spare groups and pins, and the pin order files are unchanged.

@@ -482,3 +482,66 @@ Runs
      - 0 gcells
      - 0 router, 0 KLayout markers (main and extra rules)
      - as above
+   * - ``14_axi_reset``, mainline, first layout of the AXI reset change
+     - 14f4a39
+     - routing stage: global route overflow, stopped
+     - 0 (worst slack +0.979 after the tree)
+     - 0
+     - +0.150 (fast, after the tree)
+     - 16 gcells, Metal3, in the seam of the average and buffer 1 rows
+     - not run
+     - as below
+   * - ``14_axi_reset``, mainline, five global route trials in the working tree
+     - 14f4a39
+     - routing stage: Metal3 keeping 5% or none back (0 gcells, then 2 and 1 after the stage's repair), no cells in the seam (6), no cells in the band of both rows (12), routability-driven placement (6); all stopped
+     - as above
+     - 0
+     - as above
+     - 1 to 16 gcells
+     - not run
+     - as below
+   * - ``14_axi_reset``, mainline with no tracks kept back, ``make signoff-config`` in the working build
+     - 9718b75
+     - routed, whole sign-off: SIGNOFF FAIL on ``routing`` (two Metal3 markers of net9533 at the notch's west edge) and ``record`` (excepted endpoints 12 against 8, wire length 3% over); its own checks were stopped for the next layout
+     - +0.953 (slow, extracted)
+     - 0
+     - +0.138 (fast)
+     - 0 gcells
+     - 2 router markers in sign-off's check, 0 in the router's; 0 KLayout markers (main and extra rules)
+     - 651,410 (cells)
+   * - ``14_axi_reset``, release 1.5.2, mainline ``make signoff-config SIGNOFF_FLAGS=--record`` in the working build
+     - a9c3815
+     - whole sign-off: SIGNOFF PASS, 30 passed, the record written, not checked; every own check passed but ``make atpg``, whose listing held release 1.5.1's bound, and which passed with the new listing (a48ac61); 102 minutes
+     - +0.898 (slow, extracted)
+     - 0
+     - +0.149 (fast)
+     - 0 gcells
+     - 0 router, 0 KLayout markers (main and extra rules)
+     - 651,214 (cells)
+   * - ``14_axi_reset``, release 1.5.2, derivative ``make signoff-config SIGNOFF_FLAGS=--record`` in the working build
+     - a9c3815
+     - whole sign-off: SIGNOFF FAIL on ``electrical`` (``load_slew16531/X`` 304.7 fF against 300 fF at the slow corner), 29 passed, the record written; every own check passed but ``make atpg`` (its listing held release 1.5.1's best figure), which passed with the new listing (42632a1)
+     - +0.768 (slow, extracted)
+     - 0
+     - +0.126 (fast)
+     - 0 gcells
+     - 0 router, 0 KLayout markers (main and extra rules)
+     - 1,120,194 (cells)
+   * - CI, ``.ci/run`` in a clean clone with an empty ``HOME``
+     - cc26221
+     - ``make ci`` for both configurations, with the AXI release proof and its faults: passed in 18 minutes (at the lowest priority, beside the derivative's sign-off); at 16f0553 it had failed on ``atpg-targets-test``, whose mainline figures line was release 1.5.1's
+     - as above
+     - 0
+     - not timed
+     - 0 gcells at placement
+     - not run
+     - as above
+   * - ``14_axi_reset``, release 1.5.2, mainline ``signoff run --release`` in the working build
+     - cc26221
+     - SIGNOFF PASS, 31 passed, the record of the run above checked; 17.4 minutes
+     - +0.898 (slow, extracted)
+     - 0
+     - +0.149 (fast)
+     - 0 gcells
+     - 0 router (extra rules not run at a release)
+     - 651,214 (cells)

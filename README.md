@@ -7,7 +7,7 @@ impulse response against a noise floor, averages the channel over fields and han
 1,024 MMSE taps on a valid/ready stream.
 An AXI4-Lite slave holds the settings and the reference.
 The block has about 31,000 synthesized cells, 13 SRAM macros and two related clocks, with full scan.
-Clock gates stop the units and the register groups that are idle, so the block draws 24.8 mW in
+Clock gates stop the units and the register groups that are idle, so the block draws 24.6 mW in
 its power-virus window at 117.5 MHz.
 For production test, a memory test built into the block runs March C- over all 13 SRAMs through
 their functional ports, and the project's own generator writes stuck-at scan patterns for the
@@ -30,28 +30,33 @@ by `make ir-map`, and `doc/spares.png` shows the 36 spare groups over the placed
 
 ## Status
 
-Release 1.5.1 is commit 14ed02c.
-It signs the mainline off again without touching the RTL, the netlists or the layouts of
-release 1.5: its repaired layouts, GDS and hand-off views are release 1.5's, byte for byte (the
-GDS up to its date fields).
-The testbench now plants stuck SRAM cells through the macros' simulation models (`tb/sram/`) and
-checks the memory test's first-failure report in two defect runs, so sign-off's mutant check
-catches 27 of 30 mainline mutants where release 1.5 caught 24, and the stuck-at figures follow
-the usual definitions (`runs/13_mainline_signoff.rst`).
-Release 1.5 (production test, commit c77d8af) added the memory test (`MBIST_CTRL`,
-`MBIST_STATUS`, `MBIST_FAIL`; `ID` version 3), the stuck-at generator with its gate-level
-validation, and the layouts of both configurations on their frozen outlines, pins, grids and feed
-points (`runs/12_production_test.rst`).
+Release 1.5.2 is commit 42632a1.
+It makes `s_axi_bvalid` and `s_axi_rvalid` follow `s_axi_aresetn` as the AMBA AXI protocol
+requires of a slave: both registers are now cleared directly while the pin is low, where they
+stayed high for three `s_axi_aclk` edges before, and `test_mode` holds that clear off.
+Both configurations are laid out again from synthesis: the global router now keeps no tracks
+back, and the routing stage keeps wires a spacing away from the notch (`runs/14_axi_reset.rst`).
+Release 1.5.1 (commit 14ed02c) gave the testbench SRAM models with stuck cells and stated the
+stuck-at figures by the usual definitions, and release 1.5 (commit c77d8af) added the memory test
+and the stuck-at generator (`runs/13_mainline_signoff.rst`, `runs/12_production_test.rst`).
 
-A clean clone of 14ed02c ran `make signoff` for both configurations, with every own check, in
-122 minutes, and then `--release` and `--record` on each; the figures below come from those runs.
-Commits after 14ed02c change only documents and run records; CI passed in a clean clone at
-f3cf41d in 16 minutes.
+`make signoff SIGNOFF_FLAGS=--record` ran on both configurations in the working build, with every
+own check: the whole sign-off run of each wrote its figures into `runs/signoff.csv` instead of
+comparing them, since the layouts are new, and the figures below come from those runs.
+Every own check passed but `make atpg` in each configuration, whose listing of missed targets
+held release 1.5.1's figures; with the new listings `make atpg` passed in the mainline, and the
+derivative's report, judged again, passed too.
+The mainline is signed off, and `--release` then passed on it with its new record checked.
+The derivative is not signed off: its sign-off failed on one buffer whose load is 1.6% over its
+capacitance limit at the slow corner, which `tb/pending` now lists.
+No clean clone ran `make signoff` on this release.
+Commits after 42632a1 change only documents and run records; CI passed in a clean clone at
+cc26221, before the derivative's new listing of missed targets.
 
 | Configuration | Sign-off | `--release` | Listed miss |
 | --- | --- | --- | --- |
-| mainline | SIGNOFF PASS | SIGNOFF PASS | stuck-at fault coverage 92.48% against 95% (bound 93.51%) |
-| four-lane derivative | SIGNOFF PASS | SIGNOFF PASS | stuck-at fault coverage 93.82% against 95% (bound 94.65%) |
+| mainline | SIGNOFF PASS (record written) | SIGNOFF PASS, 31 passed, the record checked | stuck-at fault coverage 92.52% against 95% (bound 93.54%) |
+| four-lane derivative | **SIGNOFF FAIL** on `electrical` alone | not run: the listed miss is open | `load_slew16531/X` at 304.7 fF against 300 fF (slow corner, `tb/pending`); stuck-at fault coverage 93.81% against 95% (bound 94.65%) |
 
 The fault-coverage target is missed in both configurations, because faults held by tie cells
 (mostly the clear pins of registers without a reset, which every scan flip-flop of the kit has)
@@ -62,6 +67,7 @@ longer applies, and `make signoff` no longer runs it (`make equivalence-release`
 
 | Release | Commit | What changed | Record |
 | --- | --- | --- | --- |
+| 1.5.2 | 42632a1 | `bvalid` and `rvalid` cleared directly by `s_axi_aresetn`; new layouts of both configurations | `runs/14_axi_reset.rst` |
 | 1.5.1 | 14ed02c | SRAM models with stuck cells and two defect runs in the testbench, stuck-at figures by the usual definitions; RTL, netlists and layouts as release 1.5 | `runs/13_mainline_signoff.rst` |
 | 1.5 | c77d8af | memory test of the 13 SRAMs, the project's stuck-at patterns, new layouts of both configurations; the mainline's mutant check open (24 of 30) | `runs/12_production_test.rst` |
 | 1.4 | e2c5d66 | the four-lane derivative: 256x64 banks, its own outline, views and sign-off; the mainline unchanged | `runs/11_four_lanes.rst` |
@@ -77,61 +83,75 @@ Sign-off's lock check now fails at commits 1bd8003, f6b08fd, fe4ced4 and 00e264e
 lock` in a clone of each beside the lock, on `signoff/chest.toml`, with that file the only one
 named). The testbench is no longer locked, so its release 1.3 version no longer fails the
 first three. Their records were made against the lock of their time.
+The lock now also holds `signoff/chest_s130.limits.toml`, the limits of a 130 MHz speed grade that
+no configuration includes yet, which entered the repository at ee36f2b, so the lock check is
+expected to fail on that file at every earlier commit (not run here).
 `views/` holds the mainline's hand-off views, and `views/l4/` the derivative's.
 
-Targets of the mainline (`LANES = 1`, `signoff/chest.toml`), from release 1.5.1's clean-clone
-sign-off run and the own checks after it (the layout is release 1.5's):
+Targets of the mainline (`LANES = 1`, `signoff/chest.toml`), from release 1.5.2's sign-off run
+with `--record` and the own checks after it:
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Power in the power-virus window | at most 25.5 mW | 24.77 mW: clock 4.52, flip-flops 9.95, logic 4.86, macros 5.43 | sign-off `power`, `goals` |
-| Core clock, setup | 8.51 ns at slow, 0.25 ns uncertainty, 5% OCV; +0.55 ns after the repair stage | +0.920 ns slack (slow, extracted) | sign-off `slack` |
-| Hold, both modes | +0.10 ns after the repair stage | +0.151 ns slack (fast, both modes) | sign-off `slack` |
-| Scan shift | 20 MHz | +23.676 ns setup slack (slow) | sign-off `slack` |
-| Clock skew, every sink with the SRAMs | at most 0.6 ns; first tree 0.45 ns at slow | 0.276 ns slow, 0.184 typical, 0.140 fast, both modes (release 1.4: 0.537 slow) | `make skew`, `make skew-first-tree` |
-| Static IR drop at 1.25 times power-virus power | under 24 mV per rail | VDD 4.59 mV, VSS 5.95 mV at 1.25 times 24.77 mW | sign-off `ir`; `make ir-map` |
-| Memory test | every word and bit of the 13 SRAMs; each group under the virus power | 9 groups, 61,447 cycles (522.9 us); heaviest group 17.39 mW against 24.77 mW | testbench `mbist`; `make mbist-power` |
+| Power in the power-virus window | at most 25.5 mW | 24.55 mW: clock 4.35, flip-flops 9.82, logic 4.95, macros 5.43 | sign-off `power`, `goals` |
+| Core clock, setup | 8.51 ns at slow, 0.25 ns uncertainty, 5% OCV; +0.55 ns after the repair stage | +0.898 ns slack (slow, extracted) | sign-off `slack` |
+| Hold, both modes | +0.10 ns after the repair stage | +0.149 ns slack (fast, both modes) | sign-off `slack` |
+| Scan shift | 20 MHz | +22.884 ns setup slack (slow) | sign-off `slack` |
+| Clock skew, every sink with the SRAMs | at most 0.6 ns; first tree 0.45 ns at slow | 0.258 ns slow, 0.182 typical, 0.143 fast, both modes (release 1.4: 0.537 slow) | `make skew`, `make skew-first-tree` |
+| Static IR drop at 1.25 times power-virus power | under 24 mV per rail | VDD 7.43 mV, VSS 6.11 mV at 1.25 times 24.55 mW | sign-off `ir`; `make ir-map` |
+| Memory test | every word and bit of the 13 SRAMs; each group under the virus power | 9 groups, 61,447 cycles (522.9 us); heaviest group 17.60 mW against 24.55 mW | testbench `mbist`; `make mbist-power` |
 | Memory test faults | every macro pin net at 0 and 1, cell, coupling and address faults, stuck read gates, mask nets at 1: each reported on its memory | 2,944 detected, 1,221 undetectable by design (listed), 1,655 tied; first failure exact where the fault decides it | `make mbist-faults`, `make mbist-mutants` |
-| Stuck-at coverage | test coverage at least 98%, fault coverage at least 95% | test coverage 98.89%, fault coverage **92.48%** (listed miss; bound 93.51% from 8,425 tied and 3,035 redundant of 176,695 faults) with the memory test's credit; 97.06% and 90.76% without it; 97.11% over the untied faults; 1,703 patterns, 55.7 ms at 20 MHz | `make atpg`, `make atpg-validate` |
-| Read registers and comparators | within 100 um of their SRAM's pins | registers 19.8 um, comparator cells 64.9 um at most | `make read-registers-final` |
+| Stuck-at coverage | test coverage at least 98%, fault coverage at least 95% | test coverage 98.91%, fault coverage **92.52%** (listed miss; bound 93.54% from 8,409 tied and 3,024 redundant of 177,021 faults) with the memory test's credit; 97.06% and 90.79% without it; 97.14% over the untied faults; 1,722 patterns, 56.3 ms at 20 MHz | `make atpg`, `make atpg-validate` |
+| Read registers and comparators | within 100 um of their SRAM's pins | registers 19.8 um, comparator cells 64.4 um at most | `make read-registers-final` |
 | Latency, last sync symbol to last tap | at most 28,000 cycles; exactly as the specification gives | 25,405 cycles in the workload run, unchanged | testbench |
-| Size | about 31,000 cells, at most 62,000 | 31,691 synthesized cells and 13 macros, in sign-off and the flow alike | sign-off `size` |
+| Size | about 31,000 cells, at most 62,000 | 31,276 synthesized cells and 13 macros by sign-off's count (31,289 by the flow's) | sign-off `size` |
 | Outline and pins | release 1.1's outline, grid, feed points, spare groups and pin order | the same, 36 groups, pin order file equal to release 1.1's | sign-off `goals`, `rebuilt` |
-| Utilization over the frozen L | at most 56% (the plan: about 54%) | 54.6% | `make check-floorplan`, `make floorplan-headroom` |
+| Utilization over the frozen L | at most 56% (the plan: about 54%) | 54.4% | `make check-floorplan`, `make floorplan-headroom` |
 | DRC (main and extra rules), LVS, antennas, routing | clean | clean | sign-off `drc`, `lvs`, `antenna`, `routing` |
 | Equivalence | netlists equal to the RTL | synthesized and final netlists equal | sign-off `equiv`, `rtl`; `make equivalence-final` |
-| Testbench, coverage, mutants | all runs pass, under 40 s together; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 in 36.9 s; 99.86% and 99.32%; 27 of 30 and 15 of 20 (survivors 9, 14 and 19 of the first draw) | sign-off `bench`, `coverage`, `mutants` |
+| Testbench, coverage, mutants | all runs pass, under 40 s together; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12, in **54.7 s** beside the sign-off run's other checks (38.9 s alone); 99.86% and 99.32%; 27 of 30 and 15 of 20 (survivors 9, 14 and 19 of the first draw) | sign-off `bench`, `coverage`, `mutants` |
 | SRAM models | equal to the kit's views without a defect, from zero, all-ones and random starts | 160,000 compares a start over 4 kinds, 0 mismatches; 3 planted model faults caught | `make sram-model-check`, `make sram-model-fault` |
 | Clock gates | test input on `scan_en`, none bare, macro controls free-running | 48 gates over 4,360 flip-flops; 39 macro control pins free-running or behind their macro's own gate | `make gate-check`, `make gate-check-fault` |
 | Scan chains | eight, every chain shifts | 4 x 653, 3 x 652 and 219 flip-flops, all shift | `make scan-shift` |
 
-Targets of the four-lane derivative (`LANES = 4`, `signoff/chest_l4.toml`), from release 1.5.1's
-clean-clone sign-off run and the own checks after it:
+Targets of the four-lane derivative (`LANES = 4`, `signoff/chest_l4.toml`), from release 1.5.2's
+sign-off run with `--record` and the own checks after it:
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Latency, last sync symbol to last tap | at most 28,000 cycles; exactly 10,045 in the workload run | 10,045 cycles | testbench, sign-off `goals` |
-| Core clock, setup | +0.55 ns after the repair stage | +0.658 ns slack (slow, extracted) | sign-off `slack` |
-| Hold, both modes | +0.10 ns after the repair stage | +0.151 ns slack (fast, both modes) | sign-off `slack` |
-| Clock skew, every sink with the SRAMs | at most 0.6 ns | 0.344 ns slow, 0.230 typical, 0.157 fast, both modes | `make CONFIG=l4 skew` |
-| Static IR drop at 1.25 times its own power-virus power | under 24 mV per rail | VDD 8.08 mV, VSS 8.21 mV at 1.25 times 64.68 mW | sign-off `ir`; `make CONFIG=l4 ir-map` |
-| Power in the power-virus window | reported, no goal | 64.68 mW: clock 9.10, flip-flops 21.94, logic 14.58, macros 19.06 | sign-off `power` |
-| Memory test | as the mainline | 3 groups, 18,439 cycles (156.9 us); heaviest group 45.44 mW against 64.68 mW | testbench `mbist`; `make CONFIG=l4 mbist-power` |
+| Core clock, setup | +0.55 ns after the repair stage | +0.768 ns slack (slow, extracted) | sign-off `slack` |
+| Hold, both modes | +0.10 ns after the repair stage | +0.126 ns slack (fast, both modes) | sign-off `slack` |
+| Slew, capacitance, fanout | the cells' limits | **one pin over**: `load_slew16531/X` drives 304.7 fF against 300 fF at the slow corner, in both modes (listed in `tb/pending`) | sign-off `electrical` |
+| Clock skew, every sink with the SRAMs | at most 0.6 ns | 0.371 ns slow, 0.241 typical, 0.174 fast, both modes | `make CONFIG=l4 skew` |
+| Static IR drop at 1.25 times its own power-virus power | under 24 mV per rail | VDD 7.80 mV, VSS 8.06 mV at 1.25 times 63.78 mW | sign-off `ir`; `make CONFIG=l4 ir-map` |
+| Power in the power-virus window | reported, no goal | 63.78 mW: clock 8.77, flip-flops 21.89, logic 14.07, macros 19.06 | sign-off `power` |
+| Memory test | as the mainline | 3 groups, 18,439 cycles (156.9 us); heaviest group 45.43 mW against 63.78 mW | testbench `mbist`; `make CONFIG=l4 mbist-power` |
 | Memory test faults | as the mainline | 4,736 detected, 1,749 undetectable by design (listed), 1,919 tied | `make CONFIG=l4 mbist-faults`, `mbist-mutants` |
-| Stuck-at coverage | test coverage at least 98%, fault coverage at least 95% | test coverage 99.12%, fault coverage **93.82%** (listed miss; bound 94.65% from 12,394 tied and 5,486 redundant of 334,204 faults) with the credit; 97.53% and 92.31% without it; 97.43% over the untied faults; 2,322 patterns, 112.3 ms | `make CONFIG=l4 atpg`, `atpg-validate` |
-| Read registers and comparators | within 100 um of their SRAM's pins | registers 19.8 um, comparator cells 65.7 um at most | `make CONFIG=l4 read-registers-final` |
-| Size | at most 108,000 cells | 62,662 synthesized cells and 13 macros, in sign-off and the flow alike | sign-off `size` |
+| Stuck-at coverage | test coverage at least 98%, fault coverage at least 95% | test coverage 99.12%, fault coverage **93.81%** (listed miss; bound 94.65% from 12,422 tied and 5,444 redundant of 333,669 faults) with the credit; 97.52% and 92.30% without it; 97.44% over the untied faults; 2,299 patterns, 111.2 ms | `make CONFIG=l4 atpg`, `atpg-validate` |
+| Read registers and comparators | within 100 um of their SRAM's pins | registers 19.8 um, comparator cells 65.2 um at most | `make CONFIG=l4 read-registers-final` |
+| Size | at most 108,000 cells | 62,639 synthesized cells and 13 macros by sign-off's count | sign-off `size` |
 | Outline | frozen: 3,119.52 x 1,527.12 um | the same, 54.3% over the L | sign-off `goals`; `make CONFIG=l4 check-floorplan` |
 | DRC (main and extra rules), LVS, antennas, routing | clean | clean | sign-off `drc`, `lvs`, `antenna`, `routing` |
-| Testbench, coverage, mutants | all runs pass, under 40 s together; 90%; 26 of 30 and 14 of 20 | 12 of 12 in 25.8 s; 99.86% and 99.05%; 29 of 30 and 15 of 20 | sign-off `bench`, `coverage`, `mutants` |
+| Testbench, coverage, mutants | all runs pass, under 40 s together; 90%; 26 of 30 and 14 of 20 | 12 of 12 in 39.4 s; 99.86% and 99.06%; 29 of 30 and 15 of 20 (survivor 15) | sign-off `bench`, `coverage`, `mutants` |
 | Clock gates | as the mainline | 67 gates over 6,371 flip-flops | `make CONFIG=l4 gate-check`, `gate-check-fault` |
 | Scan | eight chains, full scan | 4 x 966, 3 x 965 and 219 flip-flops, all shift | `make CONFIG=l4 scan-shift` |
 
 ## What is open
 
-- Stuck-at fault coverage misses its 95% target in both configurations (92.48% and 93.82%),
-  under bounds of 93.51% and 94.65% that tied and redundant faults set; `atpg/misses.txt` lists
-  the miss (`runs/13_mainline_signoff.rst`).
+- Stuck-at fault coverage misses its 95% target in both configurations (92.52% and 93.81%),
+  under bounds of 93.54% and 94.65% that tied and redundant faults set; `atpg/misses.txt` lists
+  the miss (`runs/14_axi_reset.rst`).
+- The derivative is not signed off: one repair buffer, `load_slew16531`, drives 304.7 fF against
+  its 300 fF limit at the slow corner, because the flow's repairs read nominal wire capacitance,
+  which sign-off scales by 1.12 there. A capacitance margin in the routing stage's repair is the
+  planned fix (`runs/14_axi_reset.rst`).
+- The sign-off runs of release 1.5.2 wrote their record instead of checking it, and no clean
+  clone has run `make signoff` on it; `--release` passed on the working build's layouts.
+- The testbench's twelve runs took 54.7 s together in the mainline's sign-off run, beside its
+  other checks, against the 40 s target; alone they took 38.9 s.
+- Test mode holds the response valids' clear off, so scan patterns do not reach the path from
+  `s_axi_aresetn` to their reset pins; the testbench and `make axi-release-proof` cover it.
 - Three mainline mutants survive within the bar: 14 holds the average banks' clock gate open,
   which changes power alone, 9 adds bank reads that no output uses, and 19 makes one write into
   a working bank after reset that every estimate overwrites before it reads.
@@ -141,9 +161,9 @@ clean-clone sign-off run and the own checks after it:
   is low, `A_DLY`, `A_MEN` and `A_REN` held at 1) stay undetected in the stuck-at figures, with
   the testbench's reason for each.
 - Transition faults are not covered.
-- The derivative's placement-stage global route reads 1,233 tracks over its reduced capacity,
-  against 149 in release 1.4, with the read registers fixed beside their SRAMs; the routing
-  stage has no overflow.
+- The placement stage's global route, with the reduced capacities of that stage, reads 1,175
+  tracks over in the mainline and 254 in the derivative (all edges with free tracks); the
+  routing stage, which keeps no tracks back, has no overflow in either.
 - The derivative's configuration has no power goal; four lanes draw 64.68 mW in their window,
   and the drop is signed off at 1.25 times that power.
 - `LANES = 2` is neither built nor checked.
@@ -172,20 +192,20 @@ clean-clone sign-off run and the own checks after it:
 ## Using the repository
 
 You need the tools named in `tools/README.rst` (synthesis, layout, simulation and equivalence),
-OpenROAD, KLayout, the IHP SG13G2 kit under `$PDK_ROOT`, Python 3 with NumPy and pytest, and the
-installed sign-off command `signoff`, which is the project's sign-off.
+OpenROAD, KLayout, SymbiYosys with Yosys and ABC, the IHP SG13G2 kit under `$PDK_ROOT`, Python 3 with
+NumPy and pytest, and the installed sign-off command `signoff`, which is the project's sign-off.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: for the mainline, model tests, testbench with coverage and mutants, the rule assertions, the layout through the repair stage with the floorplan check and its spare fault, equivalence, the early sign-off, the chip trial, the clock gate check and its faults, and the scan shift; for the derivative, its lock, design and bench checks, rule runs and their define fault, and its flow through placement with the floorplan check, equivalence and early sign-off; for both, the memory test's group probe, short fault runs and mutants, the SRAM model check and its faults, the generator's own tests, the read registers at placement and the floorplan's headroom and faults |
+| `make ci` | the test command: for the mainline, model tests, testbench with coverage and mutants, the rule assertions, the layout through the repair stage with the floorplan check and its spare fault, equivalence, the early sign-off, the chip trial, the clock gate check and its faults, and the scan shift; for the derivative, its lock, design and bench checks, rule runs and their define fault, and its flow through placement with the floorplan check, equivalence and early sign-off; for both, the memory test's group probe, short fault runs and mutants, the SRAM model check and its faults, the generator's own tests, the read registers at placement, the floorplan's headroom and faults, and the AXI release proof and its faults |
 | `make CONFIG=l4 TARGET` | any target below for the four-lane derivative (`design_l4.json`, `signoff/chest_l4.toml`, `build/l4`, `doc/l4`, `views/l4`) |
 | `make cases` | writes the test cases from the reference model |
 | `make function` | testbench, coverage and mutants through `signoff` |
 | `make synth`, `make place` | synthesis and the flow through placement |
-| `make rules`, `make rules-faults` | the internal rule assertions over twelve testbench runs, and each surviving mutant caught by its assertion |
+| `make rules`, `make rules-faults` | the internal rule assertions over thirteen testbench runs, and each surviving mutant caught by its assertion |
 | `make eco`, `make eco-plant` | the post-route repair, and the same stage on a planted hold miss |
 | `make final` | clock tree, routing, repair, GDS, SPEF, Liberty, LEF abstract and constraints under `build/final/` |
-| `make signoff` | everything from a clean checkout for the mainline and then the derivative: each one's whole sign-off run, hand-off folder and own checks (`make signoff-config` does one configuration) |
+| `make signoff` | everything from a clean checkout for the mainline and then the derivative: each one's whole sign-off run, hand-off folder and own checks (`make signoff-config` does one configuration; `SIGNOFF_FLAGS=--record` writes the record of a new layout instead of checking it) |
 | `make equivalence-release` | the mainline's RTL against release 1.3's netlist, synthesized from commit 00e264e (no longer equal since release 1.5's registers) |
 | `make mbist-groups`, `make mbist-faults`, `make mbist-faults-ci` | the memory test with a probe on every macro's enables, and every macro pin net and array fault planted in turn (the full set, or a short one for CI), writing the credit file for the generator |
 | `make mbist-mutants` | four mutants of the failure report, each caught by the fault runs |
@@ -201,7 +221,8 @@ installed sign-off command `signoff`, which is the project's sign-off.
 | `make power-groups`, `make power-groups-fault` | after a sign-off run: power by register group, clock tree, gates and macro against release 1.1's run, and the same on broken copies, which must fail |
 | `make gate-check`, `make gate-check-fault` | every clock gate's test input on `scan_en`, no bare gate, macro controls on the free-running clock; and two planted faults, which must fail |
 | `make sram-branch-paths` | setup from `u_bin.blended[8]` and hold into the average memories' data branches |
-| `make reset-query`, `make reset-query-fault` | no asynchronously reset register feeds another domain, a macro pin or an output; and a planted one, which must fail |
+| `make reset-query`, `make reset-query-fault` | the two AXI response valids are the only registers with an asynchronous reset, cleared from `s_axi_aresetn` and feeding only their own outputs; and two planted faults, which must fail |
+| `make axi-release-proof`, `make axi-release-proof-fault` | the proof that both response valids are low while `s_axi_aresetn` clears them and for two edges after its release, at any phase; and two planted design faults, which must fail |
 | `make picture` | the layout picture |
 | `make pin-order` | the pin order of the routed layout, in `doc/pin_order.csv` |
 | `make check-spares`, `make spare-list`, `make spare-map` | the spare groups checked on the final layout, listed in `doc/spares.csv` and drawn in `doc/spares.png` |
