@@ -146,17 +146,17 @@ sign-off run with `--record` and the own checks after it:
   its 300 fF limit at the slow corner, because the flow's repairs read nominal wire capacitance,
   which sign-off scales by 1.12 there. A capacitance margin in the routing stage's repair is the
   planned fix (`runs/14_axi_reset.rst`).
-- The sign-off runs of release 1.5.2 wrote their record instead of checking it, and no clean
-  clone has run `make signoff` on it; `--release` passed on the working build's layouts.
-- The testbench's twelve runs took 54.7 s together in the mainline's sign-off run, beside its
-  other checks, against the 40 s target; alone they took 38.9 s.
+- The derivative's sign-off record was written, not checked, and no clean clone has run
+  `make signoff` on release 1.5.2; the mainline's `--release` run checked its record.
+- The testbench's twelve runs took 54.7 s together in the mainline's sign-off run and 48 s in its
+  release run, beside the other checks, against the 40 s target; alone they took 38.9 s.
 - Test mode holds the response valids' clear off, so scan patterns do not reach the path from
   `s_axi_aresetn` to their reset pins; the testbench and `make axi-release-proof` cover it.
 - Three mainline mutants survive within the bar: 14 holds the average banks' clock gate open,
   which changes power alone, 9 adds bank reads that no output uses, and 19 makes one write into
   a working bank after reset that every estimate overwrites before it reads.
-- The test logic takes 47,200 um2 in the mainline, over the plan's 35,000 um2; both outlines
-  still hold it (54.6% and 54.3% over the L, under the 56% ceiling).
+- The test logic took 47,200 um2 in release 1.5's mainline, over the plan's 35,000 um2; both
+  outlines still hold it (54.4% and 54.3% over the L, under the 56% ceiling).
 - Faults on macro pins that the memory test cannot see (the `A_BIST_*` pins while `A_BIST_EN`
   is low, `A_DLY`, `A_MEN` and `A_REN` held at 1) stay undetected in the stuck-at figures, with
   the testbench's reason for each.
@@ -164,7 +164,7 @@ sign-off run with `--record` and the own checks after it:
 - The placement stage's global route, with the reduced capacities of that stage, reads 1,175
   tracks over in the mainline and 254 in the derivative (all edges with free tracks); the
   routing stage, which keeps no tracks back, has no overflow in either.
-- The derivative's configuration has no power goal; four lanes draw 64.68 mW in their window,
+- The derivative's configuration has no power goal; four lanes draw 63.78 mW in their window,
   and the drop is signed off at 1.25 times that power.
 - `LANES = 2` is neither built nor checked.
 - Seven mutants of release 1.3's logic survive sign-off's mutant check where they are drawn;
