@@ -520,7 +520,7 @@ Runs
      - 651,214 (cells)
    * - ``14_axi_reset``, release 1.5.2, derivative ``make signoff-config SIGNOFF_FLAGS=--record`` in the working build
      - a9c3815
-     - whole sign-off: SIGNOFF FAIL on ``electrical`` (``load_slew16531/X`` 304.7 fF against 300 fF at the slow corner), 29 passed, the record written; every own check passed but ``make atpg`` (its listing held release 1.5.1's best figure), which passed with the new listing (42632a1)
+     - whole sign-off: SIGNOFF FAIL on ``electrical`` (``load_slew16531/X`` 304.7 fF against 300 fF at the slow corner), 29 passed, the record written; every own check passed but ``make atpg`` (its listing held release 1.5.1's best figure), which passed with the new listing (42632a1); 151 minutes beside the mainline's own checks and CI
      - +0.768 (slow, extracted)
      - 0
      - +0.126 (fast)
