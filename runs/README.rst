@@ -545,3 +545,12 @@ Runs
      - 0 gcells
      - 0 router (extra rules not run at a release)
      - 651,214 (cells)
+   * - CI, ``.ci/run`` in a clean clone with an empty ``HOME``
+     - 62fd27e
+     - ``make ci`` for both configurations, with both configurations' new listings of missed targets: passed in 17.6 minutes
+     - as above
+     - 0
+     - not timed
+     - 0 gcells at placement
+     - not run
+     - as above

@@ -51,7 +51,7 @@ The derivative is not signed off: its sign-off failed on one buffer whose load i
 capacitance limit at the slow corner, which `tb/pending` now lists.
 No clean clone ran `make signoff` on this release.
 Commits after 42632a1 change only documents and run records; CI passed in a clean clone at
-cc26221, before the derivative's new listing of missed targets.
+62fd27e in 18 minutes.
 
 | Configuration | Sign-off | `--release` | Listed miss |
 | --- | --- | --- | --- |
